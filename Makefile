@@ -18,6 +18,7 @@ all: handoff
 -include tests/rules.mk
 -include scripts/assertions.mk
 -include scripts/pictures.mk
+-include scripts/own_checks.mk
 
 .PHONY: ci
 ci:
