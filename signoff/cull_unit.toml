@@ -1,16 +1,16 @@
 include = "signoff/cull_unit.limits.toml"
 design = "design.json"
 
-# Slice views: the partition's abstract and timing views once it writes them.
-# Before that, -D slice_views=build/cull_unit/slice_views names the top's
-# provisional ones (budget timing, the partition's floorplan outline).
+# Slice views: the routed partition's abstract and timing views, one corner a
+# session. Before they exist, -D slice_views=build/cull_unit/slice_views names
+# the top's provisional ones (budget timing, the partition's floorplan outline).
 [vars]
-slice_views = "build/cull_slice/results/asap7/cull_slice/base"
+slice_views = "build/cull_slice/views"
 
 [files]
 synth = "build/cull_unit/results/asap7/cull_unit/base/1_2_yosys.v"
-odb = "build/cull_unit/results/asap7/cull_unit/base/6_final.odb"
-gds = "build/cull_unit/results/asap7/cull_unit/base/6_final.gds"
+odb = "build/cull_unit/results/asap7/cull_unit/scan/6_final.odb"
+gds = "build/cull_unit/results/asap7/cull_unit/scan/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -27,7 +27,7 @@ model = ["rtl/macro_models/fakeram7_128x64.v"]
 [[macro]]
 name = "cull_slice"
 lef = "$slice_views/cull_slice.lef"
-gds = "build/cull_slice/results/asap7/cull_slice/base/6_final.gds"
+gds = "build/cull_slice/results/asap7/cull_slice/scan/6_final.gds"
 lib = { slow = "$slice_views/cull_slice_slow.lib", typical = "$slice_views/cull_slice_typical.lib", fast = "$slice_views/cull_slice_fast.lib" }
 
 [[mode]]

@@ -56,15 +56,24 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5
 
 # Placement
-export PLACE_DENSITY         = 0.62
+# At a density of 0.62 the placer packed the logic into 63% of the core and left
+# the rest empty; after scan, the tree and hold repair, 10 um squares beside the
+# east pins were 95% full and detailed routing did not converge there. The
+# target is now the lowest feasible density plus a tenth of the remainder, so
+# the logic spreads over the whole core, and each cell keeps a site free on
+# either side in global and detailed placement for pin access. The detailed
+# padding also keeps one-site gaps out of the rows, which no kept filler fills.
+export PLACE_DENSITY_LB_ADDON             = 0.10
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL  = $(HOOKS)/slice_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/slice_place_release.tcl
 
 # Repair
-# Hold is repaired to 6 ps, the amount by which hold inside a block reads worse
-# in the top's flat timing. At 20 ps nearly every scan hop wanted a buffer, and
-# repair stopped at its buffer limit after 6,956 of them.
-export HOLD_SLACK_MARGIN = 6
+# Hold is repaired to 10 ps. At 6 ps, 20 scan hops still missed hold by up to
+# 7.7 ps in sign-off after routing; at 20 ps nearly every scan hop wanted a
+# buffer, and repair stopped at its buffer limit after 6,956 of them.
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT   = 100
 
 # Clock tree
@@ -81,12 +90,15 @@ export SLICE_BANK_LEAD        = 80
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/slice_grt.tcl
 
 # Detailed route
-# The router left 30,121 violations after its first pass and took 25 minutes a
-# pass after that, so for the first sign-off run it stops after its second.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router runs to the end. On the packed placement of the first sign-off run
+# it left 30,121 violations after its first pass and 11,247 after its second.
 
 # Fill
-# Every filler and decap in the restricted library is an even number of sites
-# wide, so an odd gap between placed cells cannot be filled (DPL-0002, 189 sites
-# at 45.04, 2.16 um). The rows stay unfilled until placement keeps gaps even.
-export FILL_CELLS =
+# Every filler and decap that the cell list keeps is an even number of sites
+# wide but TAPCELL_WITH_FILLER (three sites), and the flow's filler step can't
+# combine them for an odd gap (DPL-0002 in the first sign-off run). Rows are
+# filled by a hook before detailed routing instead, which also closes any
+# one-site gap by moving a neighbour.
+export FILL_CELLS           =
+export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/fill_rows.tcl
+export FILL_FLAVOUR         = L

@@ -1,6 +1,6 @@
 # cull_slice: flow stages, cell-list check and early sign-off
 
-SLICE_WORK    := $(abspath $(BUILD))/cull_slice
+SLICE_WORK    ?= $(abspath $(BUILD))/cull_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/cull_slice/base
 
 # DFFHQx4 has no scan twin, and the platform's settings overwrite this list

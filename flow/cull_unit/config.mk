@@ -19,15 +19,17 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(SLICE_VIEWS)/cull_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(SLICE_VIEWS)/cull_slice.lib
+                         $(SLICE_VIEWS)/cull_slice_slow.lib
 export GDS_ALLOW_EMPTY = fake.*|cull_slice
 
 # Corners
-# The memories have one typical view, read at both corners and derated in the SDC.
+# The memories have one typical view, read at both corners and derated in the
+# SDC. Each slice view is written at its own corner.
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/cull_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/cull_slice_fast.lib
 
 # Threshold flavours: LVT flops and clock buffers, SLVT left to timing repair
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -71,3 +73,34 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Routing layers: signals stop at M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The memories leave the clock while the tree is built and rejoin the register
+# tree TOP_MEMORY_LEAD ps ahead of the registers beside them. Timing is
+# repaired only once the constraints have been read again on the built tree.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_memories.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export TOP_MEMORY_LEAD = 80
+
+# Repair
+# Hold is repaired to 10 ps, the margin that the slice needed between the
+# flow's estimate and sign-off.
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/slice_grt.tcl
+
+# Fill
+# Rows are filled before detailed routing, since the kept fillers are even but
+# one (see the slice's settings).
+export FILL_CELLS =
+export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/fill_rows.tcl
+export FILL_FLAVOUR = L
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_rc.tcl

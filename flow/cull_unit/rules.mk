@@ -10,7 +10,15 @@ FLOW_HOME    ?= /opt/orfs/flow
 TOP_FLOW      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_DIR)) \
                 PLATFORM_DIR=$(PLATFORM_COPY) \
+                SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+                NUM_CORES=$(TOP_THREADS) \
                 DONT_USE_CELLS='SDF* ICG* DFFHQx4_ASAP7_75t_*'
+TOP_THREADS  ?= 4
+
+# The slice's views: provisional ones (budget timing, the partition's
+# floorplan outline) until the routed partition writes its own, which a full
+# build names with TOP_SLICE_VIEWS=$(BUILD)/cull_slice/views.
+TOP_SLICE_VIEWS ?= $(TOP_DIR)/slice_views
 
 # A run may take the RTL of a committed revision (TOP_RTL_REVISION=HEAD), so
 # that edits still in the work tree don't reach it.
@@ -53,9 +61,6 @@ cull_unit-check:
 	CHECK_DATABASE=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/cull_unit/config.mk \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 
-# The provisional slice views stand in until the partition writes its own
-TOP_SLICE_VIEWS ?= $(TOP_DIR)/slice_views
-
 cull_unit-early:
 	signoff run signoff/cull_unit.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_DIR)/early \
 	    -D slice_views=$(TOP_SLICE_VIEWS)
@@ -92,3 +97,33 @@ cull_unit-place-repair: platform $(TOP_RTL_MARK)
 cull_unit-check-floorplan:
 	CHECK_STAGE=floorplan CHECK_DATABASE=$(TOP_RESULTS)/2_floorplan.odb CHECK_CONFIG=flow/cull_unit/config.mk \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+# Stages after placement
+# They run as the variant 'scan', which starts from the scanned placement. The
+# flow's own constraints leave scan_en and test_mode free, and clock wires are
+# estimated on M5.
+TOP_SCAN_RESULTS = $(TOP_DIR)/results/asap7/cull_unit/scan
+TOP_LATE = $(TOP_FLOW) FLOW_VARIANT=scan \
+    TOP_FLOW_SDC=$(CURDIR)/constraints/cull_unit_flow.sdc \
+    LAYER_PARASITICS_FILE=$(CURDIR)/flow/scripts/slice_rc.tcl
+
+.PHONY: cull_unit-cts cull_unit-grt cull_unit-route cull_unit-final cull_unit-late
+
+cull_unit-cts: platform
+	$(TOP_LATE) do-cts
+
+cull_unit-grt: platform
+	$(TOP_LATE) do-5_1_grt
+
+cull_unit-route: platform
+	$(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+cull_unit-final: platform
+	$(TOP_LATE) do-finish do-gds
+
+cull_unit-late:
+	$(MAKE) cull_unit-scan
+	$(MAKE) cull_unit-cts
+	$(MAKE) cull_unit-grt
+	$(MAKE) cull_unit-route
+	$(MAKE) cull_unit-final
