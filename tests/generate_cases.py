@@ -575,6 +575,33 @@ def case_latency():
         case.settle(40)
 
     case.op(OP_LATENCY, 0)
+
+    # a visible triangle with hidden ones behind it in the same beat, and no
+    # last yet: it must leave once the hidden ones are culled, without a partner.
+    # Its box crosses into the next quad, so it needs no lookup and reaches the
+    # order queue while the hidden ones are still tested.
+    for kind in ("backface", "zero", "small"):
+        for lane in (0, 2):
+            qx, qy = quad_origin(quad)
+            quad += 1
+            points = random_points(case.rng, 6, qx, qy)
+            points[0:3] = front_triangle(qx * 64 + 50, qy * 64 + 4, 30, NEAR)
+            points[3:6] = [(fixed(qx * 64 + 40.1), fixed(qy * 64 + 40.1), NEAR),
+                           (fixed(qx * 64 + 40.3), fixed(qy * 64 + 40.1), NEAR),
+                           (fixed(qx * 64 + 40.1), fixed(qy * 64 + 40.3), NEAR)]
+            hidden = {"backface": (0, 2, 1), "zero": (0, 0, 1), "small": (3, 4, 5)}[kind]
+            lanes = [hidden] * 4
+            lanes[lane] = (0, 1, 2)
+            case.new_phase()
+            case.positions(points)
+            case.idx_beat(lanes, False)
+            before = case.expected_count()
+            case.wait_sent()
+            case.op(OP_WAIT_RECV, before + 1, 1, 40)
+            case.new_phase()
+            case.idx_beat([hidden], True)
+            case.settle(40)
+
     case.drain()
     case.check_registers()
     case.end()
@@ -1073,6 +1100,36 @@ def case_ring():
             case.batch(points, [(0, 2, 1) if culled else (0, 1, 2)])
     case.drain()
 
+    # empty batches queued in every slice behind a long culled batch, so all four
+    # slices close batches as fast as their kill credit allows; the output is held,
+    # so a kill lost on the way leaves its slots uncredited. Its own generator
+    # keeps the cases after it independent of this one.
+    burst_rng = random.Random(181)
+    case.set(P_SURV_STALL, ALWAYS)
+    case.new_phase()
+    batches = []
+    for n in range(64):
+        qx, qy = quad_origin(430 + n)
+        if n < 4:
+            # lengths chosen so that the four long batches end together
+            count = (64, 48, 36, 28)[n]
+            batches.append((front_triangle(qx * 64 + 10, qy * 64 + 10, 20, NEAR), [(0, 2, 1)] * count))
+        else:
+            batches.append((random_points(burst_rng, 1, qx, qy), []))
+    for points, triangles in batches:
+        case.positions(points)
+    case.wait_sent()
+    case.wait(20)
+    case.new_phase()
+    for points, triangles in batches:
+        case.indices(triangles)
+    case.wait_sent()
+    case.op(OP_WAIT_QUIET, 64)
+    case.model.drain_ring()
+    case.op(OP_CHECK_CREDITS, cm.RING_SLOTS - (case.model.ring.head - case.model.ring.tail))
+    case.set(P_SURV_STALL, 0)
+    case.drain()
+
     # a live one-vertex batch, then a culled one whose kill lands around the
     # consumption of the live slot; the killed slot is credited without being consumed
     case.set_control(cm.CONTROL_DEFAULT & ~cm.CTL_ZERO_AREA & ~cm.CTL_SMALL)
@@ -1228,6 +1285,29 @@ def case_batches():
         points = [p for shape in edge_cases for p in shape][30:]
         case.batch(points, [(3 * n, 3 * n + 1, 3 * n + 2) for n in range(6)])
     case.set_control(cm.CONTROL_DEFAULT)
+    case.settle()
+
+    # six batches a slice written ahead, then their indices while the next
+    # batches' positions stream in, so the cache fetches the batch under test
+    # while position writes keep its banks busy. Its own generator keeps the
+    # cases after it independent of this one.
+    ahead_rng = random.Random(191)
+    case.new_phase()
+    batches = []
+    for n in range(48):
+        qx, qy = quad_origin(200 + n)
+        points = random_points(ahead_rng, 32, qx, qy)
+        triangles = [tuple(ahead_rng.randrange(32) for _ in range(3)) for _ in range(3)] + [(31, 15, 23)]
+        batches.append((points, triangles))
+    for points, triangles in batches[:24]:
+        case.positions(points)
+    case.wait_sent()
+    case.wait(20)
+    case.new_phase()
+    for points, triangles in batches[24:]:
+        case.positions(points)
+    for points, triangles in batches:
+        case.indices(triangles)
     case.settle()
 
     # every triangle in one position bank
