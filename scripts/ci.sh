@@ -46,13 +46,13 @@ unit_floorplan() {
 start cases_check cases_check
 start cell_list_selftest make -s cell-list-selftest
 start assertions make -s assertions assertions-selftest
-start unit_function signoff run signoff/cull_unit.toml --only lock,design,bench,mutants -j 5 --out build/ci/signoff_unit
+start unit_function signoff run signoff/cull_unit.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/signoff_unit
 start slice_flow slice_flow
 for pid in "${pids[@]}"; do
     wait "$pid"
 done
 
-run slice_function signoff run signoff/cull_slice.toml --only lock,design,bench -j 4 --out build/ci/signoff_slice
+run slice_function signoff run signoff/cull_slice.toml --only lock,design,bench,coverage -j 4 --out build/ci/signoff_slice
 run unit_floorplan unit_floorplan
 
 passed=0
