@@ -55,3 +55,15 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["rec_data[53]", "rec_data[54]", "rec_data[55]", "rec_data[56]", "rec_data[57]", "rec_data[58]",
+         "rec_data[59]", "rec_data[60]", "rec_data[61]", "rec_data[62]", "rec_data[63]", "zreq_tag[4]"]
+reason = "order queue word bits 63:53 are zero by the interface; zreq_tag numbers the depth wait queue's 10 entries, so its bit 4 is zero at this depth, while the link keeps five bits"
+
+[[allow]]
+what = "unread_input"
+names = ["idx_first"]
+reason = "the slice counts triangle numbers itself at its issue stage, which the interface allows"

@@ -87,7 +87,10 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export SLICE_BANK_LEAD        = 80
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/slice_grt.tcl
+# A second round of slew and setup repair follows the flow's own, on the routes
+# that hold repair and legalising left (worst setup -106.5 -> +0.9 ps).
+export PRE_GLOBAL_ROUTE_TCL  = $(HOOKS)/slice_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_repair_again.tcl
 
 # Detailed route
 # The router runs to the end. On the packed placement of the first sign-off run

@@ -91,7 +91,10 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Global route
+# Clock nets without non-default rules, and a second round of repair on the
+# routes that hold repair and legalising leave, as in the slice.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/slice_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_repair_again.tcl
 
 # Fill
 # Rows are filled before detailed routing, since the kept fillers are even but
