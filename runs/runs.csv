@@ -9,3 +9,5 @@ cull_unit_place_fa5df0a,cull_unit,place,fa5df0a,-3.9,-4.3,-7.4,,,,"RTL 53d041b, 
 cull_slice_place_48c5dbb,cull_slice,place,48c5dbb,106.6,0,-6.2,,,6216,"CI rehearsal's placement from a clean clone, queue depth 10; 31,538 instances after synthesis; 51% utilization"
 cull_slice_route,cull_slice,route,7ab7f57,,,,0,11247,,"two detailed-route passes (30,121 then 11,247 violations); rows unfilled; flush passes on 6_final.v"
 cull_slice_signoff,cull_slice,signoff,7ab7f57,5.7,0,-7.7,0,10778,6043,"sign-off FAIL: setup met (func SS), hold -7.7 ps at FF on 20 scan hops; 37,322 cells; drc 7 rules, lvs wells and 235 shorts, routing 10,778 markers"
+cull_slice_spread_nopad,cull_slice,grt,1524b20,-3.2,,,1383,,,"density rule with addon 0.20, no global padding; clock tree -3.2 ps with 5,154 hold buffers; global route failed with 1,383 overflow"
+cull_slice_spread,cull_slice,grt,1e141d7,0.85,0,3.96,0,,7484,"density rule with addon 0.10, one site of padding; 6,422 hold buffers at 10 ps; second repair round -106.5 -> +0.85 ps"
