@@ -10,3 +10,12 @@ unset_case_analysis [get_ports test_mode]
 # Both inputs change only between shift cycles of 10 ns, so the flow gives them
 # the whole cycle and spends no repair on the enable trees at 952 ps.
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
+
+# Control clock during the tree build
+# With ctl_clk defined at the control clock gate's output, the tree builder
+# built the control domain as a clock of its own and put its registers 0.9 to
+# 1.8 ns behind the core clock's. Until the tree exists the gate is left to
+# the core clock's tree, and the generated clock is defined once it is built.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  delete_generated_clock [get_clocks ctl_clk]
+}
