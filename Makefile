@@ -23,3 +23,8 @@ all: handoff
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Both levels from a clean build folder to GDS, sign-off and the project's own
+# checks; hours on eight threads, outside CI
+signoff:
+	bash scripts/signoff.sh

@@ -1,0 +1,88 @@
+#!/usr/bin/env bash
+# Full build and sign-off of both levels from a clean build folder. Each step
+# is judged by its exit status; a step whose inputs failed is not run and
+# counts as failed. The last line gives the verdict.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOG=build/signoff_run
+rm -rf "$LOG"
+mkdir -p "$LOG"
+names=()
+failed_steps=()
+
+step() {
+    local name=$1
+    shift
+    names+=("$name")
+    echo "start $name $(date +%T)"
+    if "$@" >"$LOG/$name.log" 2>&1; then
+        echo 0 >"$LOG/$name.status"
+        return 0
+    fi
+    echo 1 >"$LOG/$name.status"
+    failed_steps+=("$name")
+    return 1
+}
+
+skip() {
+    names+=("$1")
+    echo "skipped: $2" >"$LOG/$1.log"
+    echo skipped >"$LOG/$1.status"
+    failed_steps+=("$1")
+}
+
+SLICE_FINAL=build/cull_slice/results/asap7/cull_slice/scan
+TOP_FINAL=build/cull_unit/results/asap7/cull_unit/scan
+SLICE_VIEWS=build/cull_slice/views
+
+# Partition
+slice_build() {
+    make slice-place THREADS="$THREADS" &&
+    make slice-late THREADS="$THREADS" &&
+    make slice-views THREADS="$THREADS"
+}
+
+# Top on the partition's routed views
+unit_build() {
+    make cull_unit-place TOP_SLICE_VIEWS=$SLICE_VIEWS TOP_THREADS="$THREADS" &&
+    make cull_unit-late TOP_SLICE_VIEWS=$SLICE_VIEWS TOP_THREADS="$THREADS"
+}
+
+if step slice_build slice_build; then
+    step slice_signoff signoff run signoff/cull_slice.toml
+    step slice_cell_list make slice-final-cell-list
+    step slice_scan_flush make slice-scan-flush SLICE_FLUSH_NETLIST=$SLICE_FINAL/6_final.v
+    if step unit_build unit_build; then
+        step unit_signoff signoff run signoff/cull_unit.toml
+        step unit_scan_flush make cull_unit-scan-flush TOP_SLICE_VIEWS=$SLICE_VIEWS \
+            TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
+        step four_state_gates make four-state-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
+            FOUR_STATE_SLICE_NETLIST=$SLICE_FINAL/6_final.v
+        step flat_timing make flat-timing FLAT_TOP_NETLIST=build/signoff/cull_unit/layout/final.v \
+            FLAT_TOP_SPEF=build/signoff/cull_unit/parasitics/SS.spef \
+            FLAT_SLICE_NETLIST=build/signoff/cull_slice/layout/final.v \
+            FLAT_SLICE_SPEF=build/signoff/cull_slice/parasitics/SS.spef
+    else
+        for name in unit_signoff unit_scan_flush four_state_gates flat_timing; do
+            skip $name "the top did not build"
+        done
+    fi
+else
+    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff unit_scan_flush four_state_gates flat_timing; do
+        skip $name "the slice did not build"
+    done
+fi
+step four_state_rtl make four-state-reset
+
+for name in "${names[@]}"; do
+    echo "=== $name: $(cat "$LOG/$name.status")"
+    tail -n 4 "$LOG/$name.log" | sed 's/^/    /'
+done
+if [ ${#failed_steps[@]} -eq 0 ]; then
+    echo "make signoff: every step passed"
+else
+    echo "make signoff: ${#failed_steps[@]} of ${#names[@]} steps failed: ${failed_steps[*]}"
+    exit 1
+fi
