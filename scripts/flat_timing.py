@@ -25,11 +25,14 @@ def need(path, what):
     return str(path)
 
 
+# The platform's own choice of Liberty releases, for every threshold flavour
+RELEASES = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz",
+            "SIMPLE": "211120.lib.gz", "SEQ": "220123.lib"}
+
+
 def corner_libraries(folder, corner, macros):
-    found = sorted(str(path) for path in pathlib.Path(folder).glob(f"asap7sc7p5t_*VT_{corner}_*")
-                   if "_SRAM_" not in path.name)
-    if not found:
-        fail(f"no {corner} Liberty in {folder}")
+    found = [need(pathlib.Path(folder) / f"asap7sc7p5t_{group}_{flavour}_{corner}_nldm_{release}", "Liberty")
+             for group, release in RELEASES.items() for flavour in ("LVT", "RVT", "SLVT")]
     return found + [need(path, "memory Liberty") for path in macros]
 
 
