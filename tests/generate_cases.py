@@ -1130,6 +1130,25 @@ def case_ring():
     case.set(P_SURV_STALL, 0)
     case.drain()
 
+    # kill masks at every vertex count, with the output held: empty batches of
+    # each size in a row, so a mask that misses a vertex stops the tail there,
+    # and then each followed by a live batch, so a mask that reaches past the
+    # count frees a live slot
+    for live in (False, True):
+        case.set(P_SURV_STALL, ALWAYS)
+        case.new_phase()
+        for count in range(1, 33):
+            qx, qy = quad_origin(500 + count)
+            case.batch([(fixed(qx * 64 + 3.5), fixed(qy * 64 + 3.5), NEAR)] * count, [])
+            if live:
+                case.batch(front_triangle(qx * 64 + 10, qy * 64 + 10, 20, NEAR), [(0, 1, 2)])
+        case.wait_sent()
+        case.op(OP_WAIT_QUIET, 64)
+        case.model.drain_ring()
+        case.op(OP_CHECK_CREDITS, cm.RING_SLOTS - (case.model.ring.head - case.model.ring.tail))
+        case.set(P_SURV_STALL, 0)
+        case.drain()
+
     # a live one-vertex batch, then a culled one whose kill lands around the
     # consumption of the live slot; the killed slot is credited without being consumed
     case.set_control(cm.CONTROL_DEFAULT & ~cm.CTL_ZERO_AREA & ~cm.CTL_SMALL)
