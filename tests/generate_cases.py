@@ -1329,6 +1329,23 @@ def case_batches():
         case.indices(triangles)
     case.settle()
 
+    # a long batch under test while the next batch of its slice comes in one
+    # vertex a beat with gaps, so the cache fetches that batch as each vertex lands
+    single_rng = random.Random(193)
+    case.set(P_POS_GAP, 128)
+    case.new_phase()
+    for group in range(4):
+        for n in range(8):
+            qx, qy = quad_origin(260 + 8 * group + n)
+            if n % 4 != 0:
+                case.batch(random_points(single_rng, 1, qx, qy), [])
+                continue
+            points = random_points(single_rng, 32, qx, qy)
+            case.positions(points, single=n == 4)
+            case.indices([tuple(single_rng.randrange(32) for _ in range(3)) for _ in range(64)])
+    case.settle()
+    case.set(P_POS_GAP, 0)
+
     # every triangle in one position bank
     case.new_phase()
     for n in range(4):
@@ -1637,9 +1654,11 @@ def case_hiz():
             depths = [base << 8, (base << 8) + 0xFF, (base << 8) - 1, ((base - 1) << 8), (base + 1) << 8]
         else:
             depths = [base << 8, (base << 8) + 0xFF, (base + 1) << 8, ((base + 1) << 8) - 1, (base - 1) << 8]
+        # each shape also with its nearest vertex second and third
+        rotations = [(0, 1, 2), (1, 2, 0), (2, 0, 1)]
         for depth in depths:
-            case.batch(quad_triangle(30, 20, depth, greater), [(0, 1, 2)])
-            case.batch(in_tile(cm.tile_number(30, 20, 3), depth, greater=greater), [(0, 1, 2)])
+            case.batch(quad_triangle(30, 20, depth, greater), rotations)
+            case.batch(in_tile(cm.tile_number(30, 20, 3), depth, greater=greater), rotations)
         case.settle()
 
     truncation(False)
