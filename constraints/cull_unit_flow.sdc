@@ -7,9 +7,12 @@ source [file join [file dirname [info script]] cull_unit_func.sdc]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# Both inputs change only between shift cycles of 10 ns, so the flow gives them
-# the whole cycle and spends no repair on the enable trees at 952 ps.
+# Both inputs change only between shift cycles of 10 ns, and sign-off times
+# their paths in its shift mode at that period. The flow leaves out their
+# setup at 952 ps, where the early-clocked gates' test pins read 305 ps short
+# and repair would spend itself on the enable trees. Hold is still repaired.
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # Control clock during the tree build
 # With ctl_clk defined at the control clock gate's output, the tree builder

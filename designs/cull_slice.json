@@ -52,7 +52,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=nocull",
+      "+test=latency",
+      "+test=random",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=clear",
+      "+test=ring",
+      "+test=batches",
+      "+test=hiz",
+      "+test=backpressure",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

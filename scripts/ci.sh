@@ -52,7 +52,7 @@ for pid in "${pids[@]}"; do
     wait "$pid"
 done
 
-run slice_function signoff run signoff/cull_slice.toml --only lock,design,bench,coverage -j 4 --out build/ci/signoff_slice
+run slice_function signoff run signoff/cull_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_slice
 run unit_floorplan unit_floorplan
 
 passed=0

@@ -43,8 +43,11 @@ FLAT_SDC            = func=constraints/cull_unit_func.sdc shift=constraints/cull
 FLAT_COMMON         = --slice-netlist $(FLAT_SLICE_NETLIST) --slice-spef $(FLAT_SLICE_SPEF) \
                       --libs $(PLATFORM_COPY)/lib/NLDM --macro-libs $(FLAT_MACRO_LIBS) --sdc $(FLAT_SDC) --jobs 2
 
+# Each corner reads its own extraction, so a full run takes one call a corner
+FLAT_CORNERS ?= slow fast
+
 flat-timing: platform
-	$(PYTHON) scripts/flat_timing.py --work $(FLAT_DIR)/routed $(FLAT_COMMON) \
+	$(PYTHON) scripts/flat_timing.py --work $(FLAT_DIR)/routed $(FLAT_COMMON) --corners $(FLAT_CORNERS) \
 	    --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF)
 
 # Until the top is routed: its parasitics estimated from placement, clocks ideal

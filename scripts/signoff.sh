@@ -60,17 +60,21 @@ if step slice_build slice_build; then
             TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
         step four_state_gates make four-state-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
             FOUR_STATE_SLICE_NETLIST=$SLICE_FINAL/6_final.v
-        step flat_timing make flat-timing FLAT_TOP_NETLIST=build/signoff/cull_unit/layout/final.v \
-            FLAT_TOP_SPEF=build/signoff/cull_unit/parasitics/SS.spef \
-            FLAT_SLICE_NETLIST=build/signoff/cull_slice/layout/final.v \
-            FLAT_SLICE_SPEF=build/signoff/cull_slice/parasitics/SS.spef
+        for corner in SS:slow FF:fast; do
+            step flat_timing_${corner%%:*} make flat-timing FLAT_CORNERS=${corner##*:} \
+                OWN_CHECKS_DIR=build/own_checks/${corner%%:*} \
+                FLAT_TOP_NETLIST=build/signoff/cull_unit/layout/final.v \
+                FLAT_TOP_SPEF=build/signoff/cull_unit/parasitics/${corner%%:*}.spef \
+                FLAT_SLICE_NETLIST=build/signoff/cull_slice/layout/final.v \
+                FLAT_SLICE_SPEF=build/signoff/cull_slice/parasitics/${corner%%:*}.spef
+        done
     else
-        for name in unit_signoff unit_scan_flush four_state_gates flat_timing; do
+        for name in unit_signoff unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
             skip $name "the top did not build"
         done
     fi
 else
-    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff unit_scan_flush four_state_gates flat_timing; do
+    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
         skip $name "the slice did not build"
     done
 fi

@@ -78,7 +78,7 @@ export MAX_ROUTING_LAYER = M7
 # The memories leave the clock while the tree is built and rejoin the register
 # tree TOP_MEMORY_LEAD ps ahead of the registers beside them. Timing is
 # repaired only once the constraints have been read again on the built tree.
-export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_memories.tcl
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_macros.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -108,6 +108,148 @@ foreach entry $::memory_clock_pins {
   incr index
 }
 
+# Slice trunks
+# Each slice's clock pin hangs on a trunk of its own from the clock port, a
+# BUFx12 every 50 um along the straight line to the pin. The slice's own tree
+# then adds its insertion delay, whose midpoint is read from its slow view.
+# The side that comes out early is delayed by buffers until the slices'
+# registers and the top's meet within a buffer's delay: at the root of the
+# top's own tree, or at the end of a slice's trunk.
+proc insertion_midpoint {} {
+  set view [open $::env(SLICE_VIEWS)/cull_slice_slow.lib]
+  set text [read $view]
+  close $view
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 973 "the slice's slow view gives no $kind"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc top_register_mean {} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {$reference ne "cull_slice" && ![string match fake* $reference]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+}
+
+# A buffer of the given master between a net's driver side and the loads given
+proc insert_stage {master loads name x y} {
+  set block [ord::get_db_block]
+  set driver_net [[lindex $loads 0] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set insertion [insertion_midpoint]
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMin] - [ord::microns_to_dbu 2.0]}]
+set step [ord::microns_to_dbu 50.0]
+set trunk_ends {}
+set index 0
+foreach entry $::slice_clock_pins {
+  lassign $entry pin original
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set length [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]
+  set stages [expr {max(1, int(ceil(double($length) / $step)))}]
+  set net [odb::dbNet_create $block slice_clock_$index]
+  $net setSigType CLOCK
+  $pin connect $net
+  set loads [list $pin]
+  # Buffers from the pin back to the port, along the vertical run and then the horizontal one
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set fraction [expr {double($stage - 1) / $stages}]
+    set distance [expr {$fraction * $length}]
+    set vertical [expr {abs($pin_y - $port_y)}]
+    if {$distance <= $vertical} {
+      set x $port_x
+      set y [expr {$port_y + ($pin_y > $port_y ? 1 : -1) * $distance}]
+    } else {
+      set x [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * ($distance - $vertical)}]
+      set y $pin_y
+    }
+    if {$stage == $stages} {
+      set x [expr {$pin_x + ($pin_x < $port_x ? 1 : -1) * [ord::microns_to_dbu 3.0]}]
+      set y $pin_y
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] slice_clock_${index}_$stage]
+    [$buffer findITerm Y] connect [[lindex $loads 0] getNet]
+    set input_net [expr {$stage == 1 ? $port_net : [odb::dbNet_create $block slice_clock_${index}_${stage}_in]}]
+    if {$stage > 1} {
+      $input_net setSigType CLOCK
+    }
+    [$buffer findITerm A] connect $input_net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set loads [list [$buffer findITerm A]]
+  }
+  lappend trunk_ends $pin
+  incr index
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set top_mean [top_register_mean]
+set slice_latest [tcl::mathfunc::max {*}[lmap pin $trunk_ends {pin_arrival $pin}]]
+utl::info FLW 974 "top registers at [format %.1f $top_mean] ps, slice pins up to [format %.1f $slice_latest] ps, slice insertion [format %.1f $insertion] ps"
+
+# Root delay while the latest slice's registers come after the top's
+set root_loads {}
+foreach iterm [$port_net getITerms] {
+  if {![string match slice_clock_* [[$iterm getInst] getName]]} {
+    lappend root_loads $iterm
+  }
+}
+set delay_index 0
+while {$slice_latest + $insertion > $top_mean + 10.0 && $delay_index < 30} {
+  set buffer [insert_stage BUFx4_ASAP7_75t_L $root_loads root_delay_$delay_index $port_x [expr {$port_y - [ord::microns_to_dbu 3.0]}]]
+  set root_loads [list [$buffer findITerm A]]
+  estimate_parasitics -placement
+  set top_mean [top_register_mean]
+  incr delay_index
+}
+
+# Trunk delay while a slice's registers come before the top's
+foreach pin $trunk_ends {
+  set count 0
+  while {[pin_arrival $pin] + $insertion < $top_mean - 10.0 && $count < 30} {
+    set box [$pin getBBox]
+    insert_stage BUFx4_ASAP7_75t_L [list $pin] [[$pin getInst] getName]_clock_delay_$count \
+      [$box xMin] [$box yMin]
+    estimate_parasitics -placement
+    incr count
+  }
+  utl::info FLW 975 "[$pin getName /] at [format %.1f [pin_arrival $pin]] ps with $count delay buffers, registers near [format %.1f [expr {[pin_arrival $pin] + $insertion}]] ps"
+}
+utl::info FLW 976 "top registers at [format %.1f $top_mean] ps after $delay_index root delay buffers"
+
 # Port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
