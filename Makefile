@@ -14,6 +14,7 @@ all: handoff
 -include flow/common.mk
 -include flow/cull_slice/rules.mk
 -include flow/cull_unit/rules.mk
+-include flow/cull_unit/scan.mk
 -include model/murphi/rules.mk
 -include tests/rules.mk
 -include scripts/assertions.mk
