@@ -15,6 +15,7 @@ all: handoff
 -include flow/cull_slice/rules.mk
 -include flow/cull_unit/rules.mk
 -include flow/cull_unit/scan.mk
+-include flow/handoff.mk
 -include model/murphi/rules.mk
 -include tests/rules.mk
 -include scripts/assertions.mk

@@ -56,6 +56,8 @@ if step slice_build slice_build; then
     step slice_scan_flush make slice-scan-flush SLICE_FLUSH_NETLIST=$SLICE_FINAL/6_final.v
     if step unit_build unit_build; then
         step unit_signoff signoff run signoff/cull_unit.toml
+        step unit_cell_list make cull_unit-final-cell-list
+        step handoff make handoff TOP_SLICE_VIEWS=$SLICE_VIEWS
         step unit_scan_flush make cull_unit-scan-flush TOP_SLICE_VIEWS=$SLICE_VIEWS \
             TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
         step four_state_gates make four-state-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
@@ -69,12 +71,12 @@ if step slice_build slice_build; then
                 FLAT_SLICE_SPEF=build/signoff/cull_slice/parasitics/${corner%%:*}.spef
         done
     else
-        for name in unit_signoff unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
+        for name in unit_signoff unit_cell_list handoff unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
             skip $name "the top did not build"
         done
     fi
 else
-    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
+    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff unit_cell_list handoff unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
         skip $name "the slice did not build"
     done
 fi

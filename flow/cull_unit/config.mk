@@ -25,7 +25,7 @@ export GDS_ALLOW_EMPTY = fake.*|cull_slice
 # Corners
 # The memories have one typical view, read at both corners and derated in the
 # SDC. Each slice view is written at its own corner.
-MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS)/cull_slice_slow.lib
