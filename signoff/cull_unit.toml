@@ -12,6 +12,23 @@ synth = "build/cull_unit/results/asap7/cull_unit/base/1_2_yosys.v"
 odb = "build/cull_unit/results/asap7/cull_unit/scan/6_final.odb"
 gds = "build/cull_unit/results/asap7/cull_unit/scan/6_final.gds"
 
+# Scan
+# Every top register becomes its SDFH twin under its own name, and each chain
+# runs from its slice's scan output through a band of top registers to the
+# scan output, which the RTL ties low. Lockup latches sit where a chain leaves
+# a slice and where it crosses between the core and control clocks. All of it
+# is added to the placed layout.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains, lockup latches and their buffers are added after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) of the scan chains, open while the clock is low, where a chain changes clock branch"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macro_models/fakeram_256x64.v"]
