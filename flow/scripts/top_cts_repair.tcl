@@ -163,6 +163,97 @@ proc insert_stage {master loads name x y} {
   return $buffer
 }
 
+set port_net_for_gates [[$block findBTerm clk] getNet]
+
+# Late clock gates
+# The tree builder hangs a clock gate on the tree like a register and builds
+# the gated branch below it, so the gate's registers come late by the branch's
+# delay: the control clock's registers were 137 ps behind the core clock's
+# mean at FF. A gate whose registers' mean is more than 30 ps behind the top's
+# moves to the tree net, within 60 um, whose driver is closest to the gate's
+# own arrival less its lateness.
+proc gated_registers {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match {BUF*} [$master getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[$master isSequential] && ![string match {ICG*} [$master getName]] && ![$master isBlock]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return $registers
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set top_mean [top_register_mean]
+set tree_candidates {}
+foreach net [tree_nets $port_net_for_gates] {
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    lappend tree_candidates [list $net [pin_arrival $driver] [[$driver getInst] getLocation]]
+  }
+}
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match {ICG*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set registers [gated_registers $gated_net]
+  if {![llength $registers]} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap iterm $registers {pin_arrival $iterm}]] / [llength $registers]}]
+  set late [expr {$mean - $top_mean}]
+  if {$late < 30.0} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set arrival [pin_arrival $clock_pin]
+  set target [expr {$arrival - $late}]
+  lassign [$inst getLocation] gate_x gate_y
+  set best {}
+  set best_score {}
+  foreach candidate $tree_candidates {
+    lassign $candidate net net_arrival location
+    lassign $location x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+    if {$distance > 60.0} {
+      continue
+    }
+    set score [expr {abs($net_arrival + 0.5 * $distance - $target)}]
+    if {$best_score eq "" || $score < $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  if {$best eq "" || $best_score > $late - 15.0} {
+    utl::info FLW 977 "[$inst getName] registers [format %.1f $late] ps late, no earlier net near it"
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved_gates
+  utl::info FLW 978 "[$inst getName] registers [format %.1f $late] ps late, clock moved to [$best getName]"
+}
+utl::info FLW 979 "$moved_gates clock gates moved to earlier tree nets"
+
 set insertion [insertion_midpoint]
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
