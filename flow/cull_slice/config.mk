@@ -93,8 +93,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(HOOKS)/slice_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_repair_again.tcl
 
 # Detailed route
-# The router runs to the end. On the packed placement of the first sign-off run
-# it left 30,121 violations after its first pass and 11,247 after its second.
+# The router does not converge on this slice yet. On the spread placement it
+# left 42,022, 18,473, 17,346, 10,589 and 9,013 violations after its first five
+# passes, about 20 minutes each on eight threads. For the sign-off run it stops
+# after its second pass, so that the rest of the flow and sign-off can run.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # Fill
 # Every filler and decap that the cell list keeps is an even number of sites
