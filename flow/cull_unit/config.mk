@@ -96,6 +96,11 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/slice_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_repair_again.tcl
 
+# Detailed route
+# Two passes, as on the slice, whose router did not converge in five passes of
+# about 20 minutes: the sign-off run needs a routed database.
+export DETAILED_ROUTE_END_ITERATION = 1
+
 # Fill
 # Rows are filled before detailed routing, since the kept fillers are even but
 # one (see the slice's settings).

@@ -56,6 +56,14 @@ function, so the design was neither cut nor padded, and the floorplan was
 sized from the synthesis counts (die 332 x 210 um against the planned
 304 x 196).
 
+## RTL freeze
+
+The RTL is frozen as of commit 53d041b, the last change to `rtl/` (the
+slice's last was 1551325, the triangle queue depth of 10). Every layout and
+sign-off figure from here on is built from that RTL. A later RTL change needs
+a reason from a sign-off or flow report, a review finding or a failing test,
+and its commit message says which.
+
 ## Open items
 
 - The top has no clock tree, scan, routing or GDS yet; its slices are
@@ -111,9 +119,14 @@ Python 3. `make model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design,bench` on the slice, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
-| `make slice-place`, `make cull_unit-place` | Each level through placement |
-| `make slice-scan slice-cts slice-grt slice-route slice-final slice-views` | The slice's later stages, its views for the top, and `slice-scan-flush` for the scan flush through every chain |
+| `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
+| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run` at each level, the cell-list checks on the final databases, the hand-off views, and the project's own checks (scan flushes, four-state reset on the netlists, flat timing at SS and FF). Hours on eight threads; the last line counts the steps that failed |
+| `make slice-place`, `make slice-late`, `make slice-views` | The slice through placement, from scan insertion to GDS, and its views for the top (one corner a session) |
+| `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS; `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels under `build/handoff` |
+| `make slice-scan-flush`, `make cull_unit-scan-flush` | A shift through every chain of the slice, and through all sixteen chains of the top with the slices inside (Icarus, typical cells); each has a `-selftest` that cuts a chain |
+| `make four-state-reset`, `make four-state-reset-gates` | The four-state reset run in Icarus on the RTL and on the netlists; `four-state-reset-selftest` removes a reset |
+| `make flat-timing` | Flat timing of both netlists in OpenSTA with each slice's parasitics on its instance; `flat-timing-selftest` feeds it broken inputs |
 | `make model` | The Murphi models (outside CI, about four minutes) |
 | `make cases` | Regenerate the testbench cases from the reference model |
 
