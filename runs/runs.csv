@@ -12,4 +12,4 @@ cull_slice_signoff,cull_slice,signoff,7ab7f57,5.7,0,-7.7,0,10778,6043,"sign-off 
 cull_slice_spread_nopad,cull_slice,grt,1524b20,-3.2,,,1383,,,"density rule with addon 0.20, no global padding; clock tree -3.2 ps with 5,154 hold buffers; global route failed with 1,383 overflow"
 cull_slice_spread,cull_slice,grt,1e141d7,0.85,0,3.96,0,,7484,"density rule with addon 0.10, one site of padding; 6,422 hold buffers at 10 ps; second repair round -106.5 -> +0.85 ps"
 cull_slice_route_spread,cull_slice,route,1e141d7,,,,0,9013,,"router on eight threads with no end: 42,022 -> 18,473 -> 17,346 -> 10,589 -> 9,013 violations in five passes of 20 to 25 minutes; stopped, no database"
-cull_unit_cts_trunks,cull_unit,cts,d1f836d,-39.9,-139.5,-84.0,,,,"slices on trunks from the clock port, 3 root delay buffers, 24 clock gates moved up the tree; hold misses on control-clock paths come from both corners in one session"
+cull_unit_cts_trunks,cull_unit,cts,ab6fccb,-39.9,-139.5,-84.0,,,,"slices on trunks from the clock port, 3 root delay buffers, 24 clock gates moved up the tree; hold misses on control-clock paths come from both corners in one session"
