@@ -9,46 +9,50 @@ slots as credits. It is built on ASAP7 at 1.05 GHz (952 ps) as two levels:
 the top `cull_unit`, and the hardened partition `cull_slice` placed four
 times. Only the yield-approved cell list is used.
 
-![cull_unit after placement](runs/cull_unit_place.png)
+![cull_slice routed](runs/cull_slice_layout.png)
 
-The picture is the top after global and detailed placement: the four slices
-(sand) in the corners, mirrored so that their pins face the spine, and in the
-spine the eight hierarchical-Z banks and the four order queues (green) among
-the top's own cells (blue).
+The picture is the slice as routed and filled for its second sign-off run:
+the four position banks in the west column, the logic spread over the core,
+and the pins on the east edge, which faces the top's spine. The top's
+placement is in `runs/cull_unit_place.png`.
 
-**The design is not signed off.** Both levels are placed at full size. The
-slice has gone on through scan, clock tree, routing and GDS, and its first
-full sign-off run failed, mainly on unfinished detailed routing; the top is
-placed only. Every miss is listed in `signoff/pending` and below.
+**The design is not signed off.** The slice has been built from the frozen
+RTL to GDS, and its second full sign-off run fails, mainly because detailed
+routing does not converge on its four routing layers. The top has been
+scanned (sixteen chains) and has its clock tree; its global route was still
+repairing timing when this pass ended, so the top has no detailed routing,
+GDS or sign-off run yet. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
 Measured figures name the run (commit) that made them; `runs/runs.csv` has
-the table of runs and `runs/*.rst` the records. Timing before the clock tree
-uses ideal clocks and placement parasitics; the top's slices are provisional
-views (budget arcs), so the top's figures are estimates.
+the table of runs and `runs/*.rst` the records. Sign-off figures are
+`signoff run`'s. Flow figures come from the flow's own session (both corners
+at once, estimated parasitics) and are estimates; the top's flow figures use
+the slice views of the first sign-off run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS, 952 ps with 30 ps uncertainty and 5% OCV | slice +5.7 ps in sign-off on the routed slice (queue depth 16), +106.6 ps after placement at queue depth 10. Top -3.9 ps after placement (TNS -4.3 ps) | slice 6208ff4, 48c5dbb; top fa5df0a |
-| Hold at FF, 8 ps uncertainty | slice -7.7 ps in sign-off, on 20 scan hops; top -7.4 ps before any clock tree | 6208ff4; fa5df0a |
-| Sign-off (`signoff run`, both levels, every check) | slice: SIGNOFF FAIL on a layout built from RTL f16eedf with routing stopped after two passes; every failing item is in `signoff/pending`. Top: not run, placed only | 6208ff4 (`runs/cull_slice_signoff.rst`) |
+| Setup at SS, 952 ps with 30 ps uncertainty and 5% OCV | slice -55.1 ps in sign-off on 9 of 14,874 endpoints (TNS -153 ps), the detours of its capped routing; +0.9 ps at global route. Top -39.9 ps after its clock tree, -93.8 ps after repair at global route | slice 8905ec0 (`runs/cull_slice_signoff2.rst`); top ab6fccb (`runs/cull_unit_cts.rst`) |
+| Hold at FF, 8 ps uncertainty | slice +3.2 ps in sign-off (met at every corner in both modes). Top -84.0 ps after its tree, on control-clock paths that the flow's two-corner session times with slow delays | 8905ec0; ab6fccb |
+| Sign-off (`signoff run`, both levels, every check) | slice: SIGNOFF FAIL, 19 checks passed; failed routing, drc, lvs, slack, open rtl, clocks, electrical. Top: not run | 8905ec0 (`runs/cull_slice_signoff2.rst`) |
 | Four triangles tested a cycle, half culled (`bench_min_tested_per_cycle` at least 4.0) | 4.000 | bench `workload`, 53d041b |
 | Two a cycle with nothing culled (at least 2.0) | 2.169 | bench `nocull`, 53d041b |
 | Latency at most 24 cycles | 19 | bench `latency`, 53d041b |
 | Random index triples, lookup-bound workload (no bound) | 3.877, 3.336 | bench `random`, `hiz`, 53d041b |
-| Static drop 2% per rail: 0.5% slice, 1.5% top | slice 0.28% in sign-off at the workload's 30.0 mW; top VDD 1.75%, VSS 1.49% (grid-only estimate, slices taken at 24.2 mW) | 6208ff4; 44245c2 |
-| Zero withdrawn cells, SLVT at most 32% | slice 0 and 0% (placed); top 0 and 0% (placed, 36% LVT, 64% RVT) | 48c5dbb; fa5df0a |
+| Static drop 2% per rail: 0.5% slice, 1.5% top | slice 0.28% in sign-off at the workload's 30.1 mW. Top VDD 1.26%, VSS 0.99% (grid-only estimate at placement, slices at 24.2 mW) | 8905ec0; 1524b20 (`runs/cull_unit_grid.rst`) |
+| Zero withdrawn cells, SLVT at most 32% | slice 0 and 0.3% of logic on the final database and netlist; top 0 and 0% on a scanned placement of its development build | 8905ec0; 21a4dde |
 | Outline near 1.6:1, channels at most 12 um | 332.208 x 209.52 um (1.59); channels 2.16 um | fa5df0a |
-| Slice start utilization 52% | 51% after placement at queue depth 10 | 48c5dbb |
-| Cells: 22,000 a slice and 16,000 at the top (estimate) | slice 31,538 after synthesis at queue depth 10 (+43%); top 37,286 to 38,160 (+133% to +139%) | 48c5dbb; f894e4d |
-| Scan: full scan, 16 chains | slice: 7,598 flops on four chains, flush passes; top: not inserted | 0459c1d |
-| DRC and LVS | slice: 693 DRC markers over 7 rules, 10,778 router markers, 235 shorts and 5,569 n-wells without a tap (rows unfilled); top: not run | 6208ff4 |
+| Slice start utilization 52% | 51% after placement (61% after scan, tree and hold repair) | 1e141d7 (`runs/cull_slice_spread.rst`) |
+| Cells: 22,000 a slice and 16,000 at the top (estimate) | slice 31,534 after synthesis (+43%); top 37,286 to 38,160 (+133% to +139%) | 8905ec0; f894e4d |
+| Scan: full scan, 16 chains | slice: 7,208 flops on four chains, flush passes on the final netlist. Top: 6,795 flops and 20 lockup latches close the sixteen chains; their flush passed on a development build, not yet on final netlists | 8905ec0; 21a4dde, 4b35de8 |
+| DRC and LVS | slice: 917 DRC markers over 8 rules, 18,104 router markers, 339 shorts, every well tapped. Top: not run | 8905ec0 |
+| Testbench | 12 runs pass on RTL and on both slice netlists; coverage 100% lines, 99.67% branches at the top, 99.46% and 97.10% in the slice; mutants pass at both levels | 8905ec0, ead6729 |
 
 Both levels are bigger than estimated. The slice holds a 64-entry vertex
 cache in two halves (so that a batch change costs no cycle), its
 two-multiplier area test and the depth wait queue, all in flip-flops; about a
-quarter of its cells are the 7,600 flops. The top's own logic is dominated by
+quarter of its cells are the 7,200 flops. The top's own logic is dominated by
 the hierarchical-Z buffer (lookup buffers, the four-by-eight crossbar, per-bank
 merge and write-back registers and compares) and the ring scoreboard (1,024
 kill bits with their 64-bit read window). No logic was found that serves no
@@ -66,21 +70,34 @@ and its commit message says which.
 
 ## Open items
 
-- The top has no clock tree, scan, routing or GDS yet; its slices are
-  provisional views.
-- The slice's detailed routing did not converge (11,247 violations after two
-  passes of 25 minutes, crowded beside the east pins), and its rows are not
-  filled, because the cell list leaves only even-width fillers and the placer
-  leaves odd gaps. Its layout is built from RTL f16eedf, before the queue
-  depth went to 10, so its `rtl` check fails too.
-- The slice-level mutant draw catches 70% of all and 55% of control mutants
-  (`runs/cull_slice_signoff.rst`); the top-level draws pass.
+- The slice's detailed routing does not converge on M2 to M5: five passes of
+  20 minutes went from 42,022 to 9,013 violations
+  (`runs/cull_slice_route_spread.rst`), so its sign-off layout stops after two
+  passes. Most markers lie at the lower half of the east pin edge and in the
+  bank column, where the banks' M4 pins sit 24 nm from their own supply bars.
+  The setup miss, the slews and the clock slews at TT follow from it.
+- The slice's `rtl` check finds 808 registers whose next state differs from
+  the RTL's. All of those it names are storage without a reset, and the bench
+  passes on both netlists, but the cause is not proved.
+- The top stops at global routing in this pass: setup reads -472 ps on
+  global-route parasitics before repair and -93.8 ps after it, against
+  -39.9 ps after the tree, which is not explained yet. Its detailed routing,
+  GDS, views, sign-off run, flat timing and the flushes and four-state run on
+  its final netlist all wait for it. Its flow reads the slice views of the
+  first sign-off run, whose outline and pins are the current slice's.
+- The flow's own session times the control clock's path at FF with the slow
+  corner's delays (`runs/cull_unit_cts.rst`), so its hold repair chases misses
+  of up to 84 ps on control-clock paths that one-corner timing does not show.
 - The top's global placement diverges in every run and reverts to a snapshot
   near 19% overflow, which detailed placement legalises
   (`runs/cull_unit_place.rst`). The cause is not found.
-- The top's static drop on VDD is 1.75% against its 1.5% share.
-- Flat timing across the levels, the four-state reset simulation and the
-  top's scan flush are not written yet.
+- The top's drop estimate (VDD 1.26%) takes the slices at 24.2 mW, where their
+  workload run gives 30.1 mW.
+- The control clock gate's enable register has no reset, so in four-state
+  simulation it is unknown until three cycles after reset; the control
+  domain's reset still reaches its registers, because Icarus counts a change
+  from 0 to unknown as a rising edge. A strict four-state simulator would
+  leave the control domain unknown.
 - Mutant survivors that no test from the ports can reach are listed in the
   CI log of the `mutants` check; each changes only timing that the
   interface leaves free, or guards against a race that the runs never produce
@@ -103,7 +120,7 @@ and its commit message says which.
 | `tb/`, `tests/` | Self-checking top-level testbench (twelve runs), case generator and generated cases |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts settings and the project's hooks (synthesis, floorplan, macros, pins, power grid, scan, clock tree, repair) |
-| `scripts/` | Cell list and its check, floorplan check, CI steps, layout picture |
+| `scripts/` | Cell list and its check, floorplan check, CI and sign-off steps, four-state reset run, flat timing, layout picture |
 | `signoff/` | Sign-off configurations, the specification's limits, pending misses |
 | `runs/` | Table of runs, a record of each run that decided something, layout pictures |
 
