@@ -94,5 +94,18 @@ Results
      - -84.0 ps (the same)
 
 Runs 1 and 2 used the top placed on the slice views of the first sign-off run
-without scan; runs 3 and 4 the scanned top (``cull_unit-scan``). Run 4 goes on
-to global routing.
+without scan; runs 3 and 4 the scanned top (``cull_unit-scan``). Run 4 went on
+to global routing, which routed without overflow (M3 at 64% of its derated
+tracks) but read -472 ps of setup before repair and -93.8 ps after it. Its
+worst endpoint, ``u_survivor_merge.surv_data[77]``, is already the worst
+after the tree (-17.1 ps): the order queue register that launches it is
+clocked at 503.8 ps and the merge register at 397.2 ps, behind clock gate
+``_66601_``, which sits about 100 ps ahead of the mean and which the step
+left alone, since it only moves late gates. A gate that comes out early
+needs delay in front of it; that is the next change to the step. The run
+was still repairing hold at global route when this pass ended, so it wrote
+no database.
+
+Moving a gate on its driver's arrival alone can overshoot, so the step now
+keeps a move only if the gate's registers land closer to the mean than
+before.

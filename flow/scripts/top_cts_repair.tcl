@@ -171,7 +171,8 @@ set port_net_for_gates [[$block findBTerm clk] getNet]
 # delay: the control clock's registers were 137 ps behind the core clock's
 # mean at FF. A gate whose registers' mean is more than 30 ps behind the top's
 # moves to the tree net, within 60 um, whose driver is closest to the gate's
-# own arrival less its lateness.
+# own arrival less its lateness, and stays there only if its registers then
+# land closer to the mean than before.
 proc gated_registers {net} {
   set registers {}
   set pending [list $net]
@@ -247,10 +248,20 @@ foreach inst [$block getInsts] {
     utl::info FLW 977 "[$inst getName] registers [format %.1f $late] ps late, no earlier net near it"
     continue
   }
+  set original_net [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $best
+  estimate_parasitics -placement
+  set moved_mean [expr {[tcl::mathop::+ {*}[lmap iterm $registers {pin_arrival $iterm}]] / [llength $registers]}]
+  if {abs($moved_mean - $top_mean) >= $late} {
+    $clock_pin disconnect
+    $clock_pin connect $original_net
+    estimate_parasitics -placement
+    utl::info FLW 977 "[$inst getName] registers [format %.1f $late] ps late, [format %.1f [expr {$moved_mean - $top_mean}]] ps on [$best getName], left in place"
+    continue
+  }
   incr moved_gates
-  utl::info FLW 978 "[$inst getName] registers [format %.1f $late] ps late, clock moved to [$best getName]"
+  utl::info FLW 978 "[$inst getName] registers [format %.1f $late] ps late, [format %.1f [expr {$moved_mean - $top_mean}]] ps on [$best getName]"
 }
 utl::info FLW 979 "$moved_gates clock gates moved to earlier tree nets"
 

@@ -81,7 +81,11 @@ and its commit message says which.
   passes on both netlists, but the cause is not proved.
 - The top stops at global routing in this pass: setup reads -472 ps on
   global-route parasitics before repair and -93.8 ps after it, against
-  -39.9 ps after the tree, which is not explained yet. Its detailed routing,
+  -39.9 ps after the tree. The worst endpoint both times is a survivor merge
+  output register whose clock gate the tree left about 100 ps ahead of the
+  registers' mean (397 against 504 ps at SS on the launching order queue
+  register); the tree step moves late gates up the tree but does not yet
+  delay early ones. Its detailed routing,
   GDS, views, sign-off run, flat timing and the flushes and four-state run on
   its final netlist all wait for it. Its flow reads the slice views of the
   first sign-off run, whose outline and pins are the current slice's.
