@@ -108,4 +108,10 @@ no database.
 
 Moving a gate on its driver's arrival alone can overshoot, so the step now
 keeps a move only if the gate's registers land closer to the mean than
-before.
+before. A tree run with that check (stopped after the step, before repair)
+moved 30 gates that were 35 to 64 ps late, and each group landed within
+11 ps of the mean::
+
+    [INFO FLW-0978] _66604_ registers 53.8 ps late, -6.4 ps on clknet_leaf_11_clk
+    [INFO FLW-0978] _66631_ registers 47.0 ps late, -11.0 ps on clknet_leaf_5_clk
+    [INFO FLW-0979] 30 clock gates moved to earlier tree nets
