@@ -12,7 +12,8 @@ cull_unit-scan: platform
 # netlist of the slice's views in Icarus, with cell models from the typical
 # Liberty. The check is seen to fail on a chain cut half way in the top.
 TOP_FLUSH_SLICE_NETLIST ?= $(SLICE_WORK)/views/cull_slice.v
-TOP_FLUSH = $(PYTHON) flow/cull_unit/scan_flush.py --netlist $(TOP_SCAN_RESULTS)/3_place_scan.v \
+TOP_FLUSH_NETLIST ?= $(TOP_SCAN_RESULTS)/3_place_scan.v
+TOP_FLUSH = $(PYTHON) flow/cull_unit/scan_flush.py --netlist $(TOP_FLUSH_NETLIST) \
     --chains $(TOP_SCAN_RESULTS)/scan_chains.txt \
     --slice-netlist $(TOP_FLUSH_SLICE_NETLIST) \
     --slice-chains $(SLICE_SCAN_RESULTS)/scan_chains.txt \
