@@ -45,7 +45,7 @@ the slice views of the first sign-off run.
 | Outline near 1.6:1, channels at most 12 um | 332.208 x 209.52 um (1.59); channels 2.16 um | fa5df0a |
 | Slice start utilization 52% | 51% after placement (61% after scan, tree and hold repair) | 1e141d7 (`runs/cull_slice_spread.rst`) |
 | Cells: 22,000 a slice and 16,000 at the top (estimate) | slice 31,534 after synthesis (+43%); top 37,286 to 38,160 (+133% to +139%) | 8905ec0; f894e4d |
-| Scan: full scan, 16 chains | slice: 7,208 flops on four chains, flush passes on the final netlist. Top: 6,795 flops and 20 lockup latches close the sixteen chains; their flush passed on a development build, not yet on final netlists | 8905ec0; 21a4dde, 4b35de8 |
+| Scan: full scan, 16 chains | slice: 7,208 flops on four chains, flush passes on the final netlist. Top: 6,795 flops and 20 lockup latches close the sixteen chains of 2,226 to 2,227 flops; the flush through all sixteen passes on the top's scanned placement with the routed slice's netlist (1,045 bits, no miss) | 8905ec0; 21a4dde, 4b35de8 |
 | DRC and LVS | slice: 917 DRC markers over 8 rules, 18,104 router markers, 339 shorts, every well tapped. Top: not run | 8905ec0 |
 | Testbench | 12 runs pass on RTL and on both slice netlists; coverage 100% lines, 99.67% branches at the top, 99.46% and 97.10% in the slice; mutants pass at both levels | 8905ec0, ead6729 |
 
