@@ -24,6 +24,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains, lockup latches and their buffers are added after placement"
 
+# Clock gates that synthesis infers
+# Synthesis puts a clock gate on each register group with a common enable
+# (eight registers or more) and ties its test enable to test_mode, which
+# opens the gate in test. The RTL's enables have no such input, so the
+# comparison holds test_mode at its functional value.
+[[inserted]]
+hold = { test_mode = 0 }
+ports = []
+stage = "synthesis"
+reason = "synthesis ties the test enable of every clock gate it infers to test_mode"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

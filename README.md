@@ -76,9 +76,12 @@ and its commit message says which.
   passes. Most markers lie at the lower half of the east pin edge and in the
   bank column, where the banks' M4 pins sit 24 nm from their own supply bars.
   The setup miss, the slews and the clock slews at TT follow from it.
-- The slice's `rtl` check finds 808 registers whose next state differs from
-  the RTL's. All of those it names are storage without a reset, and the bench
-  passes on both netlists, but the cause is not proved.
+- The slice's `rtl` check found 808 registers whose next state differed from
+  the RTL's: every one sits behind a clock gate that synthesis infers, whose
+  test enable synthesis ties to test_mode, an input the RTL's enables lack.
+  With test_mode held at its functional 0 as inserted logic (both levels'
+  configurations), the check passes on the second sign-off run's slice
+  netlist (`signoff run signoff/cull_slice.toml --only rtl`, 108 s).
 - The top stops at global routing in this pass: setup reads -472 ps on
   global-route parasitics before repair and -93.8 ps after it, against
   -39.9 ps after the tree. The worst endpoint both times is a survivor merge
