@@ -17,8 +17,14 @@ if {[llength $banks] != 4} {
 
 # The kit's banks have their pins on the west side, so MY turns them to face
 # the logic. They abut from the south edge of the core up, bank 0 at the top.
+# Each bank pin is a 24 nm square on M4 whose centre lies 60 + 144k nm above
+# the bank's lower edge, and the M4 tracks lie at 12 + 48n nm. From the
+# core's lower edge (1.08 um) every pin sat half a track off, so the router
+# reached them by jogs beside the bank's own supply bars (rectangle-only and
+# spacing markers on M4). The column starts on the next multiple of 48 nm,
+# which puts every pin on a track.
 set x [ord::dbu_to_microns [$core xMin]]
-set y [ord::dbu_to_microns [$core yMin]]
+set y [expr {0.048 * ceil([ord::dbu_to_microns [$core yMin]] / 0.048 - 1e-9)}]
 foreach name [lreverse $banks] {
   place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
   set height [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
