@@ -2,8 +2,12 @@
 
 # The functional constraints with both scan inputs left free, so that repair
 # also sees the shift paths between scan flops and mends their hold. Sign-off
-# holds them in each of its two modes.
-source [file join [file dirname [info script]] cull_unit_func.sdc]
+# holds them in each of its two modes. Every line that names the control clock
+# is left out (see the control clock below).
+set func_file [open [file join [file dirname [info script]] cull_unit_func.sdc]]
+set func_lines [split [read $func_file] "\n"]
+close $func_file
+eval [join [lsearch -all -inline -not -regexp $func_lines {ctl_clk|control_outside}] "\n"]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
@@ -14,11 +18,21 @@ unset_case_analysis [get_ports test_mode]
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
-# Control clock during the tree build
+# Control clock
 # With ctl_clk defined at the control clock gate's output, the tree builder
 # built the control domain as a clock of its own and put its registers 0.9 to
-# 1.8 ns behind the core clock's. Until the tree exists the gate is left to
-# the core clock's tree, and the generated clock is defined once it is built.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-  delete_generated_clock [get_clocks ctl_clk]
-}
+# 1.8 ns behind the core clock's. With it defined after the tree, the flow's
+# two-corner session gave the divided clock the slow corner's latency at the
+# fast corner too, and hold repair chased misses of up to -155 ps at the
+# control reset synchroniser that one-corner timing does not show (over 900
+# buffers in the tree step). The flow therefore never defines it (its lines
+# of the functional constraints are left out above): the core clock reaches
+# the control registers through the gate, so every path of the control
+# domain is timed in one 952 ps cycle instead of two, and each corner keeps
+# its own latency. The AXI ports keep their internal budget of 1,144 ps
+# (1,904 less 760) by delays of 760 - 952 = -192 ps against the core clock.
+# Sign-off times the divided clock in each corner on its own.
+set_input_delay {*}$core_outside -max -192 $axi_inputs
+set_input_delay {*}$core_outside -min 0 $axi_inputs
+set_output_delay {*}$core_outside -max -192 $axi_outputs
+set_output_delay {*}$core_outside -min 0 $axi_outputs

@@ -265,6 +265,50 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 979 "$moved_gates clock gates moved to earlier tree nets"
 
+# Early clock gates
+# A gate that the tree builder hung on a short branch brings its registers
+# early: the survivor merge's gate left its registers about 100 ps ahead of
+# the order queues that feed them, the worst setup endpoint at global route.
+# A gate whose registers' mean is more than 30 ps ahead of the top's gets
+# BUFx4 stages in front of its clock pin, one at a time, while they are
+# still more than 10 ps ahead, eight at most.
+set top_mean [top_register_mean]
+set delayed_gates 0
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match {ICG*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set clock_pin [$inst findITerm CLK]
+  if {$gated_net eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set registers [gated_registers $gated_net]
+  if {![llength $registers]} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap iterm $registers {pin_arrival $iterm}]] / [llength $registers]}]
+  set early [expr {$top_mean - $mean}]
+  if {$early < 30.0} {
+    continue
+  }
+  set first_early $early
+  set count 0
+  lassign [$inst getLocation] gate_x gate_y
+  while {$early > 10.0 && $count < 8} {
+    insert_stage BUFx4_ASAP7_75t_L [list $clock_pin] [$inst getName]_clock_delay_$count $gate_x $gate_y
+    estimate_parasitics -placement
+    set mean [expr {[tcl::mathop::+ {*}[lmap iterm $registers {pin_arrival $iterm}]] / [llength $registers]}]
+    set early [expr {$top_mean - $mean}]
+    incr count
+  }
+  incr delayed_gates
+  incr delay_buffers $count
+  utl::info FLW 980 "[$inst getName] registers [format %.1f $first_early] ps early, [format %.1f $early] ps after $count delay buffers"
+}
+utl::info FLW 981 "$delayed_gates early clock gates delayed by $delay_buffers buffers"
+
 set insertion [insertion_midpoint]
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
