@@ -91,10 +91,14 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Global route
-# Clock nets without non-default rules, and a second round of repair on the
-# routes that hold repair and legalising leave, as in the slice.
+# Clock nets without non-default rules. The flow's repair round is replaced
+# by one that reports each corner and reroutes once (top_grt_repair.tcl):
+# each reroute of the top took about 20 minutes.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/slice_grt.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_repair_again.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_repair.tcl
+# The flow's metric reports take minutes a stage at the top; sign-off judges.
+export SKIP_REPORT_METRICS = 1
 
 # Detailed route
 # Two passes, as on the slice, whose router did not converge in five passes of

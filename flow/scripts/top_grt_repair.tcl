@@ -1,0 +1,49 @@
+# Repair on the top's global routes, with one reroute
+
+# The flow's own round at global route rerouted the top three times (after
+# slew repair, after timing repair, after the second round), at about 20
+# minutes each, since global routing of the top needs 20 to 27 rounds to
+# clear its overflow. It also repaired hold without saying at which corner a
+# path failed, and chased 2,070 endpoints at -194 ps where one-corner timing
+# of the same tree at FF read -19 ps at global route. The flow's round is
+# skipped (SKIP_INCREMENTAL_REPAIR); this one reports each corner, repairs
+# slews, setup and then hold, and reroutes once.
+proc corner_report {title} {
+  puts "== $title"
+  foreach corner {slow fast} {
+    foreach kind {max min} {
+      set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1]
+      if {[llength $paths]} {
+        set path [lindex $paths 0]
+        puts [format "%s %s worst %.1f ps at %s" $corner $kind [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]]]
+      } else {
+        puts "$corner $kind: no path"
+      }
+    }
+  }
+  report_tns
+}
+
+estimate_parasitics -global_routing
+corner_report "before repair"
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner slow -format full_clock_expanded -digits 1
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
+
+global_route -start_incremental
+repair_design_helper
+estimate_parasitics -global_routing
+corner_report "after slew repair"
+repair_timing_helper -setup
+corner_report "after setup repair"
+repair_timing_helper -hold
+corner_report "after hold repair"
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_top_repair.rpt
+
+estimate_parasitics -global_routing
+corner_report "after the reroute"
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+write_guides $::env(RESULTS_DIR)/route.guide
