@@ -92,6 +92,10 @@ Results
      - as 3, late gates moved up the tree
      - -39.9 ps
      - -84.0 ps (the same)
+   * - 5
+     - as 4, moves kept only if they help, early gates delayed, no ctl_clk in the flow
+     - -19.2 ps
+     - +5.9 ps (5,052 hold buffers)
 
 Runs 1 and 2 used the top placed on the slice views of the first sign-off run
 without scan; runs 3 and 4 the scanned top (``cull_unit-scan``). Run 4 went on
@@ -115,3 +119,35 @@ moved 30 gates that were 35 to 64 ps late, and each group landed within
     [INFO FLW-0978] _66604_ registers 53.8 ps late, -6.4 ps on clknet_leaf_11_clk
     [INFO FLW-0978] _66631_ registers 47.0 ps late, -11.0 ps on clknet_leaf_5_clk
     [INFO FLW-0979] 30 clock gates moved to earlier tree nets
+
+Run 5
+-----
+
+Commit d36c061, slice views of the second sign-off run (insertion midpoint
+242.7 ps at SS), flow log ``4_1_cts.log`` of the variant scan. Two changes:
+
+- Early gates. A gate whose registers' mean is more than 30 ps ahead of the
+  top's gets BUFx4 stages in front of its clock pin while they are still more
+  than 10 ps ahead. 14 gates took 22 buffers, among them the survivor merge's
+  ``_66601_`` (38.8 ps early, -14.5 ps after two) and the control clock gate
+  (46.8 ps early, -5.8 ps after two)::
+
+    [INFO FLW-0980] _66601_ registers 38.8 ps early, -14.5 ps after 2 delay buffers
+    [INFO FLW-0980] u_control_clock.u_gate.u_icg registers 46.8 ps early, -5.8 ps after 2 delay buffers
+    [INFO FLW-0981] 14 early clock gates delayed by 22 buffers
+
+- Control clock. With ctl_clk defined again after the tree, the hold repair
+  of a first try of this run chased -155 ps at ``u_ctl_reset.stage1`` and had
+  put in over 900 buffers when it was stopped: the two-corner session gives
+  the divided clock the slow latency at FF (see above). The flow constraints
+  now never define ctl_clk; the core clock reaches the control registers
+  through the gate, every control path is timed in one 952 ps cycle, and the
+  AXI ports keep their 1,144 ps internal budget by delays of -192 ps.
+
+The trunks and root delay came out as in run 4 (top registers at 499.3 ps
+after three root delay buffers, slices' registers near 502.5 to 507.9 ps).
+Setup after repair is -19.2 ps (TNS -100.3 ps), hold +5.9 ps. Hold repair
+started from 3,322 endpoints (worst -70.7 ps at a ring input capture register,
+TNS -19,374 ps, most of it the 10 ps margin on scan shift paths) and put in
+5,052 hold buffers, about a fifth of the top's cells. The step took 25.5
+minutes on eight threads.
