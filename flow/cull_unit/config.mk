@@ -95,6 +95,10 @@ export TNS_END_PERCENT = 100
 # by one that reports each corner and reroutes once (top_grt_repair.tcl):
 # each reroute of the top took about 20 minutes.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/slice_grt.tcl
+# At the platform's adjustment of 0.25 the top's global route ended with 8
+# overflows on M5 to M7 after its 30 rounds: 0.20, and up to 50 rounds.
+export GRT_LAYER_ADJUSTMENT = 0.20
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_repair.tcl
 # The flow's metric reports take minutes a stage at the top; sign-off judges.

@@ -12,3 +12,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 951 "non-default rules taken off $cleared clock nets"
+
+# The top takes a smaller adjustment than the platform's 0.25
+# (GRT_LAYER_ADJUSTMENT): at 0.25 its global route ended with 8 overflows on
+# M5 to M7 after 30 rounds once the tree's 5,052 hold buffers were in.
+if {[info exists ::env(GRT_LAYER_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+  utl::info FLW 952 "layer adjustment $::env(GRT_LAYER_ADJUSTMENT) on $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+}
