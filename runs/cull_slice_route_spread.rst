@@ -69,5 +69,11 @@ to 494. The field above the held one took the crowding: 4,304 of the 10,556
 markers lie at x from 85 um and y 47 to 90 um, beside the rest of the pins,
 and most of the others are spread over the core between x 30 and 60 um. The
 final report gives -32.4 ps of setup (against -55.1 ps). The slice's views
-and its third sign-off run come from this build. The next build holds the
-field along the whole pin span (to y 90 um).
+and its third sign-off run come from this build. A fourth build held the
+field along the whole pin span (x from 85 um, y up to 90 um, at 50%). Its
+placement, tree and first global route went through (46.2% of the derated
+tracks, no overflow), but the reroute after timing repair at global route,
+one minute in the third build, had not ended after 45 minutes on a loaded
+machine, and the build was stopped. The field is back to y 47 um; spreading
+the rest of the east field needs another way (moving logic west, or fewer
+tracks claimed beside the pins), which is open.

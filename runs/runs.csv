@@ -18,3 +18,4 @@ cull_unit_grt,cull_unit,grt,ab6fccb,-93.8,,,0,,,"global route without overflow (
 cull_unit_cts5,cull_unit,cts,d36c061,-19.2,-100.3,5.9,,,,"early gates delayed (14 gates, 22 buffers), no ctl_clk in the flow; 5,052 hold buffers at a 10 ps margin"
 cull_slice_r3,cull_slice,route,04cab0d,-32.4,-468.3,,0,10556,,"banks on M4 tracks, east field at 50% to y 47 um; router 30,952 -> 10,556 in two passes (51 min, six threads)"
 cull_unit_grt5,cull_unit,grt,e61bf9b,-57.4,-498.0,-15.2,0,,,"adjustment 0.20 (0.25 ended with 8 overflows); met after repair, lost in legalising and the one reroute"
+cull_slice_r4,cull_slice,grt,e61bf9b,,,,0,,,"east field at 50% to y 90 um: first global route 46.2% without overflow, reroute after repair stalled over 45 min; stopped, field back to y 47 um"

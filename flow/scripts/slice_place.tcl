@@ -38,19 +38,19 @@ create_blockage -region [list $x_low [ord::dbu_to_microns $south] $x_high [ord::
   -max_density $strip_density
 utl::info FLW 922 "hold-buffer strip from x [format %.2f $x_low] to [format %.2f $x_high] um at $strip_density%"
 
-# Room for routing at the east pins
+# Room for routing at the southern east pins
 # In the second sign-off run, 11,000 of the 18,473 markers left after two
 # router passes lay in the field from x 85 um to the east edge and from y 5 to
 # 45 um, where the index FIFO, the depth wait queue and their gated clock
 # trees filled 73.5% of the area (cells without fill) beside the index,
-# record and hierarchical-Z pins. Held at 50% up to y 47 um, that field came
-# out with few markers, and 4,304 of the 10,556 left after two passes lay just
-# above it (x from 85 um, y 47 to 90 um), beside the rest of the pins. The
-# field now runs along the whole pin span, to y 90 um, and is kept at
-# SLICE_EAST_DENSITY % during global placement, so that the trees and repair
-# that follow leave the router room there.
+# record and hierarchical-Z pins. That field is kept at SLICE_EAST_DENSITY %
+# during global placement, so that the trees and repair that follow leave
+# the router room there; the third build then had few markers in it. A build
+# that held the field along the whole pin span (to y 90 um) stalled in the
+# reroute after timing repair at global route (over 45 minutes, against one
+# minute), and was stopped.
 set east_density [expr {[info exists ::env(SLICE_EAST_DENSITY)] ? $::env(SLICE_EAST_DENSITY) : 50}]
 set core [$block getCoreArea]
-set east_box [list 85.0 [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core xMax]] 90.0]
+set east_box [list 85.0 [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core xMax]] 47.0]
 create_blockage -region $east_box -max_density $east_density
-utl::info FLW 924 "field at the east pins [join $east_box { }] um at $east_density%"
+utl::info FLW 924 "field at the southern east pins [join $east_box { }] um at $east_density%"
