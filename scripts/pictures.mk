@@ -20,3 +20,8 @@ picture-unit-place:
 
 picture-slice-place:
 	$(call layout_picture,$(SLICE_RESULTS)/3_place.odb,runs/cull_slice_place.png,)
+
+# The routed top, slices drawn from their abstract
+.PHONY: picture-unit-final
+picture-unit-final:
+	$(call layout_picture,$(TOP_SCAN_RESULTS)/6_final.odb,runs/cull_unit_layout.png,$(abspath $(TOP_SLICE_VIEWS))/cull_slice.lef)
