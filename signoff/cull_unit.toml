@@ -1,6 +1,11 @@
 include = "signoff/cull_unit.limits.toml"
 design = "design.json"
 
+# The top's layout is 2.7 times the slice's with four slices' GDS inside, and
+# its unfinished routing leaves many markers: every tool gets three times its
+# time-out.
+patience = 3
+
 # Slice views: the routed partition's abstract and timing views, one corner a
 # session. Before they exist, -D slice_views=build/cull_unit/slice_views names
 # the top's provisional ones (budget timing, the partition's floorplan outline).
@@ -39,6 +44,21 @@ reason = "synthesis ties the test enable of every clock gate it infers to test_m
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) of the scan chains, open while the clock is low, where a chain changes clock branch"
+
+# The control registers answer every access OKAY, take word addresses, hold
+# at most six bits and are written whole (byte strobe 0 alone); the RTL
+# gathers the unread bits in control_regs' unused_bits.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite access is answered OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+         "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]",
+         "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "word addresses, registers of at most six bits written whole: address bits 1:0, data bits 31:6 and byte strobes 3:1 are not read"
 
 [[macro]]
 name = "fakeram_256x64"

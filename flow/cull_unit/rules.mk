@@ -127,3 +127,8 @@ cull_unit-late:
 	$(MAKE) cull_unit-grt
 	$(MAKE) cull_unit-route
 	$(MAKE) cull_unit-final
+
+# Picture of the top's GDS for the records (the slices are empty cells there)
+.PHONY: cull_unit-image
+cull_unit-image:
+	klayout -zz -r flow/cull_slice/layout_image.py -rd gds=$(TOP_SCAN_RESULTS)/6_final.gds -rd png=runs/cull_unit_routed.png
