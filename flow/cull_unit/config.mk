@@ -20,7 +20,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(SLICE_VIEWS)/cull_slice_slow.lib
-export GDS_ALLOW_EMPTY = fake.*|cull_slice
+# The slices' layout goes into the top's GDS; the kit's memories have none.
+SLICE_GDS ?= $(TOP_ROOT)/build/cull_slice/results/asap7/cull_slice/scan/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # Corners
 # The memories have one typical view, read at both corners and derated in the

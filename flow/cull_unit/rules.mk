@@ -121,6 +121,11 @@ cull_unit-route: platform
 cull_unit-final: platform
 	$(TOP_LATE) do-finish do-gds
 
+# The GDS alone, merged again (the slices' layout goes in by ADDITIONAL_GDS)
+.PHONY: cull_unit-gds
+cull_unit-gds: platform
+	$(TOP_LATE) do-gds
+
 cull_unit-late:
 	$(MAKE) cull_unit-scan
 	$(MAKE) cull_unit-cts
