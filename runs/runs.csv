@@ -19,3 +19,6 @@ cull_unit_cts5,cull_unit,cts,d36c061,-19.2,-100.3,5.9,,,,"early gates delayed (1
 cull_slice_r3,cull_slice,route,04cab0d,-32.4,-468.3,,0,10556,,"banks on M4 tracks, east field at 50% to y 47 um; router 30,952 -> 10,556 in two passes (51 min, six threads)"
 cull_unit_grt5,cull_unit,grt,e61bf9b,-57.4,-498.0,-15.2,0,,,"adjustment 0.20 (0.25 ended with 8 overflows); met after repair, lost in legalising and the one reroute"
 cull_slice_r4,cull_slice,grt,e61bf9b,,,,0,,,"east field at 50% to y 90 um: first global route 46.2% without overflow, reroute after repair stalled over 45 min; stopped, field back to y 47 um"
+cull_slice_signoff3,cull_slice,signoff,04cab0d,-32.4,-463,2.3,0,990,6000,"sign-off FAIL, 21 pass (rtl now passes); router markers 10,065, LVS shorts 347; hold met; power 30.0 mW, ir 0.28%"
+cull_unit_route5,cull_unit,route,e61bf9b,,,,,7019,,"two detailed routing passes: 29,239 -> 7,019 violations in 81 minutes on eight threads"
+cull_unit_signoff1,cull_unit,signoff,45ea0f1,-91.4,-6724,-25.5,0,524,6359,"first top sign-off: FAIL, 9 pass; gatesim fails on synthesized and final netlists (ring scoreboard kill_credit); GDS without the slices' layout"
