@@ -149,5 +149,5 @@ after three root delay buffers, slices' registers near 502.5 to 507.9 ps).
 Setup after repair is -19.2 ps (TNS -100.3 ps), hold +5.9 ps. Hold repair
 started from 3,322 endpoints (worst -70.7 ps at a ring input capture register,
 TNS -19,374 ps, most of it the 10 ps margin on scan shift paths) and put in
-5,052 hold buffers, about a fifth of the top's cells. The step took 25.5
+5,052 hold buffers, about a ninth of the 46,324 cells that the top placed in the end. The step took 25.5
 minutes on eight threads.

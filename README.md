@@ -11,43 +11,47 @@ times. Only the yield-approved cell list is used.
 
 ![cull_slice routed](runs/cull_slice_layout.png)
 
-The picture is the slice as routed and filled for its second sign-off run:
+The picture is the slice as routed and filled for its third sign-off run:
 the four position banks in the west column, the logic spread over the core,
-and the pins on the east edge, which faces the top's spine. The top's
-placement is in `runs/cull_unit_place.png`.
+and the pins on the east edge, which faces the top's spine. The routed top is
+in `runs/cull_unit_layout.png` (cells, memories and the slices' outlines) and
+`runs/cull_unit_routed.png` (its GDS as the first top sign-off run read it,
+with the slices empty).
 
-**The design is not signed off.** The slice has been built from the frozen
-RTL to GDS, and its second full sign-off run fails, mainly because detailed
-routing does not converge on its four routing layers. The top has been
-scanned (sixteen chains) and has its clock tree; its global route was still
-repairing timing when this pass ended, so the top has no detailed routing,
-GDS or sign-off run yet. Every miss is listed in `signoff/pending` and below.
+**The design is not signed off.** Both levels have been built from the
+frozen RTL to GDS and have had a full sign-off run: the slice's third
+(`runs/cull_slice_signoff3.rst`: FAIL, 21 checks pass) and the top's first
+(`runs/cull_unit_signoff1.rst`: FAIL, 9 checks pass). The slice fails on its
+unfinished detailed routing (two passes; it does not converge on M2 to M5).
+The top's synthesized netlist does not behave as its RTL in simulation
+(every gate-level run stalls; the first difference is the ring scoreboard's
+kill credit), and its routing, setup and hold are not closed. Every miss is
+listed in `signoff/pending` and below.
 
 ## Targets and results
 
 Measured figures name the run (commit) that made them; `runs/runs.csv` has
 the table of runs and `runs/*.rst` the records. Sign-off figures are
 `signoff run`'s. Flow figures come from the flow's own session (both corners
-at once, estimated parasitics) and are estimates; the top's flow figures use
-the slice views of the first sign-off run.
+at once, estimated parasitics) and are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS, 952 ps with 30 ps uncertainty and 5% OCV | slice -55.1 ps in sign-off on 9 of 14,874 endpoints (TNS -153 ps), the detours of its capped routing; +0.9 ps at global route. Top -39.9 ps after its clock tree, -93.8 ps after repair at global route | slice 8905ec0 (`runs/cull_slice_signoff2.rst`); top ab6fccb (`runs/cull_unit_cts.rst`) |
-| Hold at FF, 8 ps uncertainty | slice +3.2 ps in sign-off (met at every corner in both modes). Top -84.0 ps after its tree, on control-clock paths that the flow's two-corner session times with slow delays | 8905ec0; ab6fccb |
-| Sign-off (`signoff run`, both levels, every check) | slice: SIGNOFF FAIL, 19 checks passed; failed routing, drc, lvs, slack, open rtl, clocks, electrical. Top: not run | 8905ec0 (`runs/cull_slice_signoff2.rst`) |
+| Setup at SS, 952 ps with 30 ps uncertainty and 5% OCV | slice -32.4 ps in sign-off on 26 of 14,874 endpoints (TNS -463 ps), the detours of its two-pass routing; +0.6 ps at global route. Top -91.4 ps in sign-off (scan_in[13] into slice 3; 326 endpoints, TNS -6.72 ns), met after repair at global route and lost in legalising and routing; flat timing of both final netlists -195.1 ps at the same input, -73.7 ps inside the top, -32.4 ps inside a slice | slice 04cab0d (`runs/cull_slice_signoff3.rst`); top e61bf9b (`runs/cull_unit_signoff1.rst`) |
+| Hold at FF, 8 ps uncertainty | slice +2.3 ps in sign-off (met at every corner in both modes). Top -25.5 ps at position input registers (28 endpoints); flat timing -16.8 ps | 04cab0d; e61bf9b |
+| Sign-off (`signoff run`, both levels, every check) | slice: SIGNOFF FAIL, 21 checks passed; failed routing, drc; open lvs, slack, clocks, electrical, record. Top: SIGNOFF FAIL, 9 checks passed; open gatesim, rtl, routing, drc, lvs, slack, clocks, electrical, power, ir, levels, record; failed constrained and stale pending rows | 04cab0d (`runs/cull_slice_signoff3.rst`); e61bf9b (`runs/cull_unit_signoff1.rst`) |
 | Four triangles tested a cycle, half culled (`bench_min_tested_per_cycle` at least 4.0) | 4.000 | bench `workload`, 53d041b |
 | Two a cycle with nothing culled (at least 2.0) | 2.169 | bench `nocull`, 53d041b |
 | Latency at most 24 cycles | 19 | bench `latency`, 53d041b |
 | Random index triples, lookup-bound workload (no bound) | 3.877, 3.336 | bench `random`, `hiz`, 53d041b |
-| Static drop 2% per rail: 0.5% slice, 1.5% top | slice 0.28% in sign-off at the workload's 30.1 mW. Top VDD 1.26%, VSS 0.99% (grid-only estimate at placement, slices at 24.2 mW) | 8905ec0; 1524b20 (`runs/cull_unit_grid.rst`) |
-| Zero withdrawn cells, SLVT at most 32% | slice 0 and 0.3% of logic on the final database and netlist; top 0 and 0% on a scanned placement of its development build | 8905ec0; 21a4dde |
+| Static drop 2% per rail: 0.5% slice, 1.5% top | slice 0.28% in sign-off at the workload's 30.0 mW. Top: not measured in sign-off (the workload fails on its netlist); VDD 1.26%, VSS 0.99% in a grid-only estimate at placement, slices at 24.2 mW | 04cab0d; 1524b20 (`runs/cull_unit_grid.rst`) |
+| Zero withdrawn cells, SLVT at most 32% | slice 0 and 0.3% of logic, top 0 and 1.0% of logic, each on its final database and netlist | 04cab0d; e61bf9b |
 | Outline near 1.6:1, channels at most 12 um | 332.208 x 209.52 um (1.59); channels 2.16 um | fa5df0a |
 | Slice start utilization 52% | 51% after placement (61% after scan, tree and hold repair) | 1e141d7 (`runs/cull_slice_spread.rst`) |
-| Cells: 22,000 a slice and 16,000 at the top (estimate) | slice 31,534 after synthesis (+43%); top 37,286 to 38,160 (+133% to +139%) | 8905ec0; f894e4d |
-| Scan: full scan, 16 chains | slice: 7,208 flops on four chains, flush passes on the final netlist. Top: 6,795 flops and 20 lockup latches close the sixteen chains of 2,226 to 2,227 flops; the flush through all sixteen passes on the top's scanned placement with the routed slice's netlist (1,045 bits, no miss) | 8905ec0; 21a4dde, 4b35de8 |
-| DRC and LVS | slice: 917 DRC markers over 8 rules, 18,104 router markers, 339 shorts, every well tapped. Top: not run | 8905ec0 |
-| Testbench | 12 runs pass on RTL and on both slice netlists; coverage 100% lines, 99.67% branches at the top, 99.46% and 97.10% in the slice; mutants pass at both levels | 8905ec0, ead6729 |
+| Cells: 22,000 a slice and 16,000 at the top (estimate) | slice 31,534 after synthesis (+43%), 38,630 placed; top 38,208 after synthesis (+139%), 46,324 placed (5,052 of them hold buffers from the tree step); 150,072 placed cells at all levels | 04cab0d; e61bf9b |
+| Scan: full scan, 16 chains | slice: 7,208 flops on four chains, flush passes on the final netlist. Top: 6,795 flops and 20 lockup latches close the sixteen chains of 2,226 to 2,227 flops; the flush through all sixteen passes on the final netlists of both levels (1,045 bits, no miss) | 04cab0d; e61bf9b |
+| DRC and LVS | slice: 990 DRC markers over 8 rules, 10,065 router markers, 347 shorts. Top: 524 DRC markers on its own shapes and 6,805 router markers, 847 shorts; LVS not traced, since the GDS of its sign-off run held the slices as empty cells | 04cab0d; e61bf9b |
+| Testbench | 12 runs pass on RTL and on both slice netlists, and fail on both top netlists (gatesim, see open items); coverage 100% lines, 99.67% branches at the top, 100% and 100% in the slice; mutants pass at both levels | 04cab0d, e61bf9b |
 
 Both levels are bigger than estimated. The slice holds a 64-entry vertex
 cache in two halves (so that a batch change costs no cycle), its
@@ -70,36 +74,49 @@ and its commit message says which.
 
 ## Open items
 
-- The slice's detailed routing does not converge on M2 to M5: five passes of
-  20 minutes went from 42,022 to 9,013 violations
-  (`runs/cull_slice_route_spread.rst`), so its sign-off layout stops after two
-  passes. Most markers lie at the lower half of the east pin edge and in the
-  bank column, where the banks' M4 pins sit 24 nm from their own supply bars.
-  The setup miss, the slews and the clock slews at TT follow from it.
-- The slice's `rtl` check found 808 registers whose next state differed from
-  the RTL's: every one sits behind a clock gate that synthesis infers, whose
-  test enable synthesis ties to test_mode, an input the RTL's enables lack.
-  With test_mode held at its functional 0 as inserted logic (both levels'
-  configurations), the check passes on the second sign-off run's slice
-  netlist (`signoff run signoff/cull_slice.toml --only rtl`, 108 s).
-- The top stops at global routing in this pass: setup reads -472 ps on
-  global-route parasitics before repair and -93.8 ps after it, against
-  -39.9 ps after the tree. The worst endpoint both times is a survivor merge
-  output register whose clock gate the tree left about 100 ps ahead of the
-  registers' mean (397 against 504 ps at SS on the launching order queue
-  register); the tree step moves late gates up the tree but does not yet
-  delay early ones. Its detailed routing,
-  GDS, views, sign-off run, flat timing and the flushes and four-state run on
-  its final netlist all wait for it. Its flow reads the slice views of the
-  first sign-off run, whose outline and pins are the current slice's.
-- The flow's own session times the control clock's path at FF with the slow
-  corner's delays (`runs/cull_unit_cts.rst`), so its hold repair chases misses
-  of up to 84 ps on control-clock paths that one-corner timing does not show.
+- The top's netlist does not behave as its RTL. gatesim fails all twelve
+  runs on the synthesized and on the final netlist, from every start, and
+  the rtl check finds 2,702 registers differing (`runs/cull_unit_signoff1.rst`).
+  Probing the slices' ports in both simulations of the workload, the first
+  difference is at cycle 457: the ring scoreboard's `kill_credit` to slice 0
+  stays low in the netlist. The synthesized netlist holds five `turn` flops
+  and four `held_valid` flops named as two words of two bits, where the RTL
+  has a 4-bit `turn` and a four-entry array written by four ports with a
+  reset in one process. A reading of that arbitration by the synthesis
+  front end or its memory passes is suspected, not proved; a bounded check
+  of the scoreboard alone did not finish in 15 minutes. The fix needs the top
+  built again from synthesis, and power and drop of the routed top wait for
+  it.
+- The top's timing is not closed: setup -91.4 ps (scan inputs into slice 3,
+  then order queue to clock gate enables) and hold -25.5 ps at position
+  inputs in sign-off; flat timing of both final netlists reads -195.1 ps and
+  -16.8 ps. Setup and hold were met after repair at global route and lost in
+  legalising, the reroute and detailed routing; no repair ran on the routed
+  database (the ECO stage is not written yet). Slews (213 pins at SS), clock
+  slew at TT (9 pins) and port skew (9 registers) follow the same routes.
+- Detailed routing converges at neither level. The slice's two passes leave
+  10,556 violations (`runs/cull_slice_route_spread.rst`): the bank pins are
+  now on their tracks, and most markers lie beside the east pins above the
+  field held at 50% in placement. Holding that field along the whole pin
+  span stalled global routing's reroute. The top's two passes leave 7,019.
+  The sign-off layouts stop after two passes; their DRC, LVS shorts and
+  router markers come from it.
+- The GDS that the top's sign-off run read held the slices as empty cells,
+  so LVS stopped at the cell comparison and DRC judged only the top's own
+  shapes. The flow now merges the slices' GDS into the top's; DRC and LVS of
+  the merged GDS are in `runs/cull_unit_signoff1.rst` where they finished.
+- The slices' constant `zreq_tag[4]` has no arc in their timing view, so 16
+  hierarchical-Z tag registers at the top are unconstrained.
+- The tree step at the top leaves 5,052 hold buffers at a 10 ps margin, about
+  a ninth of its cells; most of the misses it mends are the margin on scan
+  shift paths.
+- The flow's two-corner session gave the divided control clock the slow
+  corner's latency at FF; the flow now never defines that clock and times the
+  control domain in one core cycle (`constraints/cull_unit_flow.sdc`).
+  Sign-off times it as a divided clock in each corner.
 - The top's global placement diverges in every run and reverts to a snapshot
   near 19% overflow, which detailed placement legalises
   (`runs/cull_unit_place.rst`). The cause is not found.
-- The top's drop estimate (VDD 1.26%) takes the slices at 24.2 mW, where their
-  workload run gives 30.1 mW.
 - The control clock gate's enable register has no reset, so in four-state
   simulation it is unknown until three cycles after reset; the control
   domain's reset still reaches its registers, because Icarus counts a change
@@ -116,6 +133,9 @@ and its commit message says which.
   (the core takes a request faster than the AXI4-Lite round trip).
 - The queue depth of 10 lowers the rates of the unbounded random and
   lookup-bound runs from 4.0 to 3.88 and 3.34 (`runs/queue_depth.rst`).
+- The slice builds of this pass ran on six threads and the top's on eight;
+  `make signoff` runs both on eight, and the router's result depends on the
+  thread count.
 
 ## What is here
 
@@ -147,6 +167,7 @@ Python 3. `make model` also needs the Debian package `rumur`.
 | `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run` at each level, the cell-list checks on the final databases, the hand-off views, and the project's own checks (scan flushes, four-state reset on the netlists, flat timing at SS and FF). Hours on eight threads; the last line counts the steps that failed |
 | `make slice-place`, `make slice-late`, `make slice-views` | The slice through placement, from scan insertion to GDS, and its views for the top (one corner a session) |
 | `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS; `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
+| `make cull_unit-gds`, `make cull_unit-image`, `make picture-unit-final` | The top's GDS merged again with the slices' layout, and the pictures of the routed top under `runs/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels under `build/handoff` |
 | `make slice-scan-flush`, `make cull_unit-scan-flush` | A shift through every chain of the slice, and through all sixteen chains of the top with the slices inside (Icarus, typical cells); each has a `-selftest` that cuts a chain |
 | `make four-state-reset`, `make four-state-reset-gates` | The four-state reset run in Icarus on the RTL and on the netlists; `four-state-reset-selftest` removes a reset |
