@@ -60,8 +60,12 @@ Failures by class
   the scoreboard's ``turn`` register differs, every slice's ``kill_credit``
   differs, and the synthesized netlist holds five ``turn`` flops and four
   ``held_valid`` flops named as a 2x2 array, where the RTL has a 4-bit
-  ``turn`` and a four-entry array. The synthesis front end's reading of the
-  scoreboard's arbitration is suspected; the cause is not proved. power and
+  ``turn`` and a four-entry array. The scoreboard alone, synthesized by
+  Yosys from the same front end (generic synthesis, and the flow's sequence
+  with clock gate inference), matched its RTL over 3,000 cycles of random
+  inputs in Icarus (an ad hoc comparison, not kept in the repository), so
+  the difference arises in the top's flat synthesis or mapping; the cause is
+  not proved. power and
   ir need the workload on the final netlist and did not run.
 - Timing. Setup was met after repair at global route and lost in
   legalising, the reroute and detailed routing; nothing repaired the routed

@@ -82,11 +82,14 @@ and its commit message says which.
   stays low in the netlist. The synthesized netlist holds five `turn` flops
   and four `held_valid` flops named as two words of two bits, where the RTL
   has a 4-bit `turn` and a four-entry array written by four ports with a
-  reset in one process. A reading of that arbitration by the synthesis
-  front end or its memory passes is suspected, not proved; a bounded check
-  of the scoreboard alone did not finish in 15 minutes. The fix needs the top
-  built again from synthesis, and power and drop of the routed top wait for
-  it.
+  reset in one process. The scoreboard alone, synthesized by Yosys from
+  the same front end (generic synthesis, and the flow's sequence with clock
+  gate inference), matched its RTL over 3,000 cycles of random inputs in
+  Icarus (an ad hoc comparison, not kept in the repository), and a bounded
+  check of it did not finish in 15 minutes. So the difference arises in the
+  top's flat synthesis or mapping, not in the module's reading; the cause is
+  not proved. The fix needs the top built again from synthesis, and power
+  and drop of the routed top wait for it.
 - The top's timing is not closed: setup -91.4 ps (scan inputs into slice 3,
   then order queue to clock gate enables) and hold -25.5 ps at position
   inputs in sign-off; flat timing of both final netlists reads -195.1 ps and
