@@ -93,3 +93,16 @@ Own checks on this layout
   no miss (Icarus, 24 minutes): PASS.
 - Four-state reset on the final netlists: 11 control outputs known in each
   of 256 cycles after reset: PASS.
+
+The merged GDS
+--------------
+
+After this run the top's GDS was merged again with the slices' layout
+(``make cull_unit-gds``, 30 seconds, 152 MB), and
+``signoff run signoff/cull_unit.toml --only lvs,drc,structure,crossings``
+ran on it with an output folder of its own. structure and crossings passed
+but for the stale pending rows (the new [[allow]] and [[crossing]] entries
+hold). The kernel then killed the run for memory (its process at 41.8 GB
+resident; the machine has 47 GB, and a CI rehearsal ran beside it) after 140
+of the deck's 143 windows, before LVS started. DRC and LVS of the merged top
+have no result; the next run gives them the machine alone.

@@ -106,8 +106,12 @@ and its commit message says which.
   router markers come from it.
 - The GDS that the top's sign-off run read held the slices as empty cells,
   so LVS stopped at the cell comparison and DRC judged only the top's own
-  shapes. The flow now merges the slices' GDS into the top's; DRC and LVS of
-  the merged GDS are in `runs/cull_unit_signoff1.rst` where they finished.
+  shapes. The flow now merges the slices' GDS into the top's (152 MB). A
+  run of `signoff run --only lvs,drc,structure,crossings` on the merged GDS
+  passed structure and crossings with the new entries, but the kernel killed
+  it for memory (41.8 GB resident, on a 47 GB machine with a CI run beside
+  it) after 140 of the deck's 143 windows and before LVS; DRC and LVS of the
+  merged top have no result yet and are to be run with nothing beside them.
 - The slices' constant `zreq_tag[4]` has no arc in their timing view, so 16
   hierarchical-Z tag registers at the top are unconstrained.
 - The tree step at the top leaves 5,052 hold buffers at a 10 ps margin, about
