@@ -77,8 +77,9 @@ and its commit message says which.
 - The top's netlist does not behave as its RTL. gatesim fails all twelve
   runs on the synthesized and on the final netlist, from every start, and
   the rtl check finds 2,702 registers differing (`runs/cull_unit_signoff1.rst`).
-  Probing the slices' ports in both simulations of the workload, the first
-  difference is at cycle 457: the ring scoreboard's `kill_credit` to slice 0
+  Probing the slices' ports in both simulations of the workload (an ad hoc
+  probe bound into signoff's own builds, not kept), the first difference is
+  at cycle 457: the ring scoreboard's `kill_credit` to slice 0
   stays low in the netlist. The synthesized netlist holds five `turn` flops
   and four `held_valid` flops named as two words of two bits, where the RTL
   has a 4-bit `turn` and a four-entry array written by four ports with a
