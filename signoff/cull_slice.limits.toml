@@ -34,3 +34,9 @@ top_supply_layer = "M5"
 [power]
 corner = "SS"
 macro_mw.fakeram7_128x64 = 2.5
+
+# Outline: the slice starts at 52% utilization of its core, with four rows
+# of margin all round (12,653 um2 at the synthesized area of the frozen RTL)
+[[goal]]
+figure = "die_area_um2"
+max = 12900

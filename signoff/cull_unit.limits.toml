@@ -83,3 +83,10 @@ min = 2.0
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max = 24
+
+# Outline: four slices at 52% start utilization, channels of at most 12 um,
+# and a spine that holds the 12 top memories and the top's logic at about
+# 50% start utilization, in a rectangle near 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 72000
