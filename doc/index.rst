@@ -13,3 +13,4 @@ with four hardened slices.
    protocol_models
    design_review
    integration
+   pin_order

@@ -7,24 +7,162 @@ setup on its east side. It runs on the cluster's 1.05 GHz core clock and
 takes its control port on a 525 MHz clock that it makes itself from the core
 clock. Inside it are four hardened ``cull_slice`` partitions and the top's
 own logic. The ports and registers are specified in *Interface of the cull
-unit*, and the design in *Specification of the cull unit*. The plan gave
-304 x 196 um, and the block grew with its slices (*Specification of the
-cull unit*, section "Floorplan").
+unit*, and the design in *Specification of the cull unit*.
+
+The block is not signed off. The figures below come from the current
+databases, the top's seventh build (its sign-off run at commit 5fbb408,
+run record "cull_unit: third sign-off run") and the slice built at commit
+386354a. Every view and table named here is written again by ``make
+handoff`` from whatever database is current, so a rebuilt block brings its
+own figures.
+
+Views handed over
+-----------------
+
+``make handoff`` collects the views of both levels under ``build/handoff``,
+one folder a level. The slice's views are the ones the top was built and
+timed with. Chip integration needs the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How it is made
+     - ``cull_unit``
+     - ``cull_slice``
+   * - GDS
+     - Final stage of the flow
+     - Layout with the four slices merged in
+     - Layout
+   * - LEF
+     - ``write_abstract_lef`` on the routed database
+     - Signal pins on M6 and M7, obstruction over the outline on M1 to M9
+     - Signal pins on M4, supply pins on the M5 straps, obstruction on M1 to M5
+   * - Liberty
+     - ``write_timing_model``, one corner a session, with the routed SPEF
+     - SS, TT and FF, functional mode
+     - SS, TT and FF, functional mode
+   * - Netlist
+     - Final stage
+     - Verilog with scan, slices and memories as instances
+     - Verilog with scan
+   * - SPEF
+     - OpenRCX in the final stage
+     - Top level only
+     - Whole slice
+   * - SDC
+     - Each mode's constraints read on the routed database and written out
+     - ``cull_unit_func.sdc``, ``cull_unit_shift.sdc``
+     - ``cull_slice_func.sdc``, ``cull_slice_shift.sdc``
+   * - Tables
+     - Generated from the routed database
+     - Clock insertion delay, pin order
+     -
+
+The memories are the kit's placeholder macros (``fakeram_256x64``,
+``fakeregfile_128x64``, ``fakeram7_128x64``). They have an abstract and a
+typical timing view but no layout, so the GDS holds them as empty cells.
+
+The SPEF comes from the one extraction rule set that the kit provides, so
+every corner's timing uses the same parasitics. Sign-off extracts its own.
+
+The mode constraints of the repository source the sign-off's port budget
+helpers, which pick the register clock pin nearest the mean clock arrival
+as the reference of every port delay. The hand-off SDC files are written
+after those helpers have run, so each port delay names its reference pin
+and the files read in any STA without the helpers. The flow's own
+``6_final.sdc`` holds its repair constraints, not a mode's, and is not
+handed over.
+
+Timing model
+------------
+
+Every port goes straight to or from a register, so the Liberty view has no
+combinational arc. It holds setup and hold arcs on 260 inputs and
+clock-to-output arcs on 130 outputs, all against the rising edge of
+``clk``, and it was written with the functional constraints less the input
+driving cell, because write_timing_model would count the driver into every
+arc.
+
+Some of the block is not modelled:
+
+* The 98 pins of the AXI4-Lite port have no arc. Their clock ``ctl_clk`` is
+  generated at a clock gate inside the block, and write_timing_model relates
+  arcs only to clock ports. The port must be timed from the netlist, SPEF and
+  functional SDC.
+* ``scan_en`` and ``test_mode`` have no arc, since the functional mode holds
+  them at 0, and shift mode has no Liberty view at all.
+* The clock tree path arcs on ``clk`` are not the insertion delay. At SS the
+  model gives 416.7 ps as the minimum and 233.6 ps as the maximum (rising),
+  while the measured latency runs from 395.9 to 584.6 ps. We have not found
+  why, so the table of the next section is the figure to use. OpenSTA
+  applies these arcs only while the chip's clock is ideal. With the chip's
+  propagated clock the setup and hold arcs, which hold the latency inside
+  the block, are timed as they are (run record "cull_unit: hand-off views
+  read back").
+* The memories have a typical view only. The SS and FF models read it at
+  every corner, with the derates of the SDC (10% either way on the
+  memories' and slices' own delays), so their memory paths are estimates.
 
 Clocks
 ------
 
-``clk`` is the core clock, half the memory fabric's 2.1 GHz. It enters on the
-north edge and drives one tree for the whole block, slices included. The
-port budgets below count from the mean arrival of ``clk`` at the block's
-port registers, so the chip's clock must reach that point when the
-neighbours' clock reaches their own registers. The block's insertion delay
-will be in its Liberty view. The top's own tree is not built yet, so that
-figure does not exist. Inside each slice the tree adds 267 ps at SS on
-average from the slice's clock pin to its registers, and about 150 ps at FF,
-at placement parasitics (run record "cull_slice: clock tree"), so the
-block's insertion delay will be the top's tree plus about that. In scan
-shift ``clk`` runs at 100 MHz.
+``clk`` is the core clock, half the memory fabric's 2.1 GHz. It enters on
+the north edge and drives one tree for the whole block, slices included. In
+scan shift it runs at 100 MHz.
+
+The insertion delay was measured on the seventh build's routed top
+(5fbb408) with its SPEF in OpenSTA, one corner a session and the
+functional constraints, by ``make cull_unit-clock-insertion``. The earliest
+and latest sinks include the slices' own trees, which their Liberty views
+carry, and the mean is taken over the top's own registers, which is the
+point that the port budgets count from.
+
+.. list-table:: Clock insertion delay, functional mode (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Earliest sink
+     - Latest sink
+     - Mean at the top's registers
+   * - SS
+     - ``clk``
+     - 395.9
+     - 584.6
+     - 491.3
+   * - SS
+     - ``ctl_clk``
+     - 432.8
+     - 581.7
+     - 486.9
+   * - TT
+     - ``clk``
+     - 286.4
+     - 432.8
+     - 362.7
+   * - TT
+     - ``ctl_clk``
+     - 311.3
+     - 418.4
+     - 350.0
+   * - FF
+     - ``clk``
+     - 224.1
+     - 351.1
+     - 289.5
+   * - FF
+     - ``ctl_clk``
+     - 242.0
+     - 324.7
+     - 271.9
+
+The earliest sinks of ``clk`` are memory clock pins, and the latest are a
+hierarchical-Z register at SS and slice 3's registers at TT and FF. The
+chip's tree must reach the block's ``clk`` pin earlier than the
+neighbours' registers by the mean at each corner, so that the block's port
+registers see the edge when the neighbours' registers do. ``make handoff`` writes the same table as
+``cull_unit_clock_insertion.rst``.
 
 The control clock does not enter the block. The chip drives ``ctl_phase``
 high in the core cycle before the one that ends at a rising edge of the
@@ -49,122 +187,96 @@ Resets
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both
 are active low, driven from flops on the core clock tree and synchronised
 again inside. Each may be asserted alone at any time, also in mid-traffic,
-and the minimum length is given in *Specification of the cull unit*, section
-"Clocks, resets and modes". While a domain is in reset every ready it drives
-is low, and the AXI4-Lite port accepts nothing while either domain is in
-reset. A port is usable again from the cycle in which its ready rises, at
-most four cycles of its domain's clock after the reset input rises.
+and must be held low for at least two rising edges of its domain's clock,
+which for ``ctl_rst_n`` means four core cycles.
+
+While a domain is in reset every ready it drives is low, and the AXI4-Lite
+port accepts nothing while either domain is in reset. An access already
+accepted when a reset begins is dropped without a response. A port takes a
+transfer in the first cycle after its domain's reset ends, which is the
+cycle in which its ready rises, at most 12 core cycles after the reset input
+rises.
 
 After a core reset the vertex side must restart with 1,024 credits and ring
 slot 0, attribute shading must restart its slot count at 0, and the
 hierarchical-Z buffer culls nothing until the next clear. A control reset
 only restores the register defaults, which take effect from the next batch.
+The full behaviour is in *Interface of the cull unit*, section "Clocks and
+resets". The testbench's ``core_reset`` and ``ctl_reset`` runs assert each
+reset alone in mid-traffic and keep a transfer waiting on every port from
+the cycle the reset ends, and they pass on the RTL and on both netlists.
 
-Pins
-----
+Pins and abutment
+-----------------
 
 West and east pins are on M6 and north and south pins on M7, on every third
 routing track (0.192 um), leaving out the bands of the block's own supply
-straps on those layers. The pin script centres the west group in the room
-over the north-west slice, 106.8 to 208.5 um above the south edge, the east
-group on the block's mid-height, and the north and south groups on the
-middle of the die's width, over the spine. Pins run in the
-order of the tables' rows from south to north on the west and east edges and
-from west to east on the north and south edges.
+straps on those layers. Each pin is 0.032 um wide and reaches 0.4 um into
+the block. The pin script centres the west group over the north-west slice,
+the east group on the block's mid-height, and the north and south groups on
+the middle of the die's width, over the spine.
 
-Within a row the pins are sorted by bit number first and by port name second,
-a single-bit port counting as bit 0. The buses of a row therefore interleave:
-bit 0 of every port in the row in the order of their names, then bit 1 of
-every bus that has one, and so on. West row 1, for example, starts
-``idx_data[0]``, ``idx_last``, ``idx_mask[0]``, ``idx_ready``,
-``idx_valid``, ``idx_data[1]``, ``idx_mask[1]``, ``idx_data[2]`` and ends with
-``idx_data[4]`` to ``[59]`` in a run. North row 2 keeps the order given in
-its table. The exact pin places are in the LEF, and the spans below are
-those of the placed block of commit b7b380b.
-
-.. list-table:: West edge (front end), south to north
+.. list-table:: Pins of the seventh build, offsets from the die's south-west corner
    :header-rows: 1
 
-   * - Order
-     - Ports
-     - Count
-   * - 1
-     - ``idx_data[0]`` to ``[59]``, ``idx_last``, ``idx_mask[0]`` to
-       ``[3]``, ``idx_ready``, ``idx_valid``
-     - 67
-   * - 2
-     - ``pos_count``, ``pos_data[0]`` to ``[127]``, ``pos_last``,
-       ``pos_ready``, ``pos_valid``
-     - 132
-   * - 3
-     - ``scan_in[0]`` to ``[15]``
-     - 16
-
-The 215 west pins span 131.3 to 185.2 um above the south edge. The front end
-abuts the block, so its own pins should face these in the same order.
-
-.. list-table:: East edge (triangle setup), south to north
-   :header-rows: 1
-
-   * - Order
-     - Ports
-     - Count
-   * - 1
-     - ``surv_data[0]`` to ``[95]``, ``surv_ready``, ``surv_valid[0]`` to
-       ``[1]``
-     - 99
-   * - 2
-     - ``scan_out[0]`` to ``[15]``
-     - 16
-
-The 115 east pins span 90.4 to 119.0 um above the south edge.
-
-.. list-table:: North edge, west to east
-   :header-rows: 1
-
-   * - Order
-     - Ports
-     - Count
-   * - 1
-     - ``ring_cons_count[0]`` to ``[10]``, ``ring_cons_ready``,
-       ``ring_cons_valid``, ``ring_credit_count[0]`` to ``[10]``,
-       ``ring_credit_ready``, ``ring_credit_valid``
-     - 26
-   * - 2
-     - ``clk``, ``ctl_phase``, ``rst_n``, ``ctl_rst_n``, ``scan_en``,
-       ``test_mode``, in this order
-     - 6
-   * - 3
-     - ``axi_araddr[0]`` to ``[7]``, ``axi_arready``, ``axi_arvalid``,
-       ``axi_awaddr[0]`` to ``[7]``, ``axi_awready``, ``axi_awvalid``,
-       ``axi_bready``, ``axi_bresp[0]`` to ``[1]``, ``axi_bvalid``,
-       ``axi_rdata[0]`` to ``[31]``, ``axi_rready``, ``axi_rresp[0]`` to
-       ``[1]``, ``axi_rvalid``, ``axi_wdata[0]`` to ``[31]``,
-       ``axi_wready``, ``axi_wstrb[0]`` to ``[3]``, ``axi_wvalid``
-     - 98
-
-The 130 north pins span 151.1 to 181.1 um from the west edge.
-
-.. list-table:: South edge (depth back end), west to east
-   :header-rows: 1
-
-   * - Order
-     - Ports
-     - Count
-   * - 1
-     - ``zup_depth[0]`` to ``[15]``, ``zup_ready``, ``zup_tile[0]`` to
-       ``[12]``, ``zup_valid``
+   * - Edge
+     - Neighbour
+     - Signals
+     - Pins
+     - Layer
+     - Span (um)
+   * - West
+     - Front end
+     - ``pos_``, ``idx_``, ``scan_in``
+     - 215
+     - M6
+     - 131.280 to 185.232
+   * - East
+     - Triangle setup
+     - ``surv_``, ``scan_out``
+     - 115
+     - M6
+     - 90.384 to 118.992
+   * - North
+     - Cluster
+     - ``ring_``, ``axi_``, ``clk``, ``ctl_phase``, resets, ``scan_en``,
+       ``test_mode``
+     - 130
+     - M7
+     - 151.120 to 181.072
+   * - South
+     - Depth back end
+     - ``zup_``
      - 31
+     - M7
+     - 162.448 to 169.936
 
-The 31 south pins span 162.5 to 169.9 um from the west edge.
+Every pin, in order along its edge with its layer and offset, is listed in
+*Pin order of cull_unit*, which ``make pin-order`` generates from the routed
+top (the committed copy comes from the seventh build). Within a group the
+pins are sorted by bit number first and by port name second, so the buses
+of a group interleave. The west edge, for example, starts ``idx_data[0]``,
+``idx_last``, ``idx_mask[0]``, ``idx_ready``, ``idx_valid``,
+``idx_data[1]``. The floorplan check compares every database with that
+list and fails when a pin's edge or layer differs, or its offset by more
+than 0.010 um.
+
+The front end and triangle setup abut the block, so their own pins should
+face these on the same M6 tracks and in the same order. The block uses
+every layer from M1 to M9 over its whole outline. Its signals stop at M7,
+and M8 and M9 carry its own supply grid, so the chip routes nothing across
+the block and makes no connection to it other than the signal pins and the
+feed points below. The LEF obstructs M1 to M9 over the outline. Its
+obstruction reaches 0.023 um past the north edge (209.543 um), which the
+abstract writer adds, so a neighbour on the north side needs that much
+room.
 
 Port budgets
 ------------
 
-Every port goes straight to or from a register. The delay outside the block
-is counted from the mean clock arrival at the block's registers. The minimum
-delay outside is 0 on every port, and the block holds its hold checks at
-that value.
+The delay outside the block is counted from the mean clock arrival at the
+block's registers. The minimum delay outside is 0 on every port, and the
+block holds its hold checks at that value.
 
 .. list-table::
    :header-rows: 1
@@ -197,72 +309,126 @@ that value.
      - ``clk``
      - 476 ps
      - 446 ps
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - ``clk``
+     - 100 ps
+     - 822 ps
    * - Every port in scan shift
      - ``clk`` at 10 ns
      - 2,000 ps
      - 7,970 ps
 
-The customer's targets give no budget for ``ctl_phase`` and the two resets,
-so they get half the core period. The SDC assumes a BUFx4 driving every input
-and 4 fF on every output.
-
-Views handed over
------------------
-
-``make handoff`` builds every view of both levels from a clean checkout and
-the installed kit. The slice's views are what the top was built and timed
-with. Chip integration needs the top's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - ``cull_slice``
-     - ``cull_unit``
-   * - GDS
-     - Final layout
-     - Final layout, slices included
-   * - LEF
-     - Abstract, pins on M4 at the spine side, M5 power straps as pins,
-       blockage on M1 to M5
-     - Abstract, signal pins on M6 and M7, power on M9, blockage on M1 to M9
-   * - Liberty
-     - Timing model at SS, TT and FF, functional mode
-     - Timing model at SS, TT and FF, functional mode
-   * - Netlist
-     - Final Verilog, with scan
-     - Final Verilog, with scan, slices as instances
-   * - SPEF
-     - SS with maximum RC, FF with minimum RC, TT
-     - Same corners, top level only
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
-
-Each Liberty view is written in a session with one corner, from an SDC
-without a driving cell on the clock port, because a driving cell would be
-counted into every arc. The cell-list script comes with the views, since the
-netlists use only the cells that it keeps (*Specification of the cull unit*,
-section "Cell list").
+The specification's targets give no budget for ``ctl_phase`` and the two
+resets, so they get half the core period. The scan ports carry nothing in
+functional mode, where ``scan_en`` is held at 0, and get a token budget. The
+SDC assumes a BUFx4 driving every input and 4 fF on every output.
 
 Power
 -----
 
-The block's own grid ends in M9 straps, VDD and VSS alternating every 15 um.
-The chip connects its bumps to those straps at the block's feed points, one
-rail's points 30 um apart on a square grid, as listed in *Specification of the
-cull unit*, section "Power". There are 70 VDD points and 66 VSS points, each
-under a round pad 16 um across, and every pad lies inside the block's
-outline. The block's 1.5% share of the static drop is judged with current
-entering only at those points, so every point must be connected. The chip
-routes nothing over the block other than these connections, because the
-top's signals use M1 to M7 and M8 and M9 carry the block's own grid.
+The block's own grid ends in M9 straps running north to south, VDD and VSS
+alternating every 15 um, and M8 straps below them. The chip connects its
+bumps to the M9 straps at the block's feed points, one rail's points 30 um
+apart on a square grid, as listed in *Specification of the cull unit*,
+section "Power". There are 70 VDD points and 66 VSS points, each under a
+round pad 16 um across, and every pad lies inside the block's outline.
 
-The macros alone draw 74 mW at SS. The block's total power is to be measured
-by the power check on the workload run. A grid-only estimate at SS with these
-points (commit 44245c2), with each slice at 24.2 mW, drops 1.75% on VDD and
-1.49% on VSS. VDD is over the block's 1.5% share. This is open, and
-closing it may change the bump plan.
+The LEF does not show the feed points. Its supply pins are the ends of the
+M6 and M8 straps on the west and east edges, and the M9 straps are covered
+by the obstruction, so the bump connections must be placed from the feed
+point table and the GDS.
+
+The 2% static drop allowed per rail is shared between the levels, 0.5% for
+a slice and 1.5% for the top, measured with current entering only at the
+feed points, so every point must be connected.
+
+.. list-table:: Static drop at SS on the workload's activity
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - VDD
+     - VSS
+     - Share
+     - Run
+   * - ``cull_slice``
+     - 30.0 mW
+     - 0.28%
+     - 0.28%
+     - 0.5%
+     - 386354a
+   * - ``cull_unit``
+     - 215.5 mW
+     - 1.33%
+     - 1.48%
+     - 1.5%
+     - 5fbb408
+   * - Sum
+     -
+     - 1.61%
+     - 1.76%
+     - 2%
+     -
+
+The top's figures are from its third sign-off run, with the slices and
+memories drawing 200.8 mW of the total. Memory power rests on the typical
+views and is an estimate.
+
+Scan
+----
+
+The block has 16 scan chains. Chain ``c`` enters at ``scan_in[c]`` on the
+west edge, runs through chain ``c mod 4`` of slice ``c / 4`` (1,802 flops),
+then through 424 or 425 of the top's own flops, and leaves at
+``scan_out[c]`` on the east edge. Every chain holds 2,226 or 2,227 flops.
+Shift runs with ``scan_en`` and ``test_mode`` high, which opens every clock
+gate, and ``clk`` at 100 MHz.
+
+A lockup latch follows each slice's scan output, because the slice's clock
+tree is not the top's, and another stands wherever a chain passes between
+the core clock's flops and the control clock's. Chains 3, 6 and 7 cross
+twice and hold three latches, the others one, 22 in all. Each latch is open
+while its clock is low and takes the clock of the stage before it. In the
+top's part of a chain each flop's inverted output feeds the next flop, so
+every stage inverts. The order of every chain, flop by flop, is written by
+scan insertion to ``scan_chains.txt`` beside each level's results, and test
+pattern generation must read it from there.
+
+``make cull_unit-scan-flush`` shifts a random pattern through all sixteen
+chains of the top's netlist with the slices' netlist inside (Icarus,
+typical cell models) and compares what comes out. On the final netlists of
+both levels it passed with no miss (1,046 bits, run record "cull_unit:
+third sign-off run"). Its self-test cuts a chain and must fail.
+
+Cell list
+---------
+
+The netlists use only the cells that the project's cell list keeps, and the
+cell-list script is handed over with them, so that the chip can derive the
+same restricted libraries and check its own netlists. It withdraws a kit
+cell when its drive is fractional (xp33, x1p5, x2p67DC, which takes out the
+half-width filler and the HB hold cells), or when it is an AO, AOI, OA or
+OAI gate with a three-input leg (AO32x1, OAI33xp33). The reasons are in
+*Specification of the cull unit*, section "Cell list". Nothing is added,
+so the kit's decks still apply.
+
+``scripts/cell_list.py --kit $FLOW_HOME/platforms/asap7 --out DIR`` reads
+the installed kit at build time and writes the restricted Liberty and LEF
+under ``DIR/lib`` and ``DIR/lef``, with ``withdrawn.txt`` (every withdrawn
+cell and its reason) and ``summary.txt`` (cells kept and withdrawn per
+file). ``make cell-list`` runs it into ``build/cell_list/views``, and
+``make platform`` links those files into a copy of the kit's platform that
+every flow step reads.
+
+``scripts/check_cell_list.py`` takes a Verilog netlist, a DEF or an
+OpenROAD database. It fails on any instance of a withdrawn cell, and on an
+SLVT share above 32% of the logic instances, counting neither fill, tap nor
+decap cells. ``make slice-final-cell-list`` and ``make
+cull_unit-final-cell-list`` run it on each level's final netlist and
+database. Each starts with its self-test, which feeds it a small netlist with
+two withdrawn cells and half its logic in SLVT and requires it to fail
+naming both. On the current databases both levels hold no withdrawn cell,
+and SLVT is 0.5% of the slice's logic and 2.6% of the top's.
 
 What the block expects of its neighbours
 ----------------------------------------

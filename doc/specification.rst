@@ -639,7 +639,8 @@ The west group is centred on the north-west slice, the east group on the
 die's mid-height, and the north and south groups on the middle of the die's
 width. The slice edge is the fullest, at 410 pins in
 about 71 um of 103.68 um. The order of the top's pins is given in
-*Integration notes for the cull unit*, section "Pins".
+*Integration notes for the cull unit*, section "Pins and abutment", and pin
+by pin in *Pin order of cull_unit*.
 
 Power
 -----

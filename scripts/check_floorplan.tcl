@@ -285,6 +285,90 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $misplaced] == 0 && [llength $unmatched] == 0}] pins \
     "[join [lmap {side count} $counts {format "%s %d" $side $count}] {, }]; misplaced [llength $misplaced][expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}], with no edge [llength $unmatched]"
 
+# Pin order against the committed tables
+# Offsets must agree within 0.010 um. The tables round to 1 nm, and a pin
+# moved to the next M6 or M7 track (0.064 um) no longer faces its
+# neighbour's pin, so a move of one track must fail.
+set pin_order_tolerance 0.010
+set pin_order_file [expr {[info exists env(CHECK_PIN_ORDER)] ? $env(CHECK_PIN_ORDER) \
+    : [file join [file dirname [file normalize [info script]]] .. doc pin_order.rst]}]
+set table [dict create]
+set unparsed {}
+set edge ""
+if {[file readable $pin_order_file]} {
+    set channel [open $pin_order_file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(West|East|North|South) edge} $line -> heading]} {
+            set edge [string tolower $heading]
+        } elseif {[regexp {^(\d+)\s+``(\S+)``\s+(input|output|inout)\s+(M\d+)\s+(\d+\.\d+)$} $line -> order name direction layer offset]} {
+            if {$edge eq "" || [dict exists $table $name]} {
+                lappend unparsed $line
+            } else {
+                dict set table $name [list $edge $layer $offset $order]
+            }
+        } elseif {[regexp {^\d+\s+``} $line]} {
+            lappend unparsed $line
+        }
+    }
+    close $channel
+}
+
+# The order column must run along each edge
+set out_of_order {}
+foreach side {west east north south} {
+    set rows [lsort -integer -index 3 [lmap {name row} $table {expr {[lindex $row 0] eq $side ? $row : [continue]}}]]
+    foreach previous [lrange $rows 0 end-1] next [lrange $rows 1 end] {
+        if {[lindex $next 2] <= [lindex $previous 2] || [lindex $next 3] != [lindex $previous 3] + 1} {
+            lappend out_of_order "$side order [lindex $next 3]"
+        }
+    }
+}
+set unparsed [concat $unparsed $out_of_order]
+
+set moved {}
+set missing {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $table $name]} {
+        lappend missing "$name (not in the table)"
+        continue
+    }
+    lassign [dict get $table $name] wanted_edge wanted_layer wanted_offset
+    dict unset table $name
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq ""} {
+        lappend moved "$name (unplaced)"
+        continue
+    }
+    set shape [lindex [$bpin getBoxes] 0]
+    set layer [[$shape getTechLayer] getName]
+    if {[$shape xMin] == [$die xMin]} {
+        set found west
+    } elseif {[$shape xMax] == [$die xMax]} {
+        set found east
+    } elseif {[$shape yMax] == [$die yMax]} {
+        set found north
+    } elseif {[$shape yMin] == [$die yMin]} {
+        set found south
+    } else {
+        set found inside
+    }
+    if {$found in {west east}} {
+        set offset [um [expr {([$shape yMin] + [$shape yMax]) / 2.0}]]
+    } else {
+        set offset [um [expr {([$shape xMin] + [$shape xMax]) / 2.0}]]
+    }
+    if {$found ne $wanted_edge || $layer ne $wanted_layer || abs($offset - $wanted_offset) > $pin_order_tolerance} {
+        lappend moved [format "%s (%s %s %.3f, table %s %s %.3f)" $name $found $layer $offset $wanted_edge $wanted_layer $wanted_offset]
+    }
+}
+foreach name [dict keys $table] {
+    lappend missing "$name (not in the database)"
+}
+result [expr {[file readable $pin_order_file] && [llength $unparsed] == 0 && [llength $moved] == 0 && [llength $missing] == 0}] pin_order \
+    "[file tail $pin_order_file][expr {[file readable $pin_order_file] ? "" : " not readable"}]; unparsed lines [llength $unparsed][expr {[llength $unparsed] ? ": [lrange $unparsed 0 2]" : ""}]; moved [llength $moved][expr {[llength $moved] ? ": [lrange $moved 0 4]" : ""}]; unmatched [llength $missing][expr {[llength $missing] ? ": [lrange $missing 0 4]" : ""}]"
+
 # Routing layers: settings, slice abstract, wires and pins
 set max_layer [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : "unset"}]
 result [expr {$max_layer eq $top_signal_layer}] flow_layers "MAX_ROUTING_LAYER $max_layer, wanted $top_signal_layer"
@@ -311,12 +395,21 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || $wire eq ""} continue
     incr routed
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > [layer_number $top_signal_layer]} {
+    # Layers of the wire's paths and path shapes. This OpenROAD has no wire
+    # shape iterator in Tcl.
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set layers {}
+    while {[$paths getNextPath $path]} {
+        lappend layers [odb::dbWirePath_layer_get $path]
+        while {[$paths getNextShape $shape]} {
+            lappend layers [odb::dbWirePathShape_layer_get $shape]
+        }
+    }
+    foreach layer [lsort -unique $layers] {
+        if {[$layer getRoutingLevel] > [layer_number $top_signal_layer]} {
             lappend high_signal [$net getName]
             break
         }
@@ -357,13 +450,22 @@ if {$scan_flops == 0} {
     foreach bterm [$block getBTerms] {
         if {![string match scan_out* [$bterm getName]]} continue
         set net [$bterm getNet]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isOutputSignal] && ([string match SDF* [$master getName]] || [$master getName] eq "cull_slice")} {
+        # Back through the port's output buffer, which scan insertion adds
+        for {set hop 0} {$net ne "NULL" && $hop < 4} {incr hop} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} break
+            set master [[$driver getInst] getMaster]
+            if {[string match SDF* [$master getName]] || [$master getName] eq "cull_slice"} {
                 incr stitched
                 break
             }
+            if {![regexp {^(BUF|INV|HB)} [$master getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
         }
     }
     result [expr {$stitched == $chain_count}] chains "$stitched of $chain_count scan outputs end a chain ($scan_flops scan flops)"

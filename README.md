@@ -145,6 +145,12 @@ and its commit message says which.
 - The slice builds ran on six threads, and the top's on eight to global
   route and twelve from detailed routing on; `make signoff` runs both on
   eight, and the router's result depends on the thread count.
+- The top's Liberty views have no arc on the AXI4-Lite port, whose clock is
+  generated inside the block, and the clock tree path arcs that
+  write_timing_model puts on `clk` disagree with the measured insertion
+  delay (416.7 ps minimum and 233.6 ps maximum at SS, against 395.9 to
+  584.6 ps). The top's LEF shows the supply only as strap ends on the west
+  and east edges, not at the M9 feed points (`runs/cull_unit_handoff_read.rst`).
 - CI takes about 14 minutes (7 of 7 steps passed in a clean clone with an
   empty HOME, beside a detailed route of the top), against an aim of 20.
 
@@ -152,7 +158,7 @@ and its commit message says which.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (the plan, with floorplan, clocking and derived sizes), interface, protocol models, design review, integration notes |
+| `doc/` | Specification (the plan, with floorplan, clocking and derived sizes), interface, protocol models, design review, integration notes, the top's pin order (generated) |
 | `rtl/` | Hand-written Verilog: `top/`, `slice/`, `common/` (SRAM, clock-gate and reset-synchroniser wrappers) and `macro_models/` (the project's models of the three kit memories) |
 | `model/` | Python reference model and its self-test; `murphi/` holds the ring-protocol and tail-search models |
 | `tb/`, `tests/` | Self-checking top-level testbench (twelve runs), case generator and generated cases |
@@ -180,7 +186,8 @@ Python 3. `make model` also needs the Debian package `rumur`.
 | `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS (with the ECO round between routing and the final stage); `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
 | `make slice-eco`, `make cull_unit-eco` | The ECO round on a level's routed database: parasitics extracted in a session of their own, then threshold-flavour swaps for setup and hold that keep every wire (`flow/scripts/eco_vt.tcl`); it always starts from the router's database |
 | `make cull_unit-gds`, `make cull_unit-image`, `make picture-unit-final` | The top's GDS merged again with the slices' layout, and the pictures of the routed top under `runs/` |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels under `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode for both levels under `build/handoff`, with the top's clock insertion delay and pin order tables |
+| `make pin-order` | The top's pin order written afresh from its routed database into `doc/pin_order.rst`; `make cull_unit-check-final` holds the routed top to it (with the rest of the floorplan check), and `cull_unit-check-final-selftest` moves one pin a track, puts a signal wire on M8 and cuts a chain, and must fail |
 | `make slice-scan-flush`, `make cull_unit-scan-flush` | A shift through every chain of the slice, and through all sixteen chains of the top with the slices inside (Icarus, typical cells); each has a `-selftest` that cuts a chain |
 | `make four-state-reset`, `make four-state-reset-gates` | The four-state reset run in Icarus on the RTL and on the netlists; `four-state-reset-selftest` removes a reset |
 | `make flat-timing` | Flat timing of both netlists in OpenSTA with each slice's parasitics on its instance; `flat-timing-selftest` feeds it broken inputs |
