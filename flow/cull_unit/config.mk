@@ -47,6 +47,9 @@ export SYNTH_HDL_FRONTEND = slang
 # gatesim run failed; the module alone with fsm_encoding set reproduces it,
 # see the record of the top's synthesis).
 export SYNTH_ARGS = -noabc -nofsm
+# Register arrays become one register per word, named as in the RTL (the rtl
+# check of the third sign-off run left 297 RTL registers without a partner).
+export SYNTH_MAP_ARRAYS = 1
 export ADDER_MAP_FILE =
 export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R

@@ -14,6 +14,17 @@ foreach pattern [env_var_or_empty SYNTH_DONT_USE_CELLS] {
   lappend synth_dont_use_args -dont_use $pattern
 }
 
+# Register arrays
+# With SYNTH_MAP_ARRAYS every array is mapped to one register per word before
+# generic synthesis. The memory passes would otherwise widen small arrays
+# (opt_mem_widen put banks 0 to 3 of the top's back_data into back_data[0]),
+# and the rtl check pairs flops named after a wide word with the wrong words.
+if { [env_var_equals SYNTH_MAP_ARRAYS 1] } {
+  yosys proc
+  memory_collect
+  memory_map
+}
+
 # Generic synthesis
 synth -flatten -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args

@@ -643,13 +643,14 @@ module hiz_buffer (
     endgenerate
 
     // lookup pipeline, read cycle
-    reg        read_valid [0:3];
+    // A served lookup's credit goes back to its slice as the lookup enters
+    // this cycle, so request_credit is also the cycle's valid flag.
     reg [4:0]  read_tag [0:3];
     reg [7:0]  read_bank [0:3];
     reg [3:0]  read_tiles [0:3];
     reg [15:0] read_depth [0:3];
     reg        read_greater [0:3];
-    reg        read_invalid [0:3];
+    reg        read_invalid;
     reg [7:0]  read_address [0:7];
     reg [4:0]  chosen_tag [0:3];
     reg [3:0]  chosen_tiles [0:3];
@@ -675,18 +676,13 @@ module hiz_buffer (
 
     always @(posedge clk) begin
         for (integer s = 0; s < 4; s = s + 1) begin
-            if (reset) begin
-                read_valid[s] <= 1'b0;
-            end else begin
-                read_valid[s] <= served[s];
-            end
             read_tag[s] <= chosen_tag[s];
             read_bank[s] <= candidate_banks[s];
             read_tiles[s] <= chosen_tiles[s];
             read_depth[s] <= chosen_depth[s];
             read_greater[s] <= chosen_greater[s];
-            read_invalid[s] <= lookup_invalid || sweeping;
         end
+        read_invalid <= lookup_invalid || sweeping;
         for (integer b = 0; b < 8; b = b + 1) begin
             read_address[b] <= bank_lookup_address[b];
         end
@@ -729,7 +725,7 @@ module hiz_buffer (
     reg [3:0]  compare_tiles [0:3];
     reg [15:0] compare_depth [0:3];
     reg        compare_greater [0:3];
-    reg        compare_invalid [0:3];
+    reg        compare_invalid;
     reg [63:0] compare_word [0:3];
 
     always @(posedge clk) begin
@@ -737,15 +733,15 @@ module hiz_buffer (
             if (reset) begin
                 compare_valid[s] <= 1'b0;
             end else begin
-                compare_valid[s] <= read_valid[s];
+                compare_valid[s] <= request_credit[s];
             end
             compare_tag[s] <= read_tag[s];
             compare_tiles[s] <= read_tiles[s];
             compare_depth[s] <= read_depth[s];
             compare_greater[s] <= read_greater[s];
-            compare_invalid[s] <= read_invalid[s] || sweeping;
             compare_word[s] <= selected_word[s];
         end
+        compare_invalid <= read_invalid || sweeping;
     end
 
     // Equal depths never cull, and an uncovered tile does not vote.
@@ -762,7 +758,7 @@ module hiz_buffer (
                 end
             end
             cull[s] = (tile_farther[s] | ~compare_tiles[s]) == 4'hF && compare_tiles[s] != 4'd0
-                      && !compare_invalid[s] && !lookup_invalid;
+                      && !compare_invalid && !lookup_invalid;
         end
     end
 

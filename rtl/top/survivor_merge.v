@@ -50,11 +50,12 @@ module survivor_merge (
     endfunction
 
     // oldest batch (A) and the next one (B)
-    // Their slices are kept one-hot in registers of their own, which spreads
-    // the select of the queue heads over two small nets instead of the batch
-    // number's low bits.
-    reg  [3:0]  select_a;
+    // B's slice is kept one-hot in a register, which spreads the select of the
+    // queue heads over small nets instead of the batch number's low bits. A
+    // is always on the slice before B's, so its select is that register
+    // rotated back by one and needs no register of its own.
     reg  [3:0]  select_b;
+    wire [3:0]  select_a = {select_b[0], select_b[3:1]};
     reg  [52:0] word_a;
     reg  [46:0] word_b;
 
@@ -107,17 +108,19 @@ module survivor_merge (
     wire        ready_a = valid_a && (!end_a || kill_ready);
 
     // output queue behind the port
+    // A queued descriptor always fills lane 0, so only its second lane's flag
+    // is kept.
     reg        queue_valid0;
     reg        queue_valid1;
-    reg [1:0]  queue_lanes0;
-    reg [1:0]  queue_lanes1;
+    reg        queue_second0;
+    reg        queue_second1;
     reg [95:0] queue_data0;
     reg [95:0] queue_data1;
 
     wire       room = !queue_valid1;
 
     // The newest queued descriptor, which an end-only word may close.
-    wire        tail_second = queue_valid1 ? queue_lanes1[1] : queue_lanes0[1];
+    wire        tail_second = queue_valid1 ? queue_second1 : queue_second0;
     wire [95:0] tail_data = queue_valid1 ? queue_data1 : queue_data0;
     wire        tail_survivor = tail_second ? tail_data[95] : tail_data[47];
     wire [41:0] tail_fields = tail_second ? tail_data[89:48] : tail_data[41:0];
@@ -179,12 +182,10 @@ module survivor_merge (
         if (reset) begin
             batch <= 4'd0;
             base <= 10'd0;
-            select_a <= 4'b0001;
             select_b <= 4'b0010;
         end else if (step) begin
             batch <= batch_b;
             base <= base_b;
-            select_a <= select_b;
             select_b <= {select_b[2:0], select_b[3]};
         end
     end
@@ -220,7 +221,7 @@ module survivor_merge (
             surv_valid <= 2'b00;
         end else if (port_free) begin
             if (queue_valid0) begin
-                surv_valid <= queue_lanes0;
+                surv_valid <= {queue_second0, 1'b1};
             end else begin
                 surv_valid <= emit ? emitted_lanes : 2'b00;
             end
@@ -245,16 +246,16 @@ module survivor_merge (
 
     always @(posedge clk) begin
         if (pop) begin
-            queue_lanes0 <= queue_valid1 ? queue_lanes1 : emitted_lanes;
+            queue_second0 <= queue_valid1 ? queue_second1 : emit_second;
             queue_data0 <= queue_valid1 ? data1 : emitted;
         end else if (!queue_valid0) begin
-            queue_lanes0 <= emitted_lanes;
+            queue_second0 <= emit_second;
             queue_data0 <= emitted;
         end else begin
             queue_data0 <= data0;
         end
         if (pop ? queue_valid1 : queue_valid0 && !queue_valid1) begin
-            queue_lanes1 <= emitted_lanes;
+            queue_second1 <= emit_second;
             queue_data1 <= emitted;
         end else begin
             queue_data1 <= data1;
