@@ -53,7 +53,7 @@ unit_build() {
 if step slice_build slice_build; then
     step slice_signoff signoff run signoff/cull_slice.toml
     step slice_cell_list make slice-final-cell-list
-    step slice_scan_flush make slice-scan-flush SLICE_FLUSH_NETLIST=$SLICE_FINAL/6_final.v
+    step slice_scan_flush make slice-scan-flush SLICE_FLUSH_NETLIST=$SLICE_FINAL/6_final.v SLICE_FLUSH_CHAINS=$SLICE_FINAL/scan_chains_tree.txt
     if step unit_build unit_build; then
         step unit_signoff signoff run signoff/cull_unit.toml
         step unit_cell_list make cull_unit-final-cell-list

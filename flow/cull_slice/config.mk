@@ -70,16 +70,18 @@ export PRE_GLOBAL_PLACE_TCL  = $(HOOKS)/slice_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/slice_place_release.tcl
 
 # Repair
-# Hold is repaired to 10 ps. At 6 ps, 20 scan hops still missed hold by up to
-# 7.7 ps in sign-off after routing; at 20 ps nearly every scan hop wanted a
-# buffer, and repair stopped at its buffer limit after 6,956 of them.
+# Hold is repaired to 10 ps. On the third build's routed slice, endpoints that
+# the placement estimate put under 15 ps of hold slack at FF came out up to
+# 7.6 ps worse with sign-off's parasitics (5.3 ps at the first percentile), so
+# 10 ps leaves about 2 ps at sign-off.
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT   = 100
 
 # Clock tree
 # The banks leave the clock while the tree is built and rejoin the register
 # tree SLICE_BANK_LEAD ps ahead of the registers. Timing is repaired only once
-# the constraints have been read again against the built tree.
+# the constraints have been read again against the built tree, after the
+# scan chains have been stitched again in tree order (scan_restitch.tcl).
 export PRE_CTS_TCL            = $(HOOKS)/slice_cts_banks.tcl
 export POST_CTS_TCL           = $(HOOKS)/slice_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -73,9 +73,12 @@ slice-scan: platform
 # Scan flush
 # Every chain of a netlist shifts a random pattern in Icarus, with cell models
 # from the typical Liberty. The check is seen to fail on a chain cut half way.
+# The tree step stitches the chains again, so a netlist from it or later
+# takes the chain file that it wrote.
 SLICE_FLUSH_NETLIST ?= $(SLICE_SCAN_RESULTS)/3_place_scan.v
+SLICE_FLUSH_CHAINS ?= $(SLICE_SCAN_RESULTS)/scan_chains.txt
 SLICE_FLUSH = $(PYTHON) flow/cull_slice/scan_flush.py --netlist $(SLICE_FLUSH_NETLIST) \
-    --chains $(SLICE_SCAN_RESULTS)/scan_chains.txt \
+    --chains $(SLICE_FLUSH_CHAINS) \
     --libs $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_*)) \
     --models rtl/macro_models/fakeram7_128x64.v
 

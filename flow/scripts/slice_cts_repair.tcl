@@ -92,6 +92,11 @@ foreach pin $::bank_clock_pins {
   incr index
 }
 
+# Chains along the tree
+set ::env(SCAN_CHAIN_FILE) $::env(RESULTS_DIR)/scan_chains.txt
+set ::env(SCAN_CHAIN_OUTPUT) $::env(RESULTS_DIR)/scan_chains_tree.txt
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(SLICE_FLOW_SDC)
