@@ -584,6 +584,31 @@ them, because it was widened to 88 um for the hold buffers at the macro pins,
 where a 69 um spine would have been 73% full before any. The hold buffers are
 not in yet, since the top has no clock tree.
 
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The spine's rows cover 9,936 um2, of which the tap cells take 158 um2, so
+9,778 um2 are left for logic. After detailed placement the top's cells take
+5,081 um2 of that (52%). Scan flops, the clock tree, hold buffers and repair
+bring it to 6,669 um2 (68%) by detailed routing, going by the seventh build.
+We set the global placer's target density to that routed share, 0.68, so
+that it spreads the logic over the whole spine and the cells added later find
+room beside the registers they serve. At 0.80 it packed the crossbar channel
+to 64% after legalisation, against 54% at 0.68, while the band under the
+banks stayed at 28% (34% at 0.68). The crossbar and merge channels and the
+band above the banks hold 45% of the spine's rows but took 64% of the 8,808
+violations that the seventh build's detailed router left, so they should
+start no denser than the rest. The placer's own report agrees: it gives 0.60
+as the least feasible target and 0.69 as the one that uses 90% of the free
+area.
+
+Global placement runs with every movable cell fenced into the spine and the
+row-free strips inside it (macro halos, the gaps between stacked memories and
+the die's south edge) blocked. The placer counts the slices at exactly its
+target density, so nothing pushes back a cell that reaches one, and without
+the fence it pushed cells onto them late in the run and diverged at every
+target tried (run record "cull_unit: converging global placement").
+
 Layers and pins
 ~~~~~~~~~~~~~~~
 

@@ -69,15 +69,21 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 
 # Placement
-# Cells fill 57.6% of the spine's free rows before timing repair, so a target
-# density of 0.62 left the placer too little room and it diverged (wirelength
-# up 20 times at 30% overflow, timing-driven or not). It still diverges at 0.72
-# and 0.80 and reverts to its best snapshot near 19% overflow, but at 0.80 that
-# snapshot legalises with setup met to within 4 ps.
-export PLACE_DENSITY = 0.80
+# Global placement runs inside a fence on the spine. Without it the placer
+# pushed cells off the spine onto the slices and diverged at every target
+# density tried. The hook buffers the ports itself, so that the buffers join
+# the fence.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_release.tcl
+export DONT_BUFFER_PORTS = 1
+# The target is the routed utilization of the spine's free rows (about 6,670
+# of 9,778 um2), so that the logic spreads over the whole spine and the
+# crossbar channel is not packed to 0.80.
+export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
-# The routability mode diverged too (overflow back up to 0.8 after its
-# inflation rounds), so congestion is judged by a global route.
+# The routability mode diverged as well (overflow back up to 0.8 after its
+# inflation rounds), and has not been tried with the fence, so congestion is
+# judged by a global route.
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Routing layers: signals stop at M7, M8 and M9 carry power only
