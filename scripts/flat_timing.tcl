@@ -1,6 +1,5 @@
-# Flat timing of both levels in OpenSTA, one corner a session
+# Flat timing of both levels in OpenSTA, one mode and corner a session
 
-set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)
 
 # Libraries and netlists
@@ -58,11 +57,47 @@ foreach line [split [read [open $report/annotation.rpt]] "\n"] {
 puts "FLAT unannotated $missing partial $partial dangling $dangling"
 
 # Constraints
-# The slices' memories have a typical view only. The top's constraints leave
-# them out, since the slices are blocks there, so they get the slice's 10% here.
 # The estimate has no clock tree at the top, so every clock stays ideal.
 set ::clock_tree_built [expr {$::env(FLAT_ESTIMATE) ? 0 : 1}]
+
+# Port budgets
+# The top's constraints count its ports from the mean clock arrival of the
+# registers that the top's own run sees, where slices and memories are blocks.
+# The clock is held at each slice's entry and at every memory while they are
+# read, since the slices' flops would otherwise draw the reference register
+# later, by about 5 ps.
+set slice_entries {}
+foreach slice $slices {
+    set prefix [get_full_name $slice]/
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet ${prefix}clk]] {
+        if {[string first $prefix [get_full_name $pin]] == 0} {
+            lappend slice_entries $pin
+        }
+    }
+}
+set memory_clocks {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+        lappend memory_clocks $pin
+    }
+}
+puts "FLAT held clock pins [llength $slice_entries] slice entries [llength $memory_clocks] memories"
+set held_clock_pins [concat $slice_entries $memory_clocks]
+if {[llength $held_clock_pins]} {
+    set_case_analysis 0 $held_clock_pins
+}
 read_sdc $::env(FLAT_SDC)
+if {[llength $held_clock_pins]} {
+    unset_case_analysis $held_clock_pins
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock pin
+    puts "FLAT reference $clock $pin"
+}
+
+# Slice memories
+# The slices' memories have a typical view only. The top's constraints leave
+# them out, since the slices are blocks there, so they get the slice's 10% here.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 if {$::clock_tree_built} {
@@ -70,15 +105,36 @@ if {$::clock_tree_built} {
 }
 
 # Checks
-if {$corner eq "slow"} {
-    set side max
-} else {
-    set side min
+foreach {side check} {max setup min hold} {
+    report_worst_slack -$side -digits 2
+    report_tns -$side -digits 2
+    report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1 > $report/${check}_paths.rpt
+    report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+        -format summary -digits 2 > $report/${check}_summary.rpt
 }
-report_worst_slack -$side -digits 2
-report_tns -$side -digits 2
-report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $report/paths.rpt
-report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
-    -format summary -digits 2 > $report/summary.rpt
+
+# Endpoints without a check
+# check_setup prints nothing when every endpoint has one.
+check_setup -verbose -unconstrained_endpoints > $report/unconstrained.rpt
+set unconstrained 0
+regexp {There (?:are|is) (\d+) unconstrained endpoint} [read [open $report/unconstrained.rpt]] -> unconstrained
+puts "FLAT unconstrained endpoints $unconstrained"
+
+# Slice mode
+# Each slice's own constraints hold these pins for the mode. The values must
+# follow from the top's ports, or the run times a mode that neither level's
+# constraints describe.
+foreach slice $slices {
+    set prefix [get_full_name $slice]/
+    foreach {port value} $::env(FLAT_SLICE_CASES) {
+        set seen {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $prefix$port]] {
+            if {[string first $prefix [get_full_name $pin]] == 0 && [get_property $pin direction] eq "input"} {
+                lappend seen [sta::pin_sim_logic_value $pin]
+            }
+        }
+        puts "FLAT case $prefix$port $value [join [lsort -unique $seen] ,]"
+    }
+}
 puts "FLAT done"

@@ -40,10 +40,13 @@ FLAT_SLICE_SPEF    ?= $(BUILD)/cull_slice/results/asap7/cull_slice/scan/6_final.
 FLAT_SLICE_LIB     ?= $(BUILD)/cull_slice/views/cull_slice_slow.lib
 FLAT_MACRO_LIBS     = $(foreach name,fakeram7_128x64 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_COPY)/lib/NLDM/$(name).lib)
 FLAT_SDC            = func=constraints/cull_unit_func.sdc shift=constraints/cull_unit_shift.sdc
+FLAT_SLICE_SDC      = func=constraints/cull_slice_func.sdc shift=constraints/cull_slice_shift.sdc
 FLAT_COMMON         = --slice-netlist $(FLAT_SLICE_NETLIST) --slice-spef $(FLAT_SLICE_SPEF) \
-                      --libs $(PLATFORM_COPY)/lib/NLDM --macro-libs $(FLAT_MACRO_LIBS) --sdc $(FLAT_SDC) --jobs 2
+                      --libs $(PLATFORM_COPY)/lib/NLDM --macro-libs $(FLAT_MACRO_LIBS) \
+                      --sdc $(FLAT_SDC) --slice-sdc $(FLAT_SLICE_SDC) --jobs 2
 
-# Each corner reads its own extraction, so a full run takes one call a corner
+# Each corner reads its own extraction, so a full run takes one call a corner.
+# Every call times both modes, setup and hold.
 FLAT_CORNERS ?= slow fast
 
 flat-timing: platform
@@ -56,16 +59,22 @@ flat-timing-estimate: platform
 	    --top-database $(FLAT_TOP_DATABASE) --rc $(PLATFORM_COPY)/setRC.tcl --slice-lib $(FLAT_SLICE_LIB)
 
 # Flat timing on broken inputs
-# An absent SPEF stops the run. A slice netlist with one cell of an unknown
-# master, a slice SPEF without one net and the clock cut to 600 ps must each be
-# named as a miss. The top is the placement estimate unless FLAT_SELFTEST_TOP
-# names the routed netlist and SPEF.
+# A run without the shift constraints and an absent SPEF stop early. A slice
+# netlist with one cell of an unknown master, a slice SPEF without one net, the
+# clock cut to 600 ps, and functional constraints that no longer hold scan_en
+# and leave the survivor outputs free must each be named as a miss, and shift
+# mode must still be timed. The top is the placement estimate unless
+# FLAT_SELFTEST_TOP names the routed netlist and SPEF.
 FLAT_SELFTEST_DIR  = $(FLAT_DIR)/selftest
 FLAT_SELFTEST_TOP ?= --estimate --top-database $(FLAT_TOP_DATABASE) --rc $(PLATFORM_COPY)/setRC.tcl --slice-lib $(FLAT_SLICE_LIB)
 
 flat-timing-selftest: platform
 	rm -rf $(FLAT_SELFTEST_DIR)
 	mkdir -p $(FLAT_SELFTEST_DIR)
+	if $(PYTHON) scripts/flat_timing.py --work $(FLAT_SELFTEST_DIR)/one_mode $(FLAT_COMMON) $(FLAT_SELFTEST_TOP) \
+	    --sdc func=constraints/cull_unit_func.sdc > $(FLAT_SELFTEST_DIR)/one_mode.log 2>&1; then \
+	    echo "flat_timing passed without shift mode"; exit 1; fi
+	grep -q '^flat timing: FAIL no constraints for mode shift$$' $(FLAT_SELFTEST_DIR)/one_mode.log
 	if $(PYTHON) scripts/flat_timing.py --work $(FLAT_SELFTEST_DIR)/absent $(FLAT_COMMON) $(FLAT_SELFTEST_TOP) \
 	    --slice-spef $(FLAT_SELFTEST_DIR)/absent.spef > $(FLAT_SELFTEST_DIR)/absent.log 2>&1; then \
 	    echo "flat_timing passed without a slice SPEF"; exit 1; fi
@@ -74,13 +83,22 @@ flat-timing-selftest: platform
 	grep -q '^  MISSING_CELL ' $(FLAT_SELFTEST_DIR)/slice.v
 	awk '/^\*D_NET/ { count++ } count == 100 && !cut { if (/^\*END/) cut = 1; next } { print }' \
 	    $(FLAT_SLICE_SPEF) > $(FLAT_SELFTEST_DIR)/slice.spef
-	sed 's/-period 952 /-period 600 /' constraints/cull_unit_func.sdc > $(FLAT_SELFTEST_DIR)/func.sdc
+	sed -e 's/-period 952 /-period 600 /' -e '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' \
+	    -e '/^set_output_delay .*surv_valid\* surv_data\*/d' constraints/cull_unit_func.sdc > $(FLAT_SELFTEST_DIR)/func.sdc
 	grep -q -- '-period 600 ' $(FLAT_SELFTEST_DIR)/func.sdc
+	! grep -q 'case_analysis 0 \[get_ports scan_en\]' $(FLAT_SELFTEST_DIR)/func.sdc
+	! grep -q '^set_output_delay .*surv_data' $(FLAT_SELFTEST_DIR)/func.sdc
 	if $(PYTHON) scripts/flat_timing.py --work $(FLAT_SELFTEST_DIR)/broken $(FLAT_COMMON) $(FLAT_SELFTEST_TOP) \
 	    --slice-netlist $(FLAT_SELFTEST_DIR)/slice.v --slice-spef $(FLAT_SELFTEST_DIR)/slice.spef \
-	    --sdc func=$(FLAT_SELFTEST_DIR)/func.sdc --corners slow > $(FLAT_SELFTEST_DIR)/broken.log 2>&1; then \
+	    --sdc func=$(FLAT_SELFTEST_DIR)/func.sdc shift=constraints/cull_unit_shift.sdc \
+	    --corners slow > $(FLAT_SELFTEST_DIR)/broken.log 2>&1; then \
 	    echo "flat_timing passed broken inputs"; exit 1; fi
-	grep -q '^miss: func SS setup: unlinked cell MISSING_CELL$$' $(FLAT_SELFTEST_DIR)/broken.log
-	grep -q '^miss: func SS setup: [1-9][0-9]* unannotated and' $(FLAT_SELFTEST_DIR)/broken.log
-	grep -q '^miss: func SS setup: setup slack -' $(FLAT_SELFTEST_DIR)/broken.log
-	@echo "flat-timing-selftest: the absent SPEF, the unknown cell, the missing net and the short clock were caught"
+	grep -q '^miss: func SS: unlinked cell MISSING_CELL$$' $(FLAT_SELFTEST_DIR)/broken.log
+	grep -q '^miss: func SS: [1-9][0-9]* unannotated and' $(FLAT_SELFTEST_DIR)/broken.log
+	grep -q '^miss: func SS: setup slack -' $(FLAT_SELFTEST_DIR)/broken.log
+	grep -q '^miss: func SS: slice pin u_slice0/scan_en at X, its func constraints hold 0$$' $(FLAT_SELFTEST_DIR)/broken.log
+	grep -q '^miss: func SS: [1-9][0-9]* endpoints without a check' $(FLAT_SELFTEST_DIR)/broken.log
+	grep -q '^  surv_data\[0\]$$' $(FLAT_SELFTEST_DIR)/broken/func_slow/unconstrained.rpt
+	grep -q '^shift SS setup: worst ' $(FLAT_SELFTEST_DIR)/broken.log
+	grep -q '^shift SS hold: worst ' $(FLAT_SELFTEST_DIR)/broken.log
+	@echo "flat-timing-selftest: the missing mode, the absent SPEF, the unknown cell, the missing net, the short clock, the free scan enable and the unchecked outputs were caught"
