@@ -59,7 +59,7 @@ if step slice_build slice_build; then
         step unit_cell_list make cull_unit-final-cell-list
         step handoff make handoff TOP_SLICE_VIEWS=$SLICE_VIEWS
         step unit_scan_flush make cull_unit-scan-flush TOP_SLICE_VIEWS=$SLICE_VIEWS \
-            TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
+            TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_CHAINS=$TOP_FINAL/scan_chains_tree.txt TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
         step four_state_gates make four-state-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
             FOUR_STATE_SLICE_NETLIST=$SLICE_FINAL/6_final.v
         for corner in SS:slow FF:fast; do

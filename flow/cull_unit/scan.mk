@@ -12,9 +12,12 @@ cull_unit-scan: platform
 # netlist of the slice's views in Icarus, with cell models from the typical
 # Liberty. The check is seen to fail on a chain cut half way in the top.
 TOP_FLUSH_SLICE_NETLIST ?= $(SLICE_WORK)/views/cull_slice.v
+# The tree step stitches the chains again, so a netlist from it or later
+# takes the chain file that it wrote.
 TOP_FLUSH_NETLIST ?= $(TOP_SCAN_RESULTS)/3_place_scan.v
+TOP_FLUSH_CHAINS ?= $(TOP_SCAN_RESULTS)/scan_chains.txt
 TOP_FLUSH = $(PYTHON) flow/cull_unit/scan_flush.py --netlist $(TOP_FLUSH_NETLIST) \
-    --chains $(TOP_SCAN_RESULTS)/scan_chains.txt \
+    --chains $(TOP_FLUSH_CHAINS) \
     --slice-netlist $(TOP_FLUSH_SLICE_NETLIST) \
     --slice-chains $(SLICE_SCAN_RESULTS)/scan_chains.txt \
     --libs $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_*)) \

@@ -411,6 +411,23 @@ foreach pin $trunk_ends {
 }
 utl::info FLW 976 "top registers at [format %.1f $top_mean] ps after $delay_index root delay buffers"
 
+# Chains along the tree
+set ::env(SCAN_CHAIN_FILE) $::env(RESULTS_DIR)/scan_chains.txt
+set ::env(SCAN_CHAIN_OUTPUT) $::env(RESULTS_DIR)/scan_chains_tree.txt
+source [file join [file dirname [info script]] top_scan_restitch.tcl]
+
+# Control clock out of the flow
+# The scanned placement's constraints still define ctl_clk, which the flow's
+# constraints leave out, and reading those again does not remove it. In this
+# two-corner session it took the slow corner's latency at FF (365 ps at the
+# gate's output, 201 ps with the fast corner alone), and hold repair strung
+# about ten buffers on each path into the AXI read data. It is deleted before
+# repair.
+set control_clock [get_clocks -quiet ctl_clk]
+if {[llength $control_clock]} {
+  delete_generated_clock $control_clock
+}
+
 # Port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
