@@ -49,6 +49,7 @@ export FOOTPRINT_TCL       = $(HOOKS)/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS)/slice_macros.tcl
 export TAPCELL_TCL         = $(HOOKS)/taps.tcl
 export PDN_TCL             = $(HOOKS)/slice_pdn.tcl
+export SLICE_STRAP_PITCH   = 5.4
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 0.54
 export TAP_DISTANCE        = 25
@@ -56,16 +57,20 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5
 
 # Placement
-# At a density of 0.62 the placer packed the logic into 63% of the core and left
-# the rest empty; after scan, the tree and hold repair, 10 um squares beside the
-# east pins were 95% full and detailed routing did not converge there. The
-# target is now the lowest feasible density plus a tenth of the remainder, so
-# the logic spreads over the whole core, and each cell keeps a site free on
-# either side in global and detailed placement for pin access. The detailed
-# padding also keeps one-site gaps out of the rows, which no kept filler fills.
-export PLACE_DENSITY_LB_ADDON             = 0.10
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+# The router's markers follow the cells' share of each 10 um square: squares
+# under 40% had none and squares over 75% had hundreds. Global placement
+# therefore aims at the lowest feasible density plus 2% of the remainder, so
+# the logic spreads evenly over the whole core, and the flops are placed as
+# scan flops (see slice_place.tcl). Padding is left to detailed placement,
+# where one site either side keeps pin access and keeps one-site gaps out of
+# the rows, which no kept filler fills; padding in global placement raised its
+# lower bound from 0.57 to 0.67 and packed the flop-dense squares instead.
+# The field beside the southern east pins, where the index FIFO's gated trees
+# add their buffers after placement, starts at three quarters of the target.
+export PLACE_DENSITY_LB_ADDON             = 0.02
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export SLICE_EAST_DENSITY                 = 75
 export PRE_GLOBAL_PLACE_TCL  = $(HOOKS)/slice_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/slice_place_release.tcl
 
@@ -95,11 +100,8 @@ export PRE_GLOBAL_ROUTE_TCL  = $(HOOKS)/slice_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_repair_again.tcl
 
 # Detailed route
-# The router does not converge on this slice yet. On the spread placement it
-# left 42,022, 18,473, 17,346, 10,589 and 9,013 violations after its first five
-# passes, about 20 minutes each on eight threads. For the sign-off run it stops
-# after its second pass, so that the rest of the flow and sign-off can run.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router runs to its end. Pass times and violation counts are recorded
+# in the slice's routing record.
 
 # Fill
 # Every filler and decap that the cell list keeps is an even number of sites

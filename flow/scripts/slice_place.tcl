@@ -51,6 +51,13 @@ utl::info FLW 922 "hold-buffer strip from x [format %.2f $x_low] to [format %.2f
 # minute), and was stopped.
 set east_density [expr {[info exists ::env(SLICE_EAST_DENSITY)] ? $::env(SLICE_EAST_DENSITY) : 50}]
 set core [$block getCoreArea]
-set east_box [list 85.0 [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core xMax]] 47.0]
+set east_top [expr {[info exists ::env(SLICE_EAST_TOP)] ? $::env(SLICE_EAST_TOP) : 47.0}]
+set east_box [list 85.0 [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core xMax]] $east_top]
 create_blockage -region $east_box -max_density $east_density
 utl::info FLW 924 "field at the southern east pins [join $east_box { }] um at $east_density%"
+
+# Scan flops at their own size
+# SDFH is a quarter wider than DFFHQN, and swapping after placement filled the
+# flop-dense squares from 55 to 70% and more. The flops are swapped here, so
+# global placement spreads them at their real size; the scan step stitches them.
+source [file join [file dirname [info script]] scan_swap.tcl]
