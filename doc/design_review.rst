@@ -7,7 +7,8 @@ shown with a failing case and has been fixed in the plan, and each names the
 testbench run or check that covers it. Run names are those of the
 specification's verification plan (*Specification of the cull unit*, section
 "Verification"). Rows R8 and R9 also give what the layout runs have shown so
-far, and R8 is still open.
+far. Rows R11 to R14 come from the layout runs and changed the floorplan or
+the flow's plan.
 
 First review
 ------------
@@ -95,9 +96,11 @@ First review
      - Feed points 30 um apart on each rail, and a grid-only analysis with
        the macro powers at the floorplan.
      - ir check at both levels with the planned feed points. The grid-only
-       run of commit 44245c2, with slices at 24.2 mW, gives 1.75% on VDD and
-       1.49% on VSS at SS (estimates). VDD is over the share, so this is
-       open. The slice drops 0.28% (commit 64300bd).
+       run of commit 44245c2, with slices at 24.2 mW, gave 1.75% on VDD and
+       1.49% on VSS at SS (estimates). Sign-off passes it since the top's
+       third run (commit 5fbb408): 1.33% on VDD and 1.48% on VSS at the
+       workload's 215.5 mW. The slice drops 0.28% (commit 386354a, straps
+       2.7 um apart).
    * - R9
      - A 69 um spine is 73% full before some 5,000 hold buffers at the
        macro pins, and four stacked 21.6 um banks leave 1.6 um of an 88 um
@@ -121,6 +124,46 @@ First review
        three vertices are in. Latency counts from the later of its index
        beat and its last vertex's beat.
      - latency
+   * - R11
+     - Scan chains stitched by location join flops on different clock
+       branches, mostly of different clock gates, with no common clock path
+       below the root. Each such hop misses hold at FF without a buffer: the
+       slice's tree step added 5,714 hold buffers, 5,315 of them on hops,
+       and the top's 2,957.
+     - major
+     - The chains are stitched again along the built tree before timing
+       repair, so that most hops stay on one clock leaf, where
+       reconvergence pessimism removal keeps about 20 ps of hold.
+     - Tree-step trials on the third slice build's placement (467 hold
+       buffers, commit b5214b1) and the top's seventh build's (1,127,
+       commit f8833ea); scan flush on their netlists.
+   * - R12
+     - The slice's detailed router, on M2 to M5 alone, leaves hundreds of
+       markers in every 10 um square whose cells fill more than about 75%
+       of its rows, and none under 40%. Flops swapped for the wider scan
+       flops after placement, and the tree and repair buffers, took
+       flop-dense squares from 55% to 86%.
+     - major
+     - Flops are placed as scan flops, global placement aims near its lower
+       bound without padding, and the M5 straps stand at 5.4 um.
+     - Utilization map of the tree step and the router's marker map,
+       run record of the slice's routing.
+   * - R13
+     - The top's global placer counts the slices at exactly its target
+       density, so cells leak onto them late in the run and the placement
+       diverges at every target.
+     - major
+     - Global placement runs inside a fence on the spine, with the row-free
+       strips blocked and the port buffers held at their pins.
+     - Top placement (overflow 0.099 without a revert, commit b6d06e3).
+   * - R14
+     - The flow's two-corner session gives the control clock the slow
+       corner's latency at FF, so hold repair put about ten buffers on
+       every path from the core clock into the AXI read data.
+     - major
+     - The control clock is deleted from the flow's constraints before
+       repair at the tree step. Sign-off times it one corner at a time.
+     - Top tree-step trial (commit f8833ea) and the top's sign-off run.
 
 The review also noted four smaller points, each fixed in the plan. The
 ``ctl_phase`` enable never opens the gate two cycles running, and the gate

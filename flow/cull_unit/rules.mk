@@ -13,7 +13,9 @@ TOP_FLOW      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
                 NUM_CORES=$(TOP_THREADS) \
                 DONT_USE_CELLS='SDF* ICG* DFFHQx4_ASAP7_75t_*'
-TOP_THREADS  ?= 4
+# One thread count for every build that a figure comes from: the router's
+# result depends on it.
+TOP_THREADS  ?= $(THREADS)
 
 # The slice's views: provisional ones (budget timing, the partition's
 # floorplan outline) until the routed partition writes its own, which a full
