@@ -2,40 +2,49 @@
 # Full build and sign-off of both levels from a clean build folder. Each step
 # is judged by its exit status; a step whose inputs failed is not run and
 # counts as failed. The last line gives the verdict.
+#
+# The slice's checks run beside the top's build, and the top's sign-off beside
+# its hand-off views and scan flush, so that the cores stay busy: the builds
+# take THREADS, sign-off SIGNOFF_JOBS. Both sign-off runs write their figures
+# to runs/signoff.csv (--record).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
 LOG=build/signoff_run
 rm -rf "$LOG"
 mkdir -p "$LOG"
 names=()
-failed_steps=()
 
+# A step's status lies in its own file, so that steps in a background group
+# count as well as those in the foreground.
 step() {
     local name=$1
     shift
-    names+=("$name")
     echo "start $name $(date +%T)"
     if "$@" >"$LOG/$name.log" 2>&1; then
         echo 0 >"$LOG/$name.status"
+        echo "end $name $(date +%T): passed"
         return 0
     fi
     echo 1 >"$LOG/$name.status"
-    failed_steps+=("$name")
+    echo "end $name $(date +%T): failed"
     return 1
 }
 
 skip() {
-    names+=("$1")
     echo "skipped: $2" >"$LOG/$1.log"
     echo skipped >"$LOG/$1.status"
-    failed_steps+=("$1")
 }
 
 SLICE_FINAL=build/cull_slice/results/asap7/cull_slice/scan
 TOP_FINAL=build/cull_unit/results/asap7/cull_unit/scan
 SLICE_VIEWS=build/cull_slice/views
+
+names=(slice_build slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff
+       unit_cell_list handoff unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF
+       four_state_rtl)
 
 # Partition
 slice_build() {
@@ -44,33 +53,48 @@ slice_build() {
     make slice-views THREADS="$THREADS"
 }
 
+slice_checks() {
+    step slice_signoff signoff run signoff/cull_slice.toml -j "$SIGNOFF_JOBS" --record
+    step slice_cell_list make slice-final-cell-list
+    step slice_scan_flush make slice-scan-flush SLICE_FLUSH_NETLIST=$SLICE_FINAL/6_final.v SLICE_FLUSH_CHAINS=$SLICE_FINAL/scan_chains_tree.txt
+}
+
 # Top on the partition's routed views
 unit_build() {
     make cull_unit-place TOP_SLICE_VIEWS=$SLICE_VIEWS TOP_THREADS="$THREADS" &&
     make cull_unit-late TOP_SLICE_VIEWS=$SLICE_VIEWS TOP_THREADS="$THREADS"
 }
 
+# The top's sign-off reads the slice's report, and flat timing reads the
+# parasitics that both sign-off runs write.
+unit_signoff_and_timing() {
+    step unit_signoff signoff run signoff/cull_unit.toml -j "$SIGNOFF_JOBS" --record
+    for corner in SS:slow FF:fast; do
+        step flat_timing_${corner%%:*} make flat-timing FLAT_CORNERS=${corner##*:} \
+            OWN_CHECKS_DIR=build/own_checks/${corner%%:*} \
+            FLAT_TOP_NETLIST=build/signoff/cull_unit/layout/final.v \
+            FLAT_TOP_SPEF=build/signoff/cull_unit/parasitics/${corner%%:*}.spef \
+            FLAT_SLICE_NETLIST=build/signoff/cull_slice/layout/final.v \
+            FLAT_SLICE_SPEF=build/signoff/cull_slice/parasitics/${corner%%:*}.spef
+    done
+}
+
 if step slice_build slice_build; then
-    step slice_signoff signoff run signoff/cull_slice.toml
-    step slice_cell_list make slice-final-cell-list
-    step slice_scan_flush make slice-scan-flush SLICE_FLUSH_NETLIST=$SLICE_FINAL/6_final.v SLICE_FLUSH_CHAINS=$SLICE_FINAL/scan_chains_tree.txt
+    slice_checks &
+    slice_pid=$!
     if step unit_build unit_build; then
-        step unit_signoff signoff run signoff/cull_unit.toml
+        wait $slice_pid
+        unit_signoff_and_timing &
+        unit_pid=$!
         step unit_cell_list make cull_unit-final-cell-list
         step handoff make handoff TOP_SLICE_VIEWS=$SLICE_VIEWS
         step unit_scan_flush make cull_unit-scan-flush TOP_SLICE_VIEWS=$SLICE_VIEWS \
             TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_CHAINS=$TOP_FINAL/scan_chains_tree.txt TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
         step four_state_gates make four-state-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
             FOUR_STATE_SLICE_NETLIST=$SLICE_FINAL/6_final.v
-        for corner in SS:slow FF:fast; do
-            step flat_timing_${corner%%:*} make flat-timing FLAT_CORNERS=${corner##*:} \
-                OWN_CHECKS_DIR=build/own_checks/${corner%%:*} \
-                FLAT_TOP_NETLIST=build/signoff/cull_unit/layout/final.v \
-                FLAT_TOP_SPEF=build/signoff/cull_unit/parasitics/${corner%%:*}.spef \
-                FLAT_SLICE_NETLIST=build/signoff/cull_slice/layout/final.v \
-                FLAT_SLICE_SPEF=build/signoff/cull_slice/parasitics/${corner%%:*}.spef
-        done
+        wait $unit_pid
     else
+        wait $slice_pid
         for name in unit_signoff unit_cell_list handoff unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
             skip $name "the top did not build"
         done
@@ -82,9 +106,14 @@ else
 fi
 step four_state_rtl make four-state-reset
 
+# A step without a status file did not run to its end: it counts as failed.
+failed_steps=()
 for name in "${names[@]}"; do
-    echo "=== $name: $(cat "$LOG/$name.status")"
-    tail -n 4 "$LOG/$name.log" | sed 's/^/    /'
+    status=missing
+    [ -f "$LOG/$name.status" ] && status=$(cat "$LOG/$name.status")
+    echo "=== $name: $status"
+    [ -f "$LOG/$name.log" ] && tail -n 4 "$LOG/$name.log" | sed 's/^/    /'
+    [ "$status" = 0 ] || failed_steps+=("$name")
 done
 if [ ${#failed_steps[@]} -eq 0 ]; then
     echo "make signoff: every step passed"
