@@ -56,3 +56,14 @@ if {[info exists ::env(TOP_PORT_HOLD_MARGIN)]} {
 set port_hold_inputs [get_ports {pos_valid pos_data* pos_count pos_last idx_valid idx_data* idx_mask* idx_last
     surv_ready ring_cons_valid ring_cons_count* ring_credit_ready zup_valid zup_tile* zup_depth* ctl_phase rst_n ctl_rst_n}]
 set_input_delay {*}$core_outside -min [expr {-$port_hold_margin}] $port_hold_inputs
+
+# Hold margin on the slices' outputs
+# On the seventh build the slices' outputs lost up to 16 ps of hold at SS
+# (slice 1 into the hierarchical-Z entries; 13 ps from the others) and up to
+# 9.8 ps at FF from global route to the routed extraction: the capture side's
+# clock (root buffer and clock gates) comes later once extracted, and the
+# loss grows with delay (runs/cull_unit_hold.rst). Repair therefore sees the
+# slice's data arcs 5% faster than sign-off does (0.855 = 0.90 x 0.95), about
+# 17 ps at SS and 7 ps at FF on a 350 ps and a 150 ps arc. Only the early data
+# arcs change, so setup and the slice's clock insertion are timed as before.
+set_timing_derate -early -data -cell_delay 0.855 [get_lib_cells */cull_slice]

@@ -100,8 +100,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_MEMORY_LEAD = 80
 # Extra hold margin that repair sees at the core clock's data inputs (the
-# flow's constraints); 30 ps filled the spine's west edge, see there.
-export TOP_PORT_HOLD_MARGIN ?= 0
+# flow's constraints); 30 ps filled the spine's west edge, see there. 13 ps is
+# the most that a position capture register lost from the global-route
+# estimate to sign-off's reading on the seventh build (131 registers, median
+# 2.9 ps), measured once the tree step's hold buffers had fallen to about
+# 1,100 (runs/cull_unit_hold.rst).
+export TOP_PORT_HOLD_MARGIN ?= 13
 
 # Repair
 # Hold is repaired to 10 ps, the margin that the slice needed between the
@@ -135,9 +139,9 @@ export TOP_GRT_HOLD_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
 # Detailed route
-# Two passes, as on the slice, whose router did not converge in five passes of
-# about 20 minutes: the sign-off run needs a routed database.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router runs to its end: placement converges inside the fence, and the
+# chains stitched along the tree took the tree step's hold buffers from 6,018
+# to 1,127 (runs/cull_unit_scan_tree.rst).
 
 # Fill
 # Rows are filled before detailed routing, since the kept fillers are even but

@@ -159,6 +159,32 @@ cull_unit-eco: platform
 	cp $(TOP_SCAN_RESULTS)/5_4_eco.odb $(TOP_SCAN_RESULTS)/5_route.odb
 	cp $(TOP_SCAN_RESULTS)/5_4_eco.sdc $(TOP_SCAN_RESULTS)/5_route.sdc
 
+# Hold ECO after the flavour swaps, outside the build (cull_unit-late does not
+# call it): delay cells in front of every core-clock endpoint under
+# TOP_HOLD_ECO_TARGET ps at either corner, legalised alone and routed
+# incrementally (flow/scripts/top_eco.tcl, trial in runs/cull_unit_hold.rst).
+# Its router passes still walk the whole die, about 20 minutes each.
+TOP_HOLD_ECO_TARGET ?= 5
+TOP_HOLD_ECO_SETUP_GUARD ?= 40
+TOP_HOLD_ECO_CELL ?= BUFx2_ASAP7_75t_R
+TOP_HOLD_ECO_PASSES ?= 3
+TOP_HOLD_ECO_ROUTE_END_ITERATION ?= 2
+TOP_HOLD_ECO_CLEANUP_ROUNDS ?= 1
+.PHONY: cull_unit-hold-eco
+cull_unit-hold-eco: platform
+	rm -f $(TOP_SCAN_RESULTS)/5_5_hold.odb $(TOP_SCAN_RESULTS)/5_5_hold.sdc
+	test -s $(TOP_SCAN_RESULTS)/5_4_eco.odb -a -s $(TOP_SCAN_RESULTS)/5_4_eco.spef
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_5_hold_eco \
+	    ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_5_hold.odb ECO_SPEF=$(abspath $(TOP_SCAN_RESULTS))/5_4_eco.spef \
+	    ECO_TIMING_SDC=$(CURDIR)/constraints/cull_unit_func.sdc \
+	    ECO_HOLD_TARGET=$(TOP_HOLD_ECO_TARGET) ECO_HOLD_SETUP_GUARD=$(TOP_HOLD_ECO_SETUP_GUARD) \
+	    ECO_DELAY_CELL=$(TOP_HOLD_ECO_CELL) ECO_HOLD_PASSES=$(TOP_HOLD_ECO_PASSES) \
+	    ECO_ROUTE_END_ITERATION=$(TOP_HOLD_ECO_ROUTE_END_ITERATION) \
+	    ECO_CLEANUP_ROUNDS=$(TOP_HOLD_ECO_CLEANUP_ROUNDS)
+	test -s $(TOP_SCAN_RESULTS)/5_5_hold.odb -a -s $(TOP_SCAN_RESULTS)/5_5_hold.sdc
+	cp $(TOP_SCAN_RESULTS)/5_5_hold.odb $(TOP_SCAN_RESULTS)/5_route.odb
+	cp $(TOP_SCAN_RESULTS)/5_5_hold.sdc $(TOP_SCAN_RESULTS)/5_route.sdc
+
 cull_unit-final: platform
 	$(TOP_LATE) do-finish do-gds
 
