@@ -47,6 +47,7 @@ export DIE_AREA            = 0 0 122.04 103.68
 export CORE_AREA           = 1.08 1.08 120.96 102.6
 export FOOTPRINT_TCL       = $(HOOKS)/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS)/slice_macros.tcl
+export SLICE_BANK_GAP      = 0.144
 export TAPCELL_TCL         = $(HOOKS)/taps.tcl
 export PDN_TCL             = $(HOOKS)/slice_pdn.tcl
 export SLICE_STRAP_PITCH   = 5.4

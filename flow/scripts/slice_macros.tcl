@@ -23,9 +23,21 @@ if {[llength $banks] != 4} {
 # reached them by jogs beside the bank's own supply bars (rectangle-only and
 # spacing markers on M4). The column starts on the next multiple of 48 nm,
 # which puts every pin on a track.
+# Abutting banks left the lowest pin of each bank (rd_out[0], 48 nm above its
+# lower edge) with no room for the router's via landing between it and the
+# obstruction of the bank below: the build routed to its end with three M4
+# spacing markers, one at each such pin, stuck from its fifth pass to its
+# last. The banks stand SLICE_BANK_GAP um apart (three M4 tracks), a multiple
+# of 48 nm, so the pins stay on their tracks.
+set gap $::env(SLICE_BANK_GAP)
 set x [ord::dbu_to_microns [$core xMin]]
 set y [expr {0.048 * ceil([ord::dbu_to_microns [$core yMin]] / 0.048 - 1e-9)}]
+set first 1
 foreach name [lreverse $banks] {
+  if {!$first} {
+    set y [expr {$y + $gap}]
+  }
+  set first 0
   place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
   set height [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
   set y [expr {$y + $height}]
