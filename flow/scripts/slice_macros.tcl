@@ -26,7 +26,7 @@ if {[llength $banks] != 4} {
 # Abutting banks left the lowest pin of each bank (rd_out[0], 48 nm above its
 # lower edge) with no room for the router's via landing between it and the
 # obstruction of the bank below: the build routed to its end with three M4
-# spacing markers, one at each such pin, stuck from its fifth pass to its
+# spacing markers, one at each such pin, stuck from its ninth pass to its
 # last. The banks stand SLICE_BANK_GAP um apart (three M4 tracks), a multiple
 # of 48 nm, so the pins stay on their tracks.
 set gap $::env(SLICE_BANK_GAP)
