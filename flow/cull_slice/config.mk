@@ -93,12 +93,19 @@ export POST_CTS_TCL           = $(HOOKS)/slice_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SLICE_BANK_LEAD        = 80
+# Leaf nets whose register clock pins span more than this (um, half-perimeter)
+# are split among clones of their driver (flow/scripts/clock_leaf_split.tcl):
+# on the slice's routed release build no leaf under 35 um passed 37 ps of
+# clock slew at TT, and 39 leaves of 45 to 70 um reached up to 107 ps.
+export CLOCK_LEAF_SPAN = 35
 
 # Global route
 # A second round of slew and setup repair follows the flow's own, on the routes
 # that hold repair and legalising left (worst setup -106.5 -> +0.9 ps).
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOKS)/slice_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_repair_again.tcl
+# Slew repair at global route aims 20% under the limit (see the hook).
+export GRT_SLEW_MARGIN = 20
 
 # Detailed route
 # The router runs to its end. Pass times and violation counts are recorded

@@ -99,6 +99,11 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_MEMORY_LEAD = 80
+# Leaf nets whose register clock pins span more than this (um, half-perimeter)
+# are split among clones of their driver (flow/scripts/clock_leaf_split.tcl):
+# on the slice's routed release build no leaf under 35 um passed 37 ps of
+# clock slew at TT, and 39 leaves of 45 to 70 um reached up to 107 ps.
+export CLOCK_LEAF_SPAN = 35
 # Extra hold margin that repair sees at the core clock's data inputs (the
 # flow's constraints); 30 ps filled the spine's west edge, see there. 13 ps is
 # the most that a position capture register lost from the global-route
@@ -124,6 +129,8 @@ export GRT_LAYER_ADJUSTMENT = 0.20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_repair.tcl
+# Slew repair at global route aims 20% under the limit (see the hook).
+export GRT_SLEW_MARGIN = 20
 # A second round on the rerouted guides, with margins for what the fifth
 # build lost from there to its sign-off run (34 ps of setup, 10 ps of hold),
 # is written but off: its reroute costs about 20 minutes.

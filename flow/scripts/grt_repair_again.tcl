@@ -11,6 +11,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Slews are repaired to GRT_SLEW_MARGIN percent under the limit: on the
+# release build the routed slice read 99 pins over the 320 ps limit at SS (up
+# to 368 ps), all on nine nets that a scan flop drives straight across 50 to
+# 74 um, which this round had left just under the limit on its estimate.
+if {[info exists ::env(GRT_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+}
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup

@@ -92,6 +92,12 @@ foreach pin $::bank_clock_pins {
   incr index
 }
 
+# Wide leaves split among clones of their driver (clock slew after routing),
+# before the chains follow the leaves
+source [file join [file dirname [info script]] clock_leaf_split.tcl]
+clock_leaf_split $::env(CLOCK_LEAF_SPAN)
+estimate_parasitics -placement
+
 # Chains along the tree
 set ::env(SCAN_CHAIN_FILE) $::env(RESULTS_DIR)/scan_chains.txt
 set ::env(SCAN_CHAIN_OUTPUT) $::env(RESULTS_DIR)/scan_chains_tree.txt

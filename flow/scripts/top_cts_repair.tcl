@@ -411,6 +411,12 @@ foreach pin $trunk_ends {
 }
 utl::info FLW 976 "top registers at [format %.1f $top_mean] ps after $delay_index root delay buffers"
 
+# Wide leaves split among clones of their driver (clock slew after routing),
+# before the chains follow the leaves
+source [file join [file dirname [info script]] clock_leaf_split.tcl]
+clock_leaf_split $::env(CLOCK_LEAF_SPAN)
+estimate_parasitics -placement
+
 # Chains along the tree
 set ::env(SCAN_CHAIN_FILE) $::env(RESULTS_DIR)/scan_chains.txt
 set ::env(SCAN_CHAIN_OUTPUT) $::env(RESULTS_DIR)/scan_chains_tree.txt

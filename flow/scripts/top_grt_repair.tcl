@@ -37,6 +37,12 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
 # stopped during setup repair with GRT-0228 (an edge usage of 65535 against
 # a limit of 3300). Legalising alone runs inside it, and its end reroutes
 # every net that the repairs and legalising changed.
+# Slews to GRT_SLEW_MARGIN percent under the limit, for the loss from the
+# global-route estimate to the routed extraction (the slice's routed release
+# build read 15% over on nets left just under at global route)
+if {[info exists ::env(GRT_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+}
 repair_design_helper
 estimate_parasitics -global_routing
 corner_report "after slew repair"
