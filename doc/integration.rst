@@ -94,8 +94,8 @@ Some of the block is not modelled:
   them at 0, and shift mode has no Liberty view at all.
 * The clock tree path arcs on ``clk`` are not the insertion delay. At SS the
   model gives 416.7 ps as the minimum and 233.6 ps as the maximum (rising),
-  while the measured latency runs from 395.9 to 584.6 ps. We have not found
-  why, so the table of the next section is the figure to use. OpenSTA
+  while the measured latency runs from 395.9 to 584.6 ps. The cause was not
+  found, so the table of the next section is the figure to use. OpenSTA
   applies these arcs only while the chip's clock is ideal. With the chip's
   propagated clock the setup and hold arcs, which hold the latency inside
   the block, are timed as they are (run record "cull_unit: hand-off views

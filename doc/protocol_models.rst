@@ -3,8 +3,8 @@ Protocol models
 
 The attribute ring is the one protocol in the cull unit whose ordering rules
 can lose data: a slot credited too early is overwritten by vertex shading
-while attribute shading still needs it. We model-check it in Murphi (rumur)
-in two models before the scoreboard's RTL is written. ``ring_protocol.m``
+while attribute shading still needs it. It is model-checked in Murphi
+(rumur) in two models before the scoreboard's RTL is written. ``ring_protocol.m``
 holds the messages between the units at a 4-slot ring. ``tail_search.m``
 holds the scoreboard's tail-search pipeline cycle by cycle at an 8-slot ring.
 Both live in ``model/murphi``, and ``make model`` builds and runs them

@@ -591,7 +591,7 @@ The spine's rows cover 9,936 um2, of which the tap cells take 158 um2, so
 9,778 um2 are left for logic. After detailed placement the top's cells take
 5,081 um2 of that (52%). Scan flops, the clock tree, hold buffers and repair
 bring it to 6,669 um2 (68%) by detailed routing, going by the seventh build.
-We set the global placer's target density to that routed share, 0.68, so
+The global placer's target density is set to that routed share, 0.68, so
 that it spreads the logic over the whole spine and the cells added later find
 room beside the registers they serve. At 0.80 it packed the crossbar channel
 to 64% after legalisation, against 54% at 0.68, while the band under the
