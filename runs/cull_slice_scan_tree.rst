@@ -4,7 +4,7 @@ cull_slice: scan chains along the clock tree, and the hold buffers they saved
 The slice's tree step inserted 5,714 hold buffers in its third build (the
 build of the third to fifth sign-off runs), nearly all on scan hops, and the
 slice went from 52% start utilization to about 58% (mean of the 10 um squares
-of the logic, 86% in the densest). We counted them by path class on the tree
+of the logic, 86% in the densest). They were counted by path class on the tree
 step's database with ``flow/scripts/hold_buffer_report.tcl``::
 
     hold buffers, scan hop               5315
@@ -16,8 +16,7 @@ step's database with ``flow/scripts/hold_buffer_report.tcl``::
 Why a hop needs delay
 ---------------------
 
-A hop is a flop's QN straight into the next flop's SI. We timed every hop of
-the routed third build at FF with the flow's constraints (both scan inputs
+A hop is a flop's QN straight into the next flop's SI. Every hop of the routed third build was timed at FF with the flow's constraints (both scan inputs
 free) in OpenSTA, once with the hold buffers in place and once with every
 buffer that served only a hop taken out again. Hops whose two flops hang on
 one clock leaf hold with about 20 ps to spare at FF, with the 8 ps of

@@ -1,13 +1,13 @@
 cull_unit: hand-off views read back
 ===================================
 
-We ran ``make handoff`` into a folder of its own (``HANDOFF_DIR`` and
+``make handoff`` ran into a folder of its own (``HANDOFF_DIR`` and
 ``TOP_VIEWS`` set, ``TOP_SLICE_VIEWS=build/cull_slice/views``) on the
 current databases, the top's seventh build (sign-off run at commit 5fbb408)
 and the slice built at 386354a. It took six minutes on two threads and
 ended with exit status 0. The three Liberty views and the LEF came out byte
 for byte the same as the ones already in the build folder, and the pin
-order it wrote is the committed one. We then read the top's views as chip
+order it wrote is the committed one. The top's views were then read as chip
 integration would, with the kit's technology LEF and nothing from the
 build folder.
 
@@ -95,8 +95,8 @@ Netlist, SPEF and SDC
 
 The final netlist linked with the restricted SS Liberty, the memories'
 views and the slice's SS view, and read its SPEF and each hand-off SDC
-without a warning beyond the kit's own. We read the repository's mode
-constraints (with the sign-off helpers) in the same session as a check of
+without a warning beyond the kit's own. The repository's mode
+constraints were read (with the sign-off helpers) in the same session as a check of
 the written copies:
 
 .. list-table:: OpenSTA at SS on the hand-off netlist and SPEF
@@ -136,10 +136,10 @@ and 150 output ports (all of ``surv_data``, ``axi_rdata`` and
 ``ring_credit_count``, five AXI4-Lite handshake outputs and six of
 ``scan_out``). Sign-off's own check of the
 same mode on this layout reports none ("0 endpoints are unconstrained"), and
-we have not found where the two differ. The shift mode's worst hold is at
+where the two differ was not found. The shift mode's worst hold is at
 ``pos_data[91]`` with both files, and the 0.4 ps between them is the
-reference pin's arrival (477.53 against 477.13 ps). We did not find whether
-the two sessions chose different pins.
+reference pin's arrival (477.53 against 477.13 ps). Whether the two sessions chose different
+pins was not found.
 
 Not checked
 -----------

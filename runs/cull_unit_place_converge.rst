@@ -2,8 +2,8 @@ cull_unit: converging global placement
 ======================================
 
 The top's global placement had diverged in every run and was reverted to its
-best snapshot near 19% overflow, which detailed placement then legalised. We
-ran floorplan and global placement again on the seventh build's netlist and
+best snapshot near 19% overflow, which detailed placement then legalised.
+Floorplan and global placement ran again on the seventh build's netlist and
 the routed slice's views, on four threads, with the hook and settings of this
 record. Each trial was judged by the placer's overflow and wirelength trace
 and by the cell positions of the placement it wrote. The trials that
@@ -34,7 +34,7 @@ reverted to 338 at 0.191). Slower penalty growth (``MAX_PLACE_STEP_COEF``
 1.03) only moved the break to about iteration 600, at the same penalty of
 about 1e-5, and the wirelength-only placer broke at iteration 360 as well.
 
-We let the run with the port bands go past the divergence
+The run with the port bands was let go past the divergence
 (``-disable_revert_if_diverge``) and compared its positions at iteration 345
 with those at the break, some 20 iterations later. By then 9,132 cells had
 moved more than 20 um: whole groups of the spine's southern half were thrown
@@ -42,9 +42,9 @@ to the die's south edge (1,799 cells below y = 1 um, against 127) and out
 over slices 2 and 3. At targets of 0.70 and 0.65 the
 same break was not caught, because overflow had never fallen below 0.2:
 overflow went back up to 0.82 and the wirelength to 8.3e6 um, more than 20
-times the converged figure, and we stopped both runs.
+times the converged figure, and both runs were stopped.
 
-We read this as a property of the floorplan rather than of the netlist. The
+This reads as a property of the floorplan rather than of the netlist. The
 placer counts a fixed block at exactly its target density, and the spine,
 88 um wide, is flanked by two slices 122 um wide in which there are no rows.
 Cells pushed off the spine's edge meet no counter-force over a slice, and
@@ -150,7 +150,7 @@ survivor merge (``queue_valid1``, TNS -11.9 ps). Over the fenced trials that
 were timed the worst setup spread from -18.1 to +35.0 ps. In three pairs that
 differ only in the target, 0.80 came out ahead twice (by 24 and 40 ps) and
 behind once (by 25 ps), so the placement estimate gives 0.80 at most a small
-edge. We kept 0.68 for the room it leaves, and it is one setting to change if
+edge. 0.68 stays for the room it leaves, and it is one setting to change if
 the routed timing says otherwise. The floorplan check passes 18 of 18 on the
 new placement, and ``signoff run --early`` on it passes lock, placement,
 exceptions, constrained and sdc.

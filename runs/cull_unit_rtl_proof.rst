@@ -45,7 +45,7 @@ Cause
 Most of it comes from ``opt_mem_widen``, which the memory pass of Yosys's
 ``synth`` runs. The slang front end gives the RTL's unpacked arrays to Yosys
 as memories, and in the top that pass widened 16 of them. The flow's log is
-quiet, so we ran its generic synthesis steps on its canonical RTLIL with the
+quiet, so its generic synthesis steps ran on its canonical RTLIL with the
 log on::
 
     Widening base width of memory u_hiz_buffer.back_data in module cull_unit by factor 4.

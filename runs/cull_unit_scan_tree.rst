@@ -2,7 +2,7 @@ cull_unit: scan chains along the clock tree, and the control clock in the tree s
 ====================================================================================
 
 The tree step of the seventh build put 6,018 hold buffers into the top, and
-ended with hold at -138.5 ps and setup at -112.2 ps. We counted the buffers by
+ended with hold at -138.5 ps and setup at -112.2 ps. The buffers were counted by
 path class on its database with ``flow/scripts/hold_buffer_report.tcl``::
 
     hold buffers, scan hop               2957
@@ -48,9 +48,9 @@ order.
 Register to register
 --------------------
 
-For each of the 2,382 register-to-register buffers of the seventh build we
-took the worst hold path through it at FF in the flow's own two-corner
-session, and its skew (capture clock arrival less launch clock arrival, with
+For each of the 2,382 register-to-register buffers of the seventh build the
+worst hold path through it at FF in the flow's own two-corner
+session was taken, and its skew (capture clock arrival less launch clock arrival, with
 the pessimism credit):
 
 .. list-table::
@@ -134,7 +134,7 @@ The tree step balances each gate's registers against the mean of all the
 top's registers at SS, to within 30 ps, and not against the registers that
 they feed. ``_66073_`` was neither moved nor delayed, and ``_66086_``, moved
 up the tree as 37.8 ps late, still launches 41.5 ps ahead of its read
-registers at FF. We left that step alone.
+registers at FF. That step was left alone.
 
 Results
 -------
@@ -201,5 +201,5 @@ What failed or went unchecked
   control clock gate 441.3 ps late, moved it, then found it 85.6 ps early and
   delayed it by three buffers. Deleting the clock before those moves was not
   tried.
-- The port buffers fell from 655 to 314 with ctl_clk deleted. We did not
-  analyse them by port.
+- The port buffers fell from 655 to 314 with ctl_clk deleted. They were not
+  analysed by port.

@@ -6,7 +6,7 @@ four copies of the slice's, each slice with its own SPEF under its instance,
 and times them with the top's constraints of each mode. On the netlists and
 extractions of both levels' last sign-off runs it gave -54.72 ps at SS on
 ``scan_in[14]`` into slice 3 in functional mode, and -6.02 ps of hold at FF.
-We looked at what each session actually timed.
+What each session actually timed was looked at.
 
 Scan enable was already held. The top's case analysis on ``scan_en`` reaches
 every scan flop inside the slices (``SE`` at 0 in functional mode, at 1 in
@@ -110,7 +110,7 @@ The setup miss on ``scan_in[14]`` comes from the edge at slice 3's
 slice's part of the path 422 ps against 316 ps. The view holds one setup
 value at that pin (55.5 ps), so the top's run cannot see it. The fix is a
 sharp edge at the pin from the top, or views whose constraints follow the
-input edge. We did not leave ``SI`` out of functional mode, which would be an
+input edge. ``SI`` is not left out of functional mode, which would be an
 exception that neither level has.
 
 Not checked
@@ -119,6 +119,6 @@ Not checked
 TT was not timed, and ``make flat-timing-estimate`` was not run. The
 self-test passed with the routed top named in ``FLAT_SELFTEST_TOP``, not with
 the placement estimate. With ``scan_en`` left free in the broken functional
-constraints, 36,237 endpoints lose their check, and we did not find out why.
+constraints, 36,237 endpoints lose their check, and why was not found.
 Neither netlist has an asynchronous set or reset, so recovery and removal
 were not switched on.

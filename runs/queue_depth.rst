@@ -2,7 +2,7 @@ Triangle queue depth
 ====================
 
 ``TRIANGLE_QUEUE_DEPTH`` sets how many triangles a slice keeps waiting for
-their hierarchical-Z results. We set it to the depth that comes nearest
+their hierarchical-Z results. It is set to the depth that comes nearest
 22,000 cells a slice among the depths at which the workload run holds four
 triangles a cycle. Every depth gives a slice well above 22,000 cells, so the
 rule picks the smallest depth that holds the rate.
