@@ -10,6 +10,12 @@
 # build the worst slew rose with the pins' span: at most 37 ps up to 35 um,
 # 50 ps from 35 to 40 um, and up to 107 ps beyond.
 #
+# On the release run (commit ffb0ebc) the split took 111 leaves to 273 clones
+# and the worst slew to 94.8 ps on 40 pins: the leaves left wide (164 over
+# 35 um) each carried one of the tree builder's dummy loads (clkload*), which
+# the first version took for a load that is not a register. Dummy loads now
+# stay on the driver's net and do not count in the span.
+#
 # Each leaf net whose register clock pins span more than CLOCK_LEAF_SPAN um
 # (half-perimeter) is cut in two at the median of its longer side, again and
 # again until every group spans no more. The first group keeps the driver;
@@ -76,6 +82,10 @@ proc clock_leaf_split {span_um} {
       set master [$inst getMaster]
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+        continue
+      }
+      # The tree builder's dummy loads (clkload*) stay on the driver's net
+      if {[string match {clkload*} [$inst getName]]} {
         continue
       }
       if {![$master isSequential] || [$master isBlock] || [string match {ICG*} [$master getName]]
