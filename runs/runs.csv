@@ -30,3 +30,7 @@ cull_unit_signoff2,cull_unit,signoff,a9e3270,-76.1,-1573,-11.4,0,1338,6309,"seve
 cull_unit_grt7,cull_unit,grt,a9e3270,-43.9,-294,-4.3,0,,,"seventh build: 4,864 hold buffers in the tree step; repair at global route to +1.1 ps setup, 0 ps hold; after the reroute -43.9 ps (ring scoreboard tail search), -4.3 ps at position inputs"
 cull_unit_grt7b,cull_unit,grt,5fbb408,-37.4,-1956,-3.1,0,,,"seventh build, second tree (gates behind another gate left in place): 6,018 hold buffers; after the reroute -37.4 ps (survivor merge), -3.1 ps at position inputs"
 cull_unit_signoff3,cull_unit,signoff,5fbb408,10.3,0,-11.0,0,1535,6388,"seventh build, second tree: sign-off FAIL, 17 pass (equiv, gatesim, setup, port skew, power 215.5 mW, drop 1.48% pass); hold -11.0 ps; DRC needed swap (48.4 GB); cell list, flush, four-state pass; flat timing -54.7/-6.0 ps"
+cull_slice_route8,cull_slice,route,34ac6df,10.3,0,7.3,0,3,,"make signoff on eight threads: router to its end, 22,932 to 3 violations in nine passes (34 min); three M4 spacing markers at the abutted banks' lowest pins; ECO round on the flow's extraction"
+cull_slice_signoff6,cull_slice,signoff,34ac6df,10.3,0,7.3,0,0,5585,"first slice routed to its end: sign-off FAIL, 22 pass; DRC and LVS clean; clock slew 107.3 ps at TT on 216 pins (wide vertex-cache leaves), signal slew 99 pins at SS, 3 router markers; drop 0.41%, 29.98 mW"
+cull_unit_signoff4,cull_unit,signoff,34ac6df,0.0,0,-6.6,0,0,6102,"first top routed to its end (21,573 to 0 in eight passes, 34 min): sign-off FAIL, 20 pass; DRC with slices merged and LVS clean, rtl proves every register; hold -6.59 ps at FF (27 hierarchical-Z endpoints), port skew on one register, slew 186 pins at SS (port nets across the slices); make signoff 2 h 48 min, largest process 20.7 GB"
+cull_slice_release,cull_slice,signoff,ffb0ebc,10.6,0,4.5,0,0,5639,"release run: banks spaced, 111 clock leaves split among 273 clones, slew repair 20% under the limit at global route; router 25,929 to 0 in nine passes (31 min); sign-off FAIL, 25 pass; clock slew 94.8 ps at TT on 40 pins, signal slew 18 pins at SS"

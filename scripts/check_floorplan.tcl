@@ -450,8 +450,10 @@ if {$scan_flops == 0} {
     foreach bterm [$block getBTerms] {
         if {![string match scan_out* [$bterm getName]]} continue
         set net [$bterm getNet]
-        # Back through the port's output buffer, which scan insertion adds
-        for {set hop 0} {$net ne "NULL" && $hop < 4} {incr hop} {
+        # Back through the port's output buffer, which scan insertion adds,
+        # and the buffers that repair puts on a long net (up to four seen on
+        # the release run's routed top, so sixteen are allowed)
+        for {set hop 0} {$net ne "NULL" && $hop < 16} {incr hop} {
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {

@@ -8,87 +8,52 @@
 
 [[reason]]
 levels = ["cull_slice"]
-match = "routing:*"
-text = "detailed routing stopped after two passes (10,556 violations in the third build; it does not converge, see runs/cull_slice_route_spread.rst), most at the east pins above the held field (x 85 to 121 um, y 47 to 90 um)"
-
-[[reason]]
-levels = ["cull_slice"]
-match = "drc:rule/*"
-text = "detailed routing stopped after two passes (10,556 violations in the third build; it does not converge, see runs/cull_slice_route_spread.rst), most at the east pins above the held field (x 85 to 121 um, y 47 to 90 um)"
-
-[[reason]]
-levels = ["cull_slice"]
-match = "lvs:shorts"
-text = "detailed routing stopped after two passes (10,556 violations in the third build; it does not converge, see runs/cull_slice_route_spread.rst), most at the east pins above the held field (x 85 to 121 um, y 47 to 90 um)"
-
-[[reason]]
-levels = ["cull_slice"]
 match = "clocks:slew/*"
-text = "clock nets routed without the tree's non-default rules and through the unfinished routing"
+text = "leaf nets of the vertex cache's gated entry trees, a BUFx12 driving 12 to 19 registers over 45 to 75 um with about 3.8 kOhm of wire and vias to the far pins, which the flow's estimate does not see (46 ps at most after global route); attempts: the tree builder's clustering settings (no effect on these gated trees), leaves over 35 um split among clones of their driver (216 pins over at 107.3 ps to 40 at 94.8 ps; the leaves left wide each held a dummy load of the tree builder), and that split with the dummy loads set aside (commit 07988e0); see runs/cull_slice_signoff6.rst and runs/release_run.rst"
 
 [[reason]]
 levels = ["cull_slice"]
 match = "electrical:slew/*"
-text = "detours of the unfinished detailed routing, slew last repaired at global route"
+text = "two nets that placement buffers (BUFx6f) drive to 30 and 33 loads over 64 to 67 um: the flow's global-route estimate reads 35 to 38 ps of slew on them and sign-off's extraction 330 to 364 ps, a gap whose cause was not found; repair at global route 20% under the limit took the pins over from 99 to 18 (runs/release_run.rst)"
+
+[[reason]]
+levels = ["cull_slice"]
+match = "routing:*"
+text = "router markers of the release build (the build before it left three at the abutted banks' lowest pins, now spaced apart); see runs/release_run.rst"
 
 # Top
 
 [[reason]]
 levels = ["cull_unit"]
-match = "routing:*"
-text = "detailed routing of the top stopped after two passes (31,626 then 8,808 violations in the seventh build, 31 minutes on twelve threads; it converges at neither level, see runs/cull_unit_build7.rst), no wire repair on the routed database"
-
-[[reason]]
-levels = ["cull_unit"]
-match = "drc:rule/*"
-text = "in the top's own shapes, from the unfinished detailed routing (two passes, see runs/cull_unit_build7.rst); the slices' GDS is merged"
-
-[[reason]]
-levels = ["cull_unit"]
-match = "lvs:shorts"
-text = "the unfinished detailed routing of the top (two passes) and the slices' own shorts, see runs/cull_unit_build7.rst"
-
-[[reason]]
-levels = ["cull_unit"]
-match = "slack:hold/*/SS"
-text = "slice outputs (zreq_depth) into the hierarchical-Z buffer's depth entries, at SS only; the flow's estimate after global route read +2.1 ps of hold at SS at the worst of these registers, and the miss is not diagnosed yet"
-
-[[reason]]
-levels = ["cull_unit"]
 match = "slack:hold/*"
-text = "position inputs, whose 0 ps hold budget counts from the mean clock arrival (their capture registers stand within 25 ps of it); hold was repaired to 0 ps at global route and lost in the reroute and routing, and flavour swaps in the ECO round cannot add the delay (a round with delay cells and rerouting, flow/scripts/top_eco.tcl, is not in the flow)"
+text = "register-to-register hold inside the hierarchical-Z buffer at FF, repaired to 0 ps at global route (TOP_GRT_HOLD_MARGIN) and lost in routing and extraction; make cull_unit-hold-eco adds delay cells on the routed top (trial in runs/cull_unit_hold.rst) but is not in the build, since its router passes walk the whole die (about an hour)"
 
 [[reason]]
 levels = ["cull_unit"]
 match = "slack:setup/*"
-text = "met at global route before its reroute, lost in the reroute and detailed routing, and not all regained by the ECO round's flavour swaps (see runs/cull_unit_build7.rst)"
+text = "met at global route before its reroute and lost in routing; the ECO round's flavour swaps did not regain it all (runs/release_run.rst)"
 
 [[reason]]
 levels = ["cull_unit"]
-match = "slack:output_setup/*"
-text = "AXI read data registers, behind the control clock gate and their own gate, launch late against the control clock's mean arrival that the output budget counts from (see runs/cull_unit_build7.rst)"
+match = "clocks:port_skew/*"
+text = "one register of the hierarchical-Z buffer's entries reaches its clock 52 ps after the mean of the 581 port registers at SS (limit 47.6 ps); its branch of the tree was not examined (the run before had another register, 114 ps late, on the merge stage)"
 
 [[reason]]
 levels = ["cull_unit"]
 match = "clocks:slew/*"
-text = "clock nets routed without the tree's non-default rules and through the unfinished routing"
+text = "clock leaves of the top's tree (runs/release_run.rst); the leaf split at the tree step runs at the top too"
 
 [[reason]]
 levels = ["cull_unit"]
 match = "electrical:slew/*"
-text = "detours of the unfinished detailed routing and long port nets; slews last repaired at global route"
+text = "port nets of the west and east edges (pos_data among them) run from the die edge across a slice, about 123 um on M6 and M7, to the first buffer at the spine's edge, since no buffer can stand over a slice; at the specification's BUFx4 driver the far end reads 0.53 ns at SS (0.82 ns in the run before); a wider rule on these nets, or buffers in the channels between the slices, is not built"
 
 [[reason]]
 levels = ["cull_unit"]
-match = "rtl:*"
-text = "not proved rather than seen to differ: 309 registers of the RTL have no partner in the flat netlist (merged or renamed by synthesis, u_hiz_buffer.read_tiles among them), so the registers and memory inputs that they feed are left unproved; gatesim passes all twelve runs on the synthesized and final netlists, and equiv passes from synthesis to layout"
+match = "routing:*"
+text = "router markers of the release build (runs/release_run.rst)"
 
 [[reason]]
 levels = ["cull_unit"]
 match = "levels:cull_slice"
-text = "the slice's own sign-off run is OPEN (its routing, drc, lvs, clocks and electrical rows above)"
-
-[[reason]]
-levels = ["cull_unit"]
-match = "record:run"
-text = "the top's figures are not recorded: its layout is unfinished (routing), and a run with --record takes a further full sign-off run"
+text = "the slice's own sign-off run fails (its clocks and electrical rows above)"
