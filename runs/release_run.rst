@@ -173,7 +173,7 @@ Each as the run's step logs give it (``build/signoff_run``):
   cull_unit-check-final cull_unit-check-final-selftest``), it failed once:
   12 of 16 scan outputs were traced to a chain, because it followed at most
   three buffers back from a scan output and repair had put up to four on
-  the long ones. With sixteen allowed (commit after ffb0ebc) it passes 19
+  the long ones. With sixteen allowed (commit bb018e9) it passes 19
   of 19, pins against the committed pin order among them, and its
   self-test fails on the moved pin, the M8 wire and the cut chain as it
   must. ``make signoff`` now runs both as a step.
@@ -181,3 +181,49 @@ Each as the run's step logs give it (``build/signoff_run``):
 The whole ``make signoff`` took 2 hours 38 minutes of wall time (23:12 to
 01:50); its largest process peaked at 20.2 GB resident. 11 of its 13 steps
 passed; both sign-off runs failed.
+
+A later full run: commit 07988e0
+--------------------------------
+
+``make signoff`` at commit 07988e0, which differs from the release commit
+in the clock leaf split alone (the tree builder's dummy loads set aside),
+started 00:19:04 beside the release run's top. The slice took 63 minutes to
+its views: 280 leaves over 35 um split among 684 clones, 434 hold buffers,
+the router 27,543 to 0 violations in ten passes (43 minutes, peak 21.5 GB).
+Its sign-off::
+
+    SIGNOFF FAIL cull_slice (not signed off): 24 passed; failed: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Commit 07988e0
+     - Release run (ffb0ebc)
+   * - Clock slew at TT
+     - 40.3 ps (passes)
+     - 94.8 ps, 40 pins over
+   * - Hold at FF
+     - -14.6 ps on one scan hop inside a vertex-cache entry
+       (``g_entry[26].position[12]`` into ``position[17]``'s SI)
+     - +4.52 ps
+   * - Port skew at SS
+     - 61.3 ps on two of 388 port registers (``u_depth_wait_queue.record[1][8]``
+       62 ps early)
+     - 42.4 ps
+   * - Clock skew at SS
+     - 176.1 ps
+     - 142.5 ps
+   * - Signal slew at SS
+     - 7 pins over, worst 334.4 ps
+     - 18 pins over, worst 363.9 ps
+   * - Placed cells, utilization
+     - 33,743, 63.4%
+     - 33,162, 62.5%
+
+The split closes the clock slew, but two of the slice's port registers now
+reach their clock 62 ps early, and one scan hop misses hold at FF. The cause
+of the hop's miss was not examined; the tree step's hold repair runs after
+the split and the restitch, on the flow's estimate, and nothing balances
+the port registers after the split. This run is not
+the release; its top was still building when this record was written.

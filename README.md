@@ -9,123 +9,152 @@ slots as credits. It is built on ASAP7 at 1.05 GHz (952 ps) as two levels:
 the top `cull_unit`, and the hardened partition `cull_slice` placed four
 times. Only the yield-approved cell list is used.
 
-![cull_slice routed](runs/cull_slice_layout.png)
+![cull_unit routed, slices merged](runs/cull_unit_routed.png)
 
-The picture is the slice as routed and filled for its third to fifth
-sign-off runs (the fifth rebuilt it unchanged): the four position banks in
-the west column, the logic spread over the core, and the pins on the east
-edge, which faces the top's spine. The routed top is in
-`runs/cull_unit_layout.png` (cells, memories and the slices' outlines) and
-`runs/cull_unit_routed.png` (its GDS with the slices merged, as its third
-sign-off run read it).
+The picture is the top's GDS from the release run with the four slices
+merged in: two slices on the west side and two on the east, each with its
+column of four position banks at the die's outer edge, and the top's spine
+between them with its twelve memories in three columns. The slice alone is
+in `runs/cull_slice_layout.png`, and the congestion of each level's global
+route in `runs/cull_slice_congestion.png` and `runs/cull_unit_congestion.png`.
 
-**The design is not signed off.** Both levels build from a clean build
-folder to GDS (the slice in 55 minutes on six threads, repeating its
-recorded figures exactly; the top in about two hours), and each has had a
-full sign-off run on its latest layout. The slice's fifth run
-(`runs/cull_slice_signoff5.rst`) is SIGNOFF OPEN with 23 checks passing,
-setup (+10.7 ps) and hold (+3.1 ps) among them; what is open (routing, drc,
-lvs, clocks, electrical) comes from its unfinished detailed routing (two
-passes; it does not converge on M2 to M5). The top's third run
-(`runs/cull_unit_signoff3.rst`, seventh build) passes 17 checks, among them
-equivalence from synthesis to layout, gatesim on the synthesized and final
-netlists, setup in every mode and corner (+10.3 ps at SS), port skew, power
-(215.5 mW) and static drop (1.33% VDD, 1.48% VSS); it misses hold by up to
-11.0 ps (position inputs at FF, a slice output at SS), and its routing,
-DRC, LVS shorts, clock and signal slews come from the unfinished detailed
-routing. Every miss is listed in `signoff/pending` and below.
+**Release 1.0 is commit ffb0ebc**, the commit of the release run below. The
+later commits add that run's records, the documents, and fixes that it
+showed, each measured where its message says.
+
+**The design is not signed off.** One `make signoff` from a clean
+checkout of commit ffb0ebc, with `build/` empty, built both levels to GDS
+and ran every check in 2 hours 38 minutes on this machine
+(`runs/release_run.rst`). Both levels route to zero router violations and
+pass DRC, LVS, setup and hold in every mode and corner, equivalence from
+synthesis to layout, the rtl check on every register, gatesim, static drop,
+the bench, coverage, mutants and the die-area goals; the project's own
+checks (cell list, scan flushes, four-state reset, flat timing at SS and
+FF) pass too. What fails:
+
+- `cull_slice`: SIGNOFF FAIL, 25 checks passed. Clock slew at TT is
+  94.8 ps on 40 of 7,208 clock pins (at most 60), and signal slew is over
+  320 ps on 18 pins at SS, all on two nets.
+- `cull_unit`: SIGNOFF FAIL, 25 checks passed. One of 581 port registers is
+  clocked 52.1 ps from the mean (at most 47.6), 76 pins are over the slew
+  limit at SS, all on the west and east port nets that cross a slice, and
+  the levels check fails because the slice's run fails.
+
+Each miss is a row of `signoff/pending` with its cause, and the open items
+below say what was tried.
 
 ## Targets and results
 
-Measured figures name the run (commit) that made them; `runs/runs.csv` has
-the table of runs and `runs/*.rst` the records. Sign-off figures are
-`signoff run`'s. Flow figures come from the flow's own session (both corners
-at once, estimated parasitics) and are estimates.
+Every figure is from the release run (commit ffb0ebc) unless the row names
+another; `runs/runs.csv` has the table of runs and `runs/*.rst` the
+records. Sign-off figures are `signoff run`'s; flow figures come from the
+flow's own session and are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS, 952 ps with 30 ps uncertainty and 5% OCV | slice +10.7 ps in sign-off after the ECO round (146 cells one flavour faster on the routed database; -32.4 ps before it). Top +10.3 ps in sign-off (+139.3 ps at TT, +207.7 ps at FF; outputs +140.2 ps) after its ECO round (3,051 cells one flavour faster; -84.4 ps before it in the flow's estimate); flat timing of both final netlists -54.72 ps on one path (scan_in[14] into slice 3 in functional mode), +10.17 ps inside the top, +10.68 ps inside a slice | slice 386354a (`runs/cull_slice_signoff5.rst`); top 5fbb408 (`runs/cull_unit_signoff3.rst`) |
-| Hold at FF, 8 ps uncertainty | slice +3.1 ps in sign-off (met at every corner in both modes). Top -10.7 ps at FF at position input registers (49 endpoints, -11.0 ps in shift mode) and -10.0 ps at SS from a slice output into the hierarchical-Z buffer (16 endpoints); flat timing -6.02 ps at FF | 386354a; 5fbb408 |
-| Sign-off (`signoff run`, both levels, every check) | slice: SIGNOFF OPEN, 23 checks passed; open routing, drc, lvs, clocks, electrical, each on the pending list. Top: SIGNOFF FAIL, 17 checks passed; failing only on pending rows written before this layout (their items now pass: gatesim, power, ir, constrained, port skew, setup) and open routing, drc, lvs, slack (hold), clocks (slew), electrical, rtl (not proved), levels, record; its rows are written afresh from this run | 386354a (`runs/cull_slice_signoff5.rst`); 5fbb408 (`runs/cull_unit_signoff3.rst`) |
-| Four triangles tested a cycle, half culled (`bench_min_tested_per_cycle` at least 4.0) | 4.000 | bench `workload`, 53d041b |
-| Two a cycle with nothing culled (at least 2.0) | 2.169 | bench `nocull`, 53d041b |
-| Latency at most 24 cycles | 19 | bench `latency`, 53d041b |
-| Random index triples, lookup-bound workload (no bound) | 3.877, 3.336 | bench `random`, `hiz`, 53d041b |
-| Static drop 2% per rail: 0.5% slice, 1.5% top | slice 0.28% in sign-off at the workload's 30.0 mW. Top 1.33% VDD, 1.48% VSS in sign-off at the workload's 215.5 mW (200.8 mW of it the memories and slices), from the planned feed points | 386354a; 5fbb408 |
-| Zero withdrawn cells, SLVT at most 32% | slice 0 and 0.5% of logic after the ECO round, top 0 and 2.6% of logic, each on its final database and netlist | 386354a; 5fbb408 |
-| Outline near 1.6:1, channels at most 12 um | 332.208 x 209.52 um (1.59); channels 2.16 um | fa5df0a |
-| Slice start utilization 52% | 51% after placement (61% after scan, tree and hold repair) | 1e141d7 (`runs/cull_slice_spread.rst`) |
-| Cells: 22,000 a slice and 16,000 at the top (estimate) | slice 31,534 after synthesis (+43%), 38,630 placed; top 37,916 after synthesis (+137%), 46,383 placed (6,018 of them hold buffers from the tree step); 200,903 placed cells at all levels | 386354a; 5fbb408 |
-| Scan: full scan, 16 chains | slice: 7,208 flops on four chains, flush passes on the final netlist. Top: the top's flops and its lockup latches close the sixteen chains of 2,226 to 2,227 flops; the flush through all sixteen passes on the final netlists of both levels (1,046 bits, no miss) | 386354a; 5fbb408 |
-| DRC and LVS | slice: 990 DRC markers over 8 rules, 10,065 router markers, 347 shorts. Top, on its GDS with the slices merged: 1,535 DRC markers over 17 rules in its own shapes, 8,485 router markers, 458 shorts | 386354a; 5fbb408 |
-| Testbench | 12 runs pass on RTL and on the synthesized and final netlists at both levels (gatesim); coverage 100% lines, 99.67% branches at the top, 100% and 100% in the slice; mutants pass at both levels | 386354a, 5fbb408 |
+| Setup at SS, 952 ps with 30 ps uncertainty and 5% OCV | slice +10.58 ps; top met in every mode and corner: its worst item is 0 ps between two scan lockup latches (a latch path, which borrows), outputs +134.2 ps. Flat timing of both final netlists: slices' own paths +13.0 ps, slices into the top +32.9 ps | ffb0ebc (`runs/release_run.rst`) |
+| Hold, 8 ps uncertainty | slice +4.52 ps at FF, +6.72 ps at SS; top +0.32 ps at FF (`pos_data[22]`), +14.90 ps at SS; flat timing +0.32 ps at FF, +14.90 ps at SS | ffb0ebc |
+| Sign-off (`signoff run`, both levels, every check) | slice SIGNOFF FAIL, 25 passed, failed clocks and electrical; top SIGNOFF FAIL, 25 passed, failed clocks, electrical and levels | ffb0ebc |
+| Clock slew at most 60 ps (TT) | slice 94.8 ps, 40 of 7,208 pins over; top 43.4 ps | ffb0ebc |
+| Port skew at most 47.6 ps | slice 42.4 ps; top 52.1 ps on one of 581 port registers | ffb0ebc |
+| Signal slew at most 320 ps | slice 18 pins over at SS (363.9 ps); top 76 pins over at SS (0.529 ns), all on port nets across a slice | ffb0ebc |
+| Four triangles tested a cycle, half culled (`bench_min_tested_per_cycle` at least 4.0) | 4.000 | bench `workload`, ffb0ebc |
+| Two a cycle with nothing culled (at least 2.0) | 2.169 | bench `nocull`, ffb0ebc |
+| Latency at most 24 cycles | 19 | bench `latency`, ffb0ebc |
+| Random index triples, lookup-bound workload (no bound) | 3.877, 3.336 | bench `random`, `hiz`, ffb0ebc |
+| Static drop 2% per rail: 0.5% slice, 1.5% top | slice 0.41% at the workload's 29.94 mW; top 1.42% VDD, 1.44% VSS at the workload's 214.7 mW, from the planned feed points | ffb0ebc |
+| Zero withdrawn cells, SLVT at most 32% | 0 at both levels on the final netlists and databases; SLVT 0.4% of the slice's logic, 1.7% of the top's | ffb0ebc |
+| Die area: slice at most 12,900 um2, top at most 72,000 um2 | 12,653 um2 (122.04 x 103.68 um), 69,604 um2 (332.208 x 209.52 um, 1.59:1); channels 2.136 um | ffb0ebc |
+| Slice start utilization 52% | 52% with taps at the floorplan (6,285 um2 of design in 12,170 um2 of core), 55% after placement (scan flops placed at their size), 62.5% in sign-off on the final layout | ffb0ebc |
+| Scan: full scan, 16 chains | slice: four chains of 1,802 flops, flush passes on the final netlist; top: sixteen chains of 2,225 to 2,226 flops through the slices, flush passes (1,041 bits, no miss) | ffb0ebc |
+| Routing, DRC and LVS | slice: router 25,929 to 0 violations in nine passes (31 min), DRC clean (258 rules), LVS no short or open; top: 20,734 to 0 in eight passes (38 min), DRC clean with the slices merged, LVS no short | ffb0ebc |
+| Testbench | 12 runs pass on RTL and on the synthesized and final netlists at both levels (gatesim); coverage 100% lines and 99.66% branches at the top, 100% and 100% in the slice; mutants 100% at both levels | ffb0ebc |
+| `make signoff` wall time and memory | 2 h 38 min on eight threads (sign-off at four jobs), largest process 20.2 GB resident; 11 of 13 steps passed | ffb0ebc |
+| CI (`.ci/run`), aim 20 minutes | 7 min 46 s in a clean clone with an empty HOME, 7 of 7 steps passed | ca263bb |
 
-Both levels are bigger than estimated. The slice holds a 64-entry vertex
-cache in two halves (so that a batch change costs no cycle), its
-two-multiplier area test and the depth wait queue, all in flip-flops; about a
-quarter of its cells are the 7,200 flops. The top's own logic is dominated by
-the hierarchical-Z buffer (lookup buffers, the four-by-eight crossbar, per-bank
-merge and write-back registers and compares) and the ring scoreboard (1,024
-kill bits with their 64-bit read window). No logic was found that serves no
-function, so the design was neither cut nor padded, and the floorplan was
-sized from the synthesis counts (die 332 x 210 um against the planned
-304 x 196).
+## Size
+
+The requirements estimated about 104,000 placed cells: 22,000 a slice and
+16,000 at the top. The design is larger:
+
+| Level | Synthesized | Placed (final database, fill and taps aside) |
+|---|---|---|
+| `cull_slice` | 31,534 cells | 33,162 (600 hold buffers, 1,674 clock buffers and dummy loads) |
+| `cull_unit` | 38,498 cells | 41,832 (1,270 hold buffers, 1,570 clock buffers and dummy loads) |
+| All levels | 164,634 (four slices and the top) | 174,480 |
+
+Sign-off counts 150,348 logic cells at all levels, buffers and ties aside
+(28,820 a slice, 35,068 at the top). The sizing parameter is the slice's
+triangle queue depth, `TRIANGLE_QUEUE_DEPTH`, set to 10, the smallest depth
+at which the workload holds four triangles a cycle (`runs/queue_depth.rst`);
+every depth gives a slice well above 22,000 cells. The slice holds a
+64-entry vertex cache in two halves (so that a batch change costs no
+cycle), its two-multiplier area test and the depth wait queue, all in
+flip-flops; about a quarter of its cells are its 7,208 flops. The top's own
+logic is dominated by the hierarchical-Z buffer (lookup buffers, the
+four-by-eight crossbar, per-bank merge and write-back registers and
+compares) and the ring scoreboard (1,024 kill bits with their 64-bit read
+window). No logic was found that serves no function, so the design was
+neither cut nor padded, and the floorplan was sized from the synthesis
+counts (die 332 x 210 um against the planned 304 x 196).
 
 ## RTL freeze
 
-The RTL is frozen as of commit 53d041b, the last change to `rtl/` (the
-slice's last was 1551325, the triangle queue depth of 10). Every layout and
-sign-off figure from here on is built from that RTL. A later RTL change needs
-a reason from a sign-off or flow report, a review finding or a failing test,
-and its commit message says which.
+The RTL is frozen as of commit a563c03, the last change to `rtl/` (the rtl
+check's duplicated registers removed, with that report as its reason; the
+slice's last change was 1551325, the triangle queue depth of 10). Every
+layout and sign-off figure here is built from that RTL. A later RTL change
+needs a reason from a sign-off or flow report, a review finding or a failing
+test, and its commit message says which.
 
 ## Open items
 
-- Hold of the routed top is not closed: -10.7 ps at FF on 49 position
-  input registers (their budget of 0 ps counts from the mean clock arrival)
-  and -10.0 ps at SS on 16 hierarchical-Z depth registers fed by a slice
-  output, which the flow's estimate after global route read as met (+2.1
-  ps); the second is not diagnosed. Hold is repaired to 0 ps at global
-  route and lost in the reroute and detailed routing, and the ECO round's
-  flavour swaps cannot add delay. A round that adds delay cells and routes
-  again is written (`flow/scripts/top_eco.tcl`) but is not in the flow: its
-  router redid the whole first pass. A hold margin of 30 ps on the position
-  inputs in the tree step (`TOP_PORT_HOLD_MARGIN`) left no room for one
-  position register at the spine's west edge (DPL-0036), so it is 0.
-- The tree step's late-gate move had taken the AXI read data's clock gate
-  off the control clock's branch in the seventh build's first tree, which
-  sign-off's equivalence check caught (`runs/cull_unit_signoff2.rst`); gates
-  now move only on the core clock's own tree. The AXI gate, behind the
-  control clock gate, stays where the tree builder put it, and the tree
-  step then inserted 6,018 hold buffers. A variant that moves such a gate
-  within its own gate's tree was tried at the tree step and is not in the
-  repository (`runs/cull_unit_build7.rst`).
-- The flow's constraints leave the control clock out, but they are read on
-  top of the functional constraints that every stage's database carries,
-  which define it, so the flow times the control domain as a divided clock
-  in its two-corner session after all, with the latency mix that this brings
-  at the fast corner.
-- Detailed routing converges at neither level. The slice's two passes leave
-  10,556 violations (`runs/cull_slice_route_spread.rst`), most beside the
-  east pins above the field held at 50% in placement; holding that field
-  along the whole pin span stalled global routing's reroute. The top's two
-  passes leave 8,808. The sign-off layouts stop after two passes; their
-  DRC markers, LVS shorts, router markers, clock slew (80.3 ps on 14 of
-  6,816 clock pins at the top) and signal slews come from it.
-- The rtl check leaves 1,739 of the top's registers and 480 memory inputs
-  unproved: 297 RTL registers have no partner in the flat netlist (merged
-  or renamed by synthesis), so what they feed is not proved. It is not
-  seen to differ: gatesim passes all twelve runs on both netlists, and
-  equivalence from synthesis to layout passes.
-- The top's DRC on its GDS with the slices merged needs more memory than
-  the machine's 47 GB: the third run was killed in DRC (a process at 48.4
-  GB) and ran again with 32 GB of swap added to the machine (23 minutes in
-  all). The second run's layout had passed within 47 GB.
-- The top's figures are not recorded (`--record`), since its layout is not
-  final; the check record stays open.
-- The top's global placement diverges in every run and reverts to a snapshot
-  near 19% overflow, which detailed placement legalises
-  (`runs/cull_unit_place.rst`). The cause is not found.
+Each is a row of `signoff/pending` or a weakness found by the runs.
+
+- **Slice clock slew** (94.8 ps at TT on 40 pins, limit 60). The leaves of
+  the vertex cache's gated entry trees spread a BUFx12's 12 to 19 registers
+  over 45 to 75 um, with about 3.8 kOhm of wire and vias to the far pins,
+  which the flow's estimate does not see (46 ps after global route).
+  Tried: the tree builder's clustering settings (no effect on these gated
+  trees); leaves over 35 um split among clones of their driver at the tree
+  step (216 pins over at 107.3 ps to 40 at 94.8 ps, the release run); the
+  same split with the tree builder's dummy loads set aside (commit
+  07988e0), whose full run took the slice's clock slew to 40.3 ps but
+  missed hold at FF by 14.6 ps on one scan hop and port skew by 13.7 ps on
+  two registers (`runs/release_run.rst`, last section). Not closed.
+- **Slice signal slew** (18 pins over at SS, two nets). Placement buffers
+  drive 30 and 33 loads over 64 to 67 um; the flow's global-route estimate
+  reads 35 to 38 ps on them where sign-off's extraction reads 330 to
+  364 ps, and the cause of that gap was not found. Repair at global route
+  20% under the limit took the slice from 99 pins over to 18.
+- **Top port-net slew** (76 pins over at SS, up to 0.529 ns). The west and
+  east port nets run from the die edge across a slice, about 123 um on M6
+  and M7, to the first buffer at the spine's edge, since no buffer can
+  stand over a slice. A wider rule on these nets or buffers in the channels
+  between the slices is not built.
+- **Top port skew** (52.1 ps on one of 581 port registers at SS, limit
+  47.6). The register's branch of the tree was not examined; the run
+  before had another register 113.7 ps off.
+- **levels** fails at the top because the slice's run fails.
+- Hold at the top passes by only 0.32 ps at FF (`pos_data[22]`), with the
+  13 ps margin on the core clock's data inputs and the slices' early data
+  arcs derated in repair. The run before (commit 34ac6df), with the same
+  margins, missed by 6.59 ps inside the hierarchical-Z buffer (27
+  endpoints). `make cull_unit-hold-eco` adds delay cells on the routed top
+  but is not in the build (`runs/cull_unit_hold.rst`).
+- In the run before the release (commit 34ac6df) the top's global route
+  read a leaf clock buffer at 193 ps, on a net of five pins within 4 x 23
+  um with a short guide, and hold repair added 978 buffers for it; the
+  cause was not found, and the release run did not show it.
+- The floorplan check on the routed top ran after the release run on its
+  database, not inside it, since it became a step of `make signoff` only
+  then (it first failed on its own tracing limit, `runs/release_run.rst`).
+- The top's Liberty views have no arc on the AXI4-Lite port, whose clock is
+  generated inside the block, and the clock tree path arcs that
+  write_timing_model writes on `clk` disagree with the measured insertion
+  delay; the top's LEF shows the supply only as strap ends on the west and
+  east edges (`runs/cull_unit_handoff_read.rst`, read on the seventh build;
+  the release run's views were built but not read back).
 - The control clock gate's enable register has no reset, so in four-state
   simulation it is unknown until three cycles after reset; the control
   domain's reset still reaches its registers, because Icarus counts a change
@@ -142,17 +171,6 @@ and its commit message says which.
   (the core takes a request faster than the AXI4-Lite round trip).
 - The queue depth of 10 lowers the rates of the unbounded random and
   lookup-bound runs from 4.0 to 3.88 and 3.34 (`runs/queue_depth.rst`).
-- The slice builds ran on six threads, and the top's on eight to global
-  route and twelve from detailed routing on; `make signoff` runs both on
-  eight, and the router's result depends on the thread count.
-- The top's Liberty views have no arc on the AXI4-Lite port, whose clock is
-  generated inside the block, and the clock tree path arcs that
-  write_timing_model puts on `clk` disagree with the measured insertion
-  delay (416.7 ps minimum and 233.6 ps maximum at SS, against 395.9 to
-  584.6 ps). The top's LEF shows the supply only as strap ends on the west
-  and east edges, not at the M9 feed points (`runs/cull_unit_handoff_read.rst`).
-- CI takes about 14 minutes (7 of 7 steps passed in a clean clone with an
-  empty HOME, beside a detailed route of the top), against an aim of 20.
 
 ## What is here
 
@@ -162,29 +180,40 @@ and its commit message says which.
 | `rtl/` | Hand-written Verilog: `top/`, `slice/`, `common/` (SRAM, clock-gate and reset-synchroniser wrappers) and `macro_models/` (the project's models of the three kit memories) |
 | `model/` | Python reference model and its self-test; `murphi/` holds the ring-protocol and tail-search models |
 | `tb/`, `tests/` | Self-checking top-level testbench (twelve runs), case generator and generated cases |
-| `constraints/` | SDC for each level and mode (`func`, `shift`) |
-| `flow/` | OpenROAD-flow-scripts settings and the project's hooks (synthesis, floorplan, macros, pins, power grid, scan, clock tree, repair) |
-| `scripts/` | Cell list and its check, floorplan check, CI and sign-off steps, four-state reset run, flat timing, layout picture |
+| `constraints/` | SDC for each level and mode (`func`, `shift`) and the flow's repair constraints |
+| `flow/` | OpenROAD-flow-scripts settings and the project's hooks (synthesis, floorplan, macros, pins, power grid, scan, clock tree, repair, ECO) |
+| `scripts/` | Cell list and its check, floorplan check, CI and sign-off steps, four-state reset run, flat timing, pin order, pictures |
 | `signoff/` | Sign-off configurations, the specification's limits, pending misses |
-| `runs/` | Table of runs, a record of each run that decided something, layout pictures |
+| `runs/` | Table of runs, a record of each run that decided something, layout and congestion pictures |
 
-## Tools
+## Tools and machine
 
-The sign-off is the machine's `signoff` command (version 1.6d was used), which
-the project needs but does not contain. The flow needs OpenROAD-flow-scripts
-with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and
-Python 3. `make model` also needs the Debian package `rumur`.
+The sign-off is the machine's `signoff` command (version 1.6d was used),
+which the project needs but does not contain. The flow needs
+OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD
+(with its GUI build, run headless, for the congestion maps), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout's Python module
+(`$PYTHON_EXE`) and Python 3. `make model` also needs the Debian package
+`rumur`.
+
+`make signoff` needs this machine's kind or its like: 15 cores (the
+builds take eight threads, and sign-off four jobs beside them), 47 GB of
+memory (the release run's largest process peaked at 20.2 GB; the machine's
+32 GB of swap was on and showed no use), about 8 GB of disk under
+`build/`, and about 2 hours 40 minutes. Thread counts are pinned (8), since
+the router's result depends on them. CI needs about 8 minutes.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
-| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run` at each level, the cell-list checks on the final databases, the hand-off views, and the project's own checks (scan flushes, four-state reset on the netlists, flat timing at SS and FF). Hours on eight threads; the last line counts the steps that failed |
+| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views, and the project's own checks (scan flushes, four-state reset on RTL and netlists, flat timing at SS and FF). About three hours on eight threads; the last line counts the steps that failed |
 | `make slice-place`, `make slice-late`, `make slice-views` | The slice through placement, from scan insertion to GDS (with the ECO round), and its views for the top (one corner a session) |
 | `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS (with the ECO round between routing and the final stage); `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
 | `make slice-eco`, `make cull_unit-eco` | The ECO round on a level's routed database: parasitics extracted in a session of their own, then threshold-flavour swaps for setup and hold that keep every wire (`flow/scripts/eco_vt.tcl`); it always starts from the router's database |
+| `make cull_unit-hold-eco` | A hold round on the routed top after the ECO round, outside the build: delay cells at every core-clock endpoint under 5 ps, legalised alone and routed incrementally (`flow/scripts/top_eco.tcl`, trial in `runs/cull_unit_hold.rst`) |
+| `make picture-slice-congestion`, `make picture-unit-congestion` | The congestion map of a level's global route under `runs/` (a second global route on the stage's database, drawn from the routing heat map) |
 | `make cull_unit-gds`, `make cull_unit-image`, `make picture-unit-final` | The top's GDS merged again with the slices' layout, and the pictures of the routed top under `runs/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode for both levels under `build/handoff`, with the top's clock insertion delay and pin order tables |
 | `make pin-order` | The top's pin order written afresh from its routed database into `doc/pin_order.rst`; `make cull_unit-check-final` holds the routed top to it (with the rest of the floorplan check), and `cull_unit-check-final-selftest` moves one pin a track, puts a signal wire on M8 and cuts a chain, and must fail |
