@@ -9,12 +9,13 @@ clock. Inside it are four hardened ``cull_slice`` partitions and the top's
 own logic. The ports and registers are specified in *Interface of the cull
 unit*, and the design in *Specification of the cull unit*.
 
-The block is not signed off. The figures below come from the current
-databases, the top's seventh build (its sign-off run at commit 5fbb408,
-run record "cull_unit: third sign-off run") and the slice built at commit
-386354a. Every view and table named here is written again by ``make
-handoff`` from whatever database is current, so a rebuilt block brings its
-own figures.
+The block is not signed off: its release run (``make signoff`` at commit
+ffb0ebc, run record "Release run") passes routing, DRC, LVS, setup and hold
+at both levels, and fails clock slew and signal slew in the slice, and port
+skew and the slew of the port nets that cross a slice at the top (the
+README lists them). The figures below come from that run's databases.
+Every view and table named here is written again by ``make handoff`` from
+whatever database is current, so a rebuilt block brings its own figures.
 
 Views handed over
 -----------------
@@ -92,10 +93,11 @@ Some of the block is not modelled:
   functional SDC.
 * ``scan_en`` and ``test_mode`` have no arc, since the functional mode holds
   them at 0, and shift mode has no Liberty view at all.
-* The clock tree path arcs on ``clk`` are not the insertion delay. At SS the
-  model gives 416.7 ps as the minimum and 233.6 ps as the maximum (rising),
-  while the measured latency runs from 395.9 to 584.6 ps. The cause was not
-  found, so the table of the next section is the figure to use. OpenSTA
+* The clock tree path arcs on ``clk`` are not the insertion delay. In the
+  release run's slow view the minimum reads 207.1 ps (rise) and the maximum
+  235.7 ps, while the measured latency runs from 390.2 to 596.1 ps (the
+  seventh build's view gave 416.7 and 233.6 ps). The cause was not found,
+  so the table of the next section is the figure to use. OpenSTA
   applies these arcs only while the chip's clock is ideal. With the chip's
   propagated clock the setup and hold arcs, which hold the latency inside
   the block, are timed as they are (run record "cull_unit: hand-off views
@@ -111,8 +113,8 @@ Clocks
 the north edge and drives one tree for the whole block, slices included. In
 scan shift it runs at 100 MHz.
 
-The insertion delay was measured on the seventh build's routed top
-(5fbb408) with its SPEF in OpenSTA, one corner a session and the
+The insertion delay was measured on the release run's routed top
+(ffb0ebc) with its SPEF in OpenSTA, one corner a session and the
 functional constraints, by ``make cull_unit-clock-insertion``. The earliest
 and latest sinks include the slices' own trees, which their Liberty views
 carry, and the mean is taken over the top's own registers, which is the
@@ -128,38 +130,36 @@ point that the port budgets count from.
      - Mean at the top's registers
    * - SS
      - ``clk``
-     - 395.9
-     - 584.6
-     - 491.3
+     - 390.2
+     - 596.1
+     - 487.0
    * - SS
      - ``ctl_clk``
-     - 432.8
-     - 581.7
-     - 486.9
+     - 520.0
+     - 621.2
+     - 565.7
    * - TT
      - ``clk``
-     - 286.4
-     - 432.8
-     - 362.7
+     - 293.6
+     - 457.8
+     - 361.4
    * - TT
      - ``ctl_clk``
-     - 311.3
-     - 418.4
-     - 350.0
+     - 378.9
+     - 450.3
+     - 411.9
    * - FF
      - ``clk``
-     - 224.1
-     - 351.1
-     - 289.5
+     - 238.0
+     - 379.6
+     - 289.6
    * - FF
      - ``ctl_clk``
-     - 242.0
-     - 324.7
-     - 271.9
+     - 299.0
+     - 353.2
+     - 324.9
 
-The earliest sinks of ``clk`` are memory clock pins, and the latest are a
-hierarchical-Z register at SS and slice 3's registers at TT and FF. The
-chip's tree must reach the block's ``clk`` pin earlier than the
+The chip's tree must reach the block's ``clk`` pin earlier than the
 neighbours' registers by the mean at each corner, so that the block's port
 registers see the edge when the neighbours' registers do. ``make handoff`` writes the same table as
 ``cull_unit_clock_insertion.rst``.
@@ -216,7 +216,7 @@ the block. The pin script centres the west group over the north-west slice,
 the east group on the block's mid-height, and the north and south groups on
 the middle of the die's width, over the spine.
 
-.. list-table:: Pins of the seventh build, offsets from the die's south-west corner
+.. list-table:: Pins of the release run's top, offsets from the die's south-west corner
    :header-rows: 1
 
    * - Edge
@@ -253,7 +253,8 @@ the middle of the die's width, over the spine.
 
 Every pin, in order along its edge with its layer and offset, is listed in
 *Pin order of cull_unit*, which ``make pin-order`` generates from the routed
-top (the committed copy comes from the seventh build). Within a group the
+top (the committed copy comes from the seventh build, and the floorplan
+check found no pin moved on the release run's top). Within a group the
 pins are sorted by bit number first and by port name second, so the buses
 of a group interleave. The west edge, for example, starts ``idx_data[0]``,
 ``idx_last``, ``idx_mask[0]``, ``idx_ready``, ``idx_valid``,
@@ -352,26 +353,26 @@ feed points, so every point must be connected.
      - Share
      - Run
    * - ``cull_slice``
-     - 30.0 mW
-     - 0.28%
-     - 0.28%
+     - 29.9 mW
+     - 0.40%
+     - 0.41%
      - 0.5%
-     - 386354a
+     - ffb0ebc
    * - ``cull_unit``
-     - 215.5 mW
-     - 1.33%
-     - 1.48%
+     - 214.7 mW
+     - 1.42%
+     - 1.44%
      - 1.5%
-     - 5fbb408
+     - ffb0ebc
    * - Sum
      -
-     - 1.61%
-     - 1.76%
+     - 1.82%
+     - 1.85%
      - 2%
      -
 
-The top's figures are from its third sign-off run, with the slices and
-memories drawing 200.8 mW of the total. Memory power rests on the typical
+The figures are from the release run's sign-off, the top's with the slices
+and memories drawing 200.6 mW of its total. Memory power rests on the typical
 views and is an estimate.
 
 Scan
@@ -379,26 +380,28 @@ Scan
 
 The block has 16 scan chains. Chain ``c`` enters at ``scan_in[c]`` on the
 west edge, runs through chain ``c mod 4`` of slice ``c / 4`` (1,802 flops),
-then through 424 or 425 of the top's own flops, and leaves at
-``scan_out[c]`` on the east edge. Every chain holds 2,226 or 2,227 flops.
+then through 423 or 424 of the top's own flops, and leaves at
+``scan_out[c]`` on the east edge. Every chain holds 2,225 or 2,226 flops.
 Shift runs with ``scan_en`` and ``test_mode`` high, which opens every clock
 gate, and ``clk`` at 100 MHz.
 
 A lockup latch follows each slice's scan output, because the slice's clock
 tree is not the top's, and another stands wherever a chain passes between
-the core clock's flops and the control clock's. Chains 3, 6 and 7 cross
-twice and hold three latches, the others one, 22 in all. Each latch is open
+the core clock's flops and the control clock's. Chains 3 and 7 cross
+twice and hold three latches, the others one, 20 in all (release run). Each latch is open
 while its clock is low and takes the clock of the stage before it. In the
 top's part of a chain each flop's inverted output feeds the next flop, so
-every stage inverts. The order of every chain, flop by flop, is written by
-scan insertion to ``scan_chains.txt`` beside each level's results, and test
-pattern generation must read it from there.
+every stage inverts. The tree step stitches the chains again in the order of the built clock
+tree, so the order of every chain, flop by flop, is the one it writes to
+``scan_chains_tree.txt`` beside each level's results (scan insertion's
+first order is ``scan_chains.txt``), and test pattern generation must read
+it from there.
 
 ``make cull_unit-scan-flush`` shifts a random pattern through all sixteen
 chains of the top's netlist with the slices' netlist inside (Icarus,
 typical cell models) and compares what comes out. On the final netlists of
-both levels it passed with no miss (1,046 bits, run record "cull_unit:
-third sign-off run"). Its self-test cuts a chain and must fail.
+both levels it passed with no miss (1,041 bits, run record "Release
+run"). Its self-test cuts a chain and must fail.
 
 Cell list
 ---------
