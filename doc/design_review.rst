@@ -7,7 +7,7 @@ shown with a failing case and has been fixed in the plan, and each names the
 testbench run or check that covers it. Run names are those of the
 specification's verification plan (*Specification of the cull unit*, section
 "Verification"). Rows R8 and R9 also give what the layout runs have shown so
-far. Rows R11 to R14 come from the layout runs and changed the floorplan or
+far. Rows R11 to R17 come from the layout runs and changed the floorplan or
 the flow's plan.
 
 First review
@@ -164,6 +164,34 @@ First review
      - The control clock is deleted from the flow's constraints before
        repair at the tree step. Sign-off times it one corner at a time.
      - Top tree-step trial (commit f8833ea) and the top's sign-off run.
+   * - R15
+     - The slice's four position banks abutted, so each upper bank's lowest
+       pin (48 nm above its edge) left no room for the router's via landing
+       beside the obstruction of the bank below: three M4 spacing markers
+       that the router could not clear.
+     - major
+     - The banks stand three M4 tracks (0.144 um) apart.
+     - Slice routing record (three markers at commit 34ac6df, none in the
+       release run at ffb0ebc).
+   * - R16
+     - The vertex cache's gated clock leaves spread 12 to 19 registers over
+       up to 75 um; routed, their far pins exceed the 60 ps clock slew at
+       TT, which the flow's estimate does not show.
+     - major
+     - Leaves wider than 35 um are split among clones of their driver at the
+       tree step, before the chains follow the leaves.
+     - Slice sign-off: 216 pins over at 34ac6df, 40 at ffb0ebc (dummy loads
+       left leaves unsplit), none at 07988e0, which then missed port skew
+       and one scan hop's hold (release record). Open.
+   * - R17
+     - Hold was repaired to 0 ps at global route and lost in routing: the
+       top's position inputs and the slices' outputs missed by 10 ps in
+       sign-off.
+     - major
+     - Repair sees the core clock's data inputs 13 ps earlier and the
+       slices' early data arcs 5% faster than sign-off does.
+     - Top sign-off at 34ac6df (-6.59 ps inside the hierarchical-Z buffer,
+       position inputs met) and at ffb0ebc (+0.32 ps).
 
 The review also noted four smaller points, each fixed in the plan. The
 ``ctl_phase`` enable never opens the gate two cycles running, and the gate
