@@ -472,9 +472,12 @@ them, from the north edge to the south edge.
 Every slice faces the spine with the edge that carries its signal pins, and
 the mirroring brings the four hierarchical-Z ports together at the die's
 centre. A slice keeps its four banks in a column on its far edge, turned so
-that their pin edge faces the slice's logic. The banks abut from the core's
-south edge up, 4 x 21.60 = 86.4 um, which leaves 15.1 um of the 101.52 um
-core above them.
+that their pin edge faces the slice's logic. The banks stand from the core's
+south edge up, three M4 tracks (0.144 um) apart, 4 x 21.60 + 3 x 0.144 =
+86.83 um, which leaves 14.7 um of the 101.52 um core above them. Abutted,
+each upper bank's lowest pin, 48 nm above its edge, left the router no room
+beside the bank below (three spacing markers that routing could not
+clear, run record of the slice's routing).
 
 The spine is 88.128 um wide, the die less two slice widths. From west to east
 the floorplan script sets it out as follows:
