@@ -119,3 +119,26 @@ cull_unit-check-final-selftest:
 	grep -q '^FAIL chains: 15 of 16 ' $(PIN_ORDER_DIR)/routed_bad.log
 	rm -f $(PIN_ORDER_DIR)/routed_bad.odb
 	@echo "cull_unit-check-final-selftest: the moved pin, the M8 wire and the cut chain were caught"
+
+# The top's hand-off views read back as chip integration would: the LEF alone
+# with the kit's technology LEF against the routed top's size and pins, and
+# each Liberty view's arcs counted (scripts/handoff_read.tcl)
+HANDOFF_READ = openroad -no_init -no_splash -exit scripts/handoff_read.tcl
+.PHONY: cull_unit-handoff-read cull_unit-handoff-read-selftest
+cull_unit-handoff-read:
+	HANDOFF_TOP=$(HANDOFF_DIR)/cull_unit TECH_LEF=$(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    DATABASE=$(TOP_SCAN_RESULTS)/6_final.odb $(HANDOFF_READ)
+
+# A copy of the views with one LEF pin a track off and the fast view gone,
+# which the read-back must fail
+cull_unit-handoff-read-selftest:
+	rm -rf $(HANDOFF_WORK)/read_bad && mkdir -p $(HANDOFF_WORK)/read_bad
+	cp $(HANDOFF_DIR)/cull_unit/* $(HANDOFF_WORK)/read_bad/
+	rm $(HANDOFF_WORK)/read_bad/cull_unit_fast.lib
+	$(PYTHON) -c "import re,sys; p=sys.argv[1]; s=open(p).read(); i=s.index('PIN surv_data[40]'); j=i+re.search(r'\\sRECT\\s', s[i:]).start()+1; k=s.index(';', j); r=s[j:k].split(); r[2]='%.3f' % (float(r[2])+0.048); r[4]='%.3f' % (float(r[4])+0.048); open(p,'w').write(s[:j]+' '.join(r)+' '+s[k:])" $(HANDOFF_WORK)/read_bad/cull_unit.lef
+	if HANDOFF_TOP=$(HANDOFF_WORK)/read_bad TECH_LEF=$(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    DATABASE=$(TOP_SCAN_RESULTS)/6_final.odb $(HANDOFF_READ) > $(HANDOFF_WORK)/read_bad.log 2>&1; then \
+	    echo "handoff_read passed broken views"; exit 1; fi
+	grep -q '^FAIL view cull_unit_fast.lib missing' $(HANDOFF_WORK)/read_bad.log
+	grep -q '^FAIL LEF pins differ from the routed top: surv_data\[40\]' $(HANDOFF_WORK)/read_bad.log
+	@echo "cull_unit-handoff-read-selftest: the missing view and the moved pin were caught"

@@ -178,6 +178,16 @@ Each as the run's step logs give it (``build/signoff_run``):
   self-test fails on the moved pin, the M8 wire and the cut chain as it
   must. ``make signoff`` now runs both as a step.
 
+- The top's hand-off views read back as an integrator would (``make
+  cull_unit-handoff-read``, written after the run and run on its views):
+  the LEF, read alone with the kit's technology LEF, is 332.208 x 209.52 um
+  like the die, and its 491 signal pins match the routed top's pins shape
+  for shape; each Liberty view (SS, TT, FF) reads into the timer with 260
+  setup and 260 hold arcs, 130 clock-to-output arcs and the two clock tree
+  path arcs. Its self-test (the fast view removed, one LEF pin a track
+  off) fails as it must. The AXI4-Lite port has no arc, as the integration
+  notes say. ``make signoff`` runs it as a step from now on.
+
 The whole ``make signoff`` took 2 hours 38 minutes of wall time (23:12 to
 01:50); its largest process peaked at 20.2 GB resident. 11 of its 13 steps
 passed; both sign-off runs failed.

@@ -43,8 +43,8 @@ TOP_FINAL=build/cull_unit/results/asap7/cull_unit/scan
 SLICE_VIEWS=build/cull_slice/views
 
 names=(slice_build slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff
-       unit_cell_list floorplan_check handoff unit_scan_flush four_state_gates flat_timing_SS
-       flat_timing_FF four_state_rtl)
+       unit_cell_list floorplan_check handoff handoff_read unit_scan_flush four_state_gates
+       flat_timing_SS flat_timing_FF four_state_rtl)
 
 # Partition
 slice_build() {
@@ -88,7 +88,8 @@ if step slice_build slice_build; then
         unit_pid=$!
         step unit_cell_list make cull_unit-final-cell-list
         step floorplan_check make cull_unit-check-final cull_unit-check-final-selftest
-        step handoff make handoff TOP_SLICE_VIEWS=$SLICE_VIEWS
+        step handoff make handoff TOP_SLICE_VIEWS=$SLICE_VIEWS &&
+            step handoff_read make cull_unit-handoff-read cull_unit-handoff-read-selftest
         step unit_scan_flush make cull_unit-scan-flush TOP_SLICE_VIEWS=$SLICE_VIEWS \
             TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_CHAINS=$TOP_FINAL/scan_chains_tree.txt TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
         step four_state_gates make four-state-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
@@ -96,12 +97,12 @@ if step slice_build slice_build; then
         wait $unit_pid
     else
         wait $slice_pid
-        for name in unit_signoff unit_cell_list floorplan_check handoff unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
+        for name in unit_signoff unit_cell_list floorplan_check handoff handoff_read unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
             skip $name "the top did not build"
         done
     fi
 else
-    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff unit_cell_list floorplan_check handoff unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
+    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff unit_cell_list floorplan_check handoff handoff_read unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
         skip $name "the slice did not build"
     done
 fi

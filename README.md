@@ -208,7 +208,7 @@ the router's result depends on them. CI needs about 8 minutes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
-| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views, and the project's own checks (scan flushes, four-state reset on RTL and netlists, flat timing at SS and FF). About three hours on eight threads; the last line counts the steps that failed |
+| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their read-back, and the project's own checks (scan flushes, four-state reset on RTL and netlists, flat timing at SS and FF). About three hours on eight threads; the last line counts the steps that failed |
 | `make slice-place`, `make slice-late`, `make slice-views` | The slice through placement, from scan insertion to GDS (with the ECO round), and its views for the top (one corner a session) |
 | `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS (with the ECO round between routing and the final stage); `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
 | `make slice-eco`, `make cull_unit-eco` | The ECO round on a level's routed database: parasitics extracted in a session of their own, then threshold-flavour swaps for setup and hold that keep every wire (`flow/scripts/eco_vt.tcl`); it always starts from the router's database |
@@ -216,6 +216,7 @@ the router's result depends on them. CI needs about 8 minutes.
 | `make picture-slice-congestion`, `make picture-unit-congestion` | The congestion map of a level's global route under `runs/` (a second global route on the stage's database, drawn from the routing heat map) |
 | `make cull_unit-gds`, `make cull_unit-image`, `make picture-unit-final` | The top's GDS merged again with the slices' layout, and the pictures of the routed top under `runs/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode for both levels under `build/handoff`, with the top's clock insertion delay and pin order tables |
+| `make cull_unit-handoff-read` | The top's hand-off views read back as an integrator would: the LEF alone against the routed top's size and pins, each Liberty view's arcs counted (`scripts/handoff_read.tcl`); `-selftest` removes a view and moves a pin, and must fail |
 | `make pin-order` | The top's pin order written afresh from its routed database into `doc/pin_order.rst`; `make cull_unit-check-final` holds the routed top to it (with the rest of the floorplan check), and `cull_unit-check-final-selftest` moves one pin a track, puts a signal wire on M8 and cuts a chain, and must fail |
 | `make slice-scan-flush`, `make cull_unit-scan-flush` | A shift through every chain of the slice, and through all sixteen chains of the top with the slices inside (Icarus, typical cells); each has a `-selftest` that cuts a chain |
 | `make four-state-reset`, `make four-state-reset-gates` | The four-state reset run in Icarus on the RTL and on the netlists; `four-state-reset-selftest` removes a reset |
