@@ -152,9 +152,11 @@ Each is a row of `signoff/pending` or a weakness found by the runs.
 - The top's Liberty views have no arc on the AXI4-Lite port, whose clock is
   generated inside the block, and the clock tree path arcs that
   write_timing_model writes on `clk` disagree with the measured insertion
-  delay; the top's LEF shows the supply only as strap ends on the west and
-  east edges (`runs/cull_unit_handoff_read.rst`, read on the seventh build;
-  the release run's views were built but not read back).
+  delay (207.1 and 235.7 ps at SS against 390.2 to 596.1 ps). The release
+  run's views were read back for size, pins and arcs
+  (`make cull_unit-handoff-read`); the supply pins, which the LEF shows only
+  as strap ends on the west and east edges, and timing through the views
+  were read on the seventh build's (`runs/cull_unit_handoff_read.rst`).
 - The control clock gate's enable register has no reset, so in four-state
   simulation it is unknown until three cycles after reset; the control
   domain's reset still reaches its registers, because Icarus counts a change
