@@ -34,3 +34,4 @@ cull_slice_route8,cull_slice,route,34ac6df,10.3,0,7.3,0,3,,"make signoff on eigh
 cull_slice_signoff6,cull_slice,signoff,34ac6df,10.3,0,7.3,0,0,5585,"first slice routed to its end: sign-off FAIL, 22 pass; DRC and LVS clean; clock slew 107.3 ps at TT on 216 pins (wide vertex-cache leaves), signal slew 99 pins at SS, 3 router markers; drop 0.41%, 29.98 mW"
 cull_unit_signoff4,cull_unit,signoff,34ac6df,0.0,0,-6.6,0,0,6102,"first top routed to its end (21,573 to 0 in eight passes, 34 min): sign-off FAIL, 20 pass; DRC with slices merged and LVS clean, rtl proves every register; hold -6.59 ps at FF (27 hierarchical-Z endpoints), port skew on one register, slew 186 pins at SS (port nets across the slices); make signoff 2 h 48 min, largest process 20.7 GB"
 cull_slice_release,cull_slice,signoff,ffb0ebc,10.6,0,4.5,0,0,5639,"release run: banks spaced, 111 clock leaves split among 273 clones, slew repair 20% under the limit at global route; router 25,929 to 0 in nine passes (31 min); sign-off FAIL, 25 pass; clock slew 94.8 ps at TT on 40 pins, signal slew 18 pins at SS"
+cull_unit_release,cull_unit,signoff,ffb0ebc,0.0,0,0.3,0,0,6027,"release run: router 20,734 to 0 in eight passes (38 min); sign-off FAIL, 25 pass (setup and hold met, DRC, LVS, rtl, equiv, drop 1.44%, 214.7 mW); port skew 52.1 ps on one register, 76 pins over slew on port nets across the slices, levels; make signoff 2 h 38 min, 11 of 13 steps pass"
