@@ -70,7 +70,7 @@ flow's own session and are estimates.
 | Routing, DRC and LVS | slice: router 25,929 to 0 violations in nine passes (31 min), DRC clean (258 rules), LVS no short or open; top: 20,734 to 0 in eight passes (38 min), DRC clean with the slices merged, LVS no short | ffb0ebc |
 | Testbench | 12 runs pass on RTL and on the synthesized and final netlists at both levels (gatesim); coverage 100% lines and 99.66% branches at the top, 100% and 100% in the slice; mutants 100% at both levels | ffb0ebc |
 | `make signoff` wall time and memory | 2 h 38 min on eight threads (sign-off at four jobs), largest process 20.2 GB resident; 11 of 13 steps passed | ffb0ebc |
-| CI (`.ci/run`), aim 20 minutes | 7 min 46 s in a clean clone with an empty HOME, 7 of 7 steps passed | ca263bb |
+| CI (`.ci/run`), aim 20 minutes | 9 min 52 s in a clean clone with an empty HOME, 7 of 7 steps passed, beside a full build on eight threads | cc97754 |
 
 ## Size
 
@@ -203,7 +203,7 @@ builds take eight threads, and sign-off four jobs beside them), 47 GB of
 memory (the release run's largest process peaked at 20.2 GB; the machine's
 32 GB of swap was on and showed no use), about 8 GB of disk under
 `build/`, and about 2 hours 40 minutes. Thread counts are pinned (8), since
-the router's result depends on them. CI needs about 8 minutes.
+the router's result depends on them. CI needs about 10 minutes.
 
 ## Use
 
