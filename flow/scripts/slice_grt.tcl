@@ -20,3 +20,6 @@ if {[info exists ::env(GRT_LAYER_ADJUSTMENT)]} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
   utl::info FLW 952 "layer adjustment $::env(GRT_LAYER_ADJUSTMENT) on $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
 }
+
+# A wide rule on the top's port nets across the slices, when set (trial)
+source [file join [file dirname [info script]] top_port_ndr.tcl]
