@@ -236,4 +236,19 @@ reach their clock 62 ps early, and one scan hop misses hold at FF. The cause
 of the hop's miss was not examined; the tree step's hold repair runs after
 the split and the restitch, on the flow's estimate, and nothing balances
 the port registers after the split. This run is not
-the release; its top was still building when this record was written.
+the release.
+
+Its top, on these slice views (the tree step split 11 of the top's leaves
+among 21 clones; router 20,853 to 0 in six passes), signed off worse than
+the release run's::
+
+    SIGNOFF FAIL cull_unit (not signed off): 24 passed; failed: slack, clocks, electrical, levels
+
+Hold missed at every corner on slice 0's outputs into the hierarchical-Z
+entries (-22.95 ps at SS on ``zreq_greater``, -18.06 ps at FF, 20
+endpoints at FF), port skew 64.6 ps at SS on one register, and 81 pins
+over the slew limit at SS (worst 0.476 ns, the same port nets across the
+slices); clock slew 49.4 ps passed. Flat timing at SS failed on hold
+(-18.21 ps), and its floorplan-check step failed on the scan-chain tracing
+limit that commit bb018e9 corrected. The slice's changed clock arrival at
+its outputs is the likely link, but it was not traced.

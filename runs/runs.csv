@@ -35,3 +35,6 @@ cull_slice_signoff6,cull_slice,signoff,34ac6df,10.3,0,7.3,0,0,5585,"first slice 
 cull_unit_signoff4,cull_unit,signoff,34ac6df,0.0,0,-6.6,0,0,6102,"first top routed to its end (21,573 to 0 in eight passes, 34 min): sign-off FAIL, 20 pass; DRC with slices merged and LVS clean, rtl proves every register; hold -6.59 ps at FF (27 hierarchical-Z endpoints), port skew on one register, slew 186 pins at SS (port nets across the slices); make signoff 2 h 48 min, largest process 20.7 GB"
 cull_slice_release,cull_slice,signoff,ffb0ebc,10.6,0,4.5,0,0,5639,"release run: banks spaced, 111 clock leaves split among 273 clones, slew repair 20% under the limit at global route; router 25,929 to 0 in nine passes (31 min); sign-off FAIL, 25 pass; clock slew 94.8 ps at TT on 40 pins, signal slew 18 pins at SS"
 cull_unit_release,cull_unit,signoff,ffb0ebc,0.0,0,0.3,0,0,6027,"release run: router 20,734 to 0 in eight passes (38 min); sign-off FAIL, 25 pass (setup and hold met, DRC, LVS, rtl, equiv, drop 1.44%, 214.7 mW); port skew 52.1 ps on one register, 76 pins over slew on port nets across the slices, levels; make signoff 2 h 38 min, 11 of 13 steps pass"
+cull_slice_leafsplit2,cull_slice,signoff,07988e0,15.8,0,-14.6,0,0,,"full run with the leaf split setting dummy loads aside: 280 leaves to 684 clones; router to 0 in ten passes (43 min); sign-off FAIL, 24 pass; clock slew 40.3 ps passes; one scan hop -14.6 ps at FF, port skew 61.3 ps on two registers, 7 pins over slew"
+cull_unit_leafsplit2,cull_unit,signoff,07988e0,0.0,0,-18.1,0,0,,"top of the same run: sign-off FAIL, 24 pass; hold -22.95 ps at SS and -18.06 ps at FF on slice 0's outputs into the hierarchical-Z entries, port skew 64.6 ps, 81 pins over slew; not the release"
+cull_unit_port_ndr,cull_unit,route,a4986f3,,,,0,,,"trial from the release run's tree step: 0.16 um rule on M6 and M7 for 330 west and east port nets; global route no overflow; router pass 0 20,335 violations in 45 min (release 11:45); stopped in pass 1, slews not measured"
