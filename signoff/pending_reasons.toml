@@ -46,7 +46,7 @@ text = "clock leaves of the top's tree (runs/release_run.rst); the leaf split at
 [[reason]]
 levels = ["cull_unit"]
 match = "electrical:slew/*"
-text = "port nets of the west and east edges (pos_data among them) run from the die edge across a slice, about 123 um on M6 and M7, to the first buffer at the spine's edge, since no buffer can stand over a slice; at the specification's BUFx4 driver the far end reads 0.53 ns at SS (0.82 ns in the run before); a wider rule on these nets, or buffers in the channels between the slices, is not built"
+text = "port nets of the west and east edges (pos_data among them) run from the die edge across a slice, about 123 um on M6 and M7, to the first buffer at the spine's edge, since no buffer can stand over a slice; at the specification's BUFx4 driver the far end reads 0.53 ns at SS (0.82 ns in the run before); a 0.16 um rule on M6 and M7 for them was tried and stopped before any slew was measured, its router four times slower (runs/cull_unit_port_ndr.rst); buffers in the channels between the slices are not built"
 
 [[reason]]
 levels = ["cull_unit"]

@@ -121,7 +121,8 @@ Each is a row of `signoff/pending` or a weakness found by the runs.
   same split with the tree builder's dummy loads set aside (commit
   07988e0), whose full run took the slice's clock slew to 40.3 ps but
   missed hold at FF by 14.6 ps on one scan hop and port skew by 13.7 ps on
-  two registers (`runs/release_run.rst`, last section). Not closed.
+  two registers, and whose top then missed hold by up to 22.95 ps on slice
+  0's outputs (`runs/release_run.rst`, last section). Not closed.
 - **Slice signal slew** (18 pins over at SS, two nets). Placement buffers
   drive 30 and 33 loads over 64 to 67 um; the flow's global-route estimate
   reads 35 to 38 ps on them where sign-off's extraction reads 330 to
@@ -130,8 +131,11 @@ Each is a row of `signoff/pending` or a weakness found by the runs.
 - **Top port-net slew** (76 pins over at SS, up to 0.529 ns). The west and
   east port nets run from the die edge across a slice, about 123 um on M6
   and M7, to the first buffer at the spine's edge, since no buffer can
-  stand over a slice. A wider rule on these nets or buffers in the channels
-  between the slices is not built.
+  stand over a slice. A 0.16 um rule on M6 and M7 for these nets was tried
+  from the release run's tree step: global route had no overflow, but the
+  router's first pass took four times as long, and the trial was stopped
+  before any slew was measured (`runs/cull_unit_port_ndr.rst`). Buffers in
+  the channels between the slices are not built.
 - **Top port skew** (52.1 ps on one of 581 port registers at SS, limit
   47.6). The register's branch of the tree was not examined; the run
   before had another register 113.7 ps off.
