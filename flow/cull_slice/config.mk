@@ -98,14 +98,29 @@ export SLICE_BANK_LEAD        = 80
 # on the slice's routed release build no leaf under 35 um passed 37 ps of
 # clock slew at TT, and 39 leaves of 45 to 70 um reached up to 107 ps.
 export CLOCK_LEAF_SPAN = 35
+# Port-register leaves are not balanced after the split. The hook
+# (PORT_LEAF_EARLY and PORT_LEAF_TARGET, flow/scripts/port_leaf_balance.tcl)
+# delays leaves whose port registers the flow's estimate puts ahead of their
+# mean, but on a trial from the release run's placement the estimate put the
+# depth wait queue record that sign-off read 62.2 ps early at SS within 10 ps
+# of the mean, so it would have delayed other leaves and not that one.
 
 # Global route
 # A second round of slew and setup repair follows the flow's own, on the routes
 # that hold repair and legalising left (worst setup -106.5 -> +0.9 ps).
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOKS)/slice_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_repair_again.tcl
-# Slew repair at global route aims 20% under the limit (see the hook).
-export GRT_SLEW_MARGIN = 20
+# Slew repair at global route runs on layer values scaled to sign-off's
+# extraction (flow/scripts/slew_rc.tcl: resistance times 1.8, capacitance
+# times 1.25, measured on the release build's worst net) and aims 10% under
+# the limit. At 20% under on the platform's values the release run still
+# left 18 pins over at SS.
+export GRT_SLEW_RC_SCALE = 1.8 1.25
+export GRT_SLEW_MARGIN   = 10
+# Buffers and inverters whose net is still over 90% of the 320 ps limit on
+# that estimate then go up a size (flow/scripts/slew_upsize.tcl).
+export SLEW_UPSIZE_LIMIT  = 320
+export SLEW_UPSIZE_TARGET = 90
 
 # Detailed route
 # The router runs to its end. Pass times and violation counts are recorded

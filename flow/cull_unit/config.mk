@@ -104,6 +104,12 @@ export TOP_MEMORY_LEAD = 80
 # on the slice's routed release build no leaf under 35 um passed 37 ps of
 # clock slew at TT, and 39 leaves of 45 to 70 um reached up to 107 ps.
 export CLOCK_LEAF_SPAN = 35
+# The top's split leaves are sized to their share of the registers
+# (flow/scripts/clock_leaf_split.tcl). On a trial from the release run's
+# placement the top split 8 leaves among 20 sized clones, and the port
+# register 52.1 ps from the mean in the release run (a 66 um leaf of the
+# hierarchical-Z entries) came within the 47.6 ps limit.
+export CLOCK_LEAF_SIZED = 1
 # Extra hold margin that repair sees at the core clock's data inputs (the
 # flow's constraints); 30 ps filled the spine's west edge, see there. 13 ps is
 # the most that a position capture register lost from the global-route
@@ -129,8 +135,21 @@ export GRT_LAYER_ADJUSTMENT = 0.20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_repair.tcl
-# Slew repair at global route aims 20% under the limit (see the hook).
-export GRT_SLEW_MARGIN = 20
+# Slew repair at global route runs on layer values scaled to sign-off's
+# extraction and aims 10% under the limit, as in the slice
+# (flow/scripts/slew_rc.tcl).
+export GRT_SLEW_RC_SCALE = 1.8 1.25
+export GRT_SLEW_MARGIN   = 10
+# Buffers and inverters whose net is still over 90% of the 320 ps limit on
+# that estimate then go up a size (flow/scripts/slew_upsize.tcl).
+export SLEW_UPSIZE_LIMIT  = 320
+export SLEW_UPSIZE_TARGET = 90
+# M6 and M7 at no adjustment, and M2 to M5 closed to global routing over the
+# slices' free edge strips and the channels between stacked slices, so that
+# the west and east port nets keep their straight M6 tracks
+# (flow/scripts/slice_grt.tcl)
+export GRT_UPPER_ADJUSTMENT       = M6-M7 0.0
+export TOP_GRT_CLOSE_SLICE_STRIPS = 1
 # A second round on the rerouted guides, with margins for what the fifth
 # build lost from there to its sign-off run (34 ps of setup, 10 ps of hold),
 # is written but off: its reroute costs about 20 minutes.

@@ -24,6 +24,52 @@
 # nets driven by a buffer whose every load is the clock pin of a register
 # (not a macro) are touched, so clock gates and macro pins keep their nets.
 # The detailed placer legalises the new buffers with the repair's buffers.
+#
+# clock_leaf_parents_up then gives each net that now drives clones of a split
+# leaf a BUFx12 driver of its own flavour: on a trial from the release run's
+# placement the parent of a split vertex-cache entry, a BUFx8 driving 13
+# clones spread over 75 um, read 0.558 ns of slew at SS at the clones' inputs
+# (limit 0.32), with 25 such pins over in all. Splitting those parents too
+# (the same split one level up) took one entry's registers from 331 ps to
+# 614 ps of clock latency on the flow's estimate, and was left out.
+#
+# With CLOCK_LEAF_SIZED = 1, the driver and each clone are sized to their
+# share of the leaf's registers: the smallest buffer of CTS_BUF_LIST whose drive (the x number)
+# is at least the driver's times the share. A leaf of 19 registers under a
+# BUFx12 cut in three gets three BUFx4. The tree builder balanced the leaf
+# at its old drive per load, so each part keeps its delay within the tree,
+# and its parent's load grows by little. With every part at the driver's
+# size (commit 07988e0) the split closed the clock slew, but the slice's
+# port registers spread to 61.3 ps from their mean at SS (limit 47.6), one
+# scan hop missed hold by 14.6 ps at FF, and the top missed hold by up to
+# 22.95 ps on one slice's outputs.
+
+proc leaf_split_drive {master} {
+  if {[regexp {^BUFx(\d+)} [$master getName] -> drive]} {
+    return $drive
+  }
+  return 0
+}
+
+# The smallest listed buffer with at least the drive wanted
+proc leaf_split_master {wanted} {
+  set best {}
+  set largest {}
+  foreach name $::env(CTS_BUF_LIST) {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      utl::error FLW 961 "clock buffer $name not found"
+    }
+    set drive [leaf_split_drive $master]
+    if {$largest eq "" || $drive > [leaf_split_drive $largest]} {
+      set largest $master
+    }
+    if {$drive >= $wanted && ($best eq "" || $drive < [leaf_split_drive $best])} {
+      set best $master
+    }
+  }
+  return [expr {$best eq "" ? $largest : $best}]
+}
 
 proc leaf_split_span {pins} {
   set xs {}
@@ -51,6 +97,15 @@ proc leaf_split_groups {pins limit} {
                  [leaf_split_groups [lrange $sorted $half end] $limit]]
 }
 
+proc leaf_split_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc leaf_split_centre {pins} {
   set sx 0
   set sy 0
@@ -63,20 +118,56 @@ proc leaf_split_centre {pins} {
   return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
 
-proc clock_leaf_split {span_um} {
+proc clock_leaf_parents_up {} {
+  set db [ord::get_db]
+  set parents [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {*_split_*} [$inst getName]] || ![string match {BUF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      continue
+    }
+    set driver [leaf_split_net_driver $input]
+    if {$driver ne ""} {
+      dict set parents [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set resized 0
+  dict for {name parent} $parents {
+    set master [[$parent getMaster] getName]
+    if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> drive flavour] && $drive < 12} {
+      set bigger [$db findMaster BUFx12_ASAP7_75t_$flavour]
+      if {$bigger ne "NULL"} {
+        $parent swapMaster $bigger
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 958 "[dict size $parents] parents of split leaves, $resized of them resized to BUFx12"
+}
+
+proc clock_leaf_split {span_um {kind register}} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $span_um]
   set split_nets 0
   set clones 0
+  set resized 0
+  set sizes [dict create]
   set widest 0.0
   set candidates {}
+  set clock_nets 0
+  set leaf_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
+    incr clock_nets
     set driver {}
     set pins {}
     set leaf 1
+    set has_clone 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
@@ -88,20 +179,37 @@ proc clock_leaf_split {span_um} {
       if {[string match {clkload*} [$inst getName]]} {
         continue
       }
-      if {![$master isSequential] || [$master isBlock] || [string match {ICG*} [$master getName]]
-          || [[$iterm getMTerm] getName] ne "CLK"} {
+      if {$kind eq "register"} {
+        if {![$master isSequential] || [$master isBlock] || [string match {ICG*} [$master getName]]
+            || [[$iterm getMTerm] getName] ne "CLK"} {
+          set leaf 0
+          break
+        }
+      } elseif {![string match {BUF*} [$master getName]] || [[$iterm getMTerm] getName] ne "A"} {
         set leaf 0
         break
+      } elseif {[string match {*_split_*} [$inst getName]]} {
+        set has_clone 1
       }
       lassign [$iterm getAvgXY] found x y
       lappend pins [list $iterm $x $y]
     }
-    if {!$leaf || $driver eq "" || [llength $pins] < 2} {
+    if {!$leaf || $driver eq "" || [llength $pins] < 2 || ($kind eq "buffer" && !$has_clone)} {
       continue
+    }
+    # One level up, only the first buffer under a clock gate: the gated
+    # trees' own parents, never the main tree's trunks
+    if {$kind eq "buffer"} {
+      set above [[[$driver getInst] findITerm A] getNet]
+      set gate [expr {$above eq "NULL" ? "" : [leaf_split_net_driver $above]}]
+      if {$gate eq "" || ![string match {ICG*} [[[$gate getInst] getMaster] getName]]} {
+        continue
+      }
     }
     if {![string match {BUF*} [[[$driver getInst] getMaster] getName]] || [llength [$net getBTerms]]} {
       continue
     }
+    incr leaf_nets
     lassign [leaf_split_span $pins] dx dy
     if {$dx + $dy > $limit} {
       lappend candidates [list $net $driver $pins]
@@ -113,14 +221,24 @@ proc clock_leaf_split {span_um} {
     set groups [leaf_split_groups $pins $limit]
     set buffer [$driver getInst]
     set master [$buffer getMaster]
+    set drive [leaf_split_drive $master]
+    set total [llength $pins]
     set input_net [[$buffer findITerm A] getNet]
     lassign [leaf_split_centre [lindex $groups 0]] x y
+    set sized [expr {[info exists ::env(CLOCK_LEAF_SIZED)] && $::env(CLOCK_LEAF_SIZED)}]
+    set first_master [expr {$sized ? [leaf_split_master [expr {double($drive) * [llength [lindex $groups 0]] / $total}]] : $master}]
+    if {$first_master ne $master} {
+      $buffer swapMaster $first_master
+      incr resized
+    }
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     set part 1
     foreach group [lrange $groups 1 end] {
       set name "[$buffer getName]_split_$part"
-      set clone [odb::dbInst_create $block $master $name]
+      set clone_master [expr {$sized ? [leaf_split_master [expr {double($drive) * [llength $group] / $total}]] : $master}]
+      dict incr sizes [$clone_master getName]
+      set clone [odb::dbInst_create $block $clone_master $name]
       set clone_net [odb::dbNet_create $block "[$net getName]_split_$part"]
       $clone_net setSigType CLOCK
       [$clone findITerm A] connect $input_net
@@ -138,6 +256,8 @@ proc clock_leaf_split {span_um} {
     }
     incr split_nets
   }
-  utl::info FLW 960 "clock leaves over [format %.1f $span_um] um: $split_nets nets (widest [format %.1f $widest] um) split among $clones driver clones"
+  utl::info FLW 963 "$clock_nets clock nets, $leaf_nets of them ${kind} loads alone under a buffer"
+  utl::info FLW 960 "clock nets of $kind loads over [format %.1f $span_um] um: $split_nets nets (widest [format %.1f $widest] um) split among $clones driver clones"
+  utl::info FLW 962 "split leaves sized to their share: $resized drivers resized, clones [join [lmap {name count} $sizes {string cat $name " " $count}] {, }]"
   return $clones
 }

@@ -96,7 +96,15 @@ foreach pin $::bank_clock_pins {
 # before the chains follow the leaves
 source [file join [file dirname [info script]] clock_leaf_split.tcl]
 clock_leaf_split $::env(CLOCK_LEAF_SPAN)
+clock_leaf_parents_up
 estimate_parasitics -placement
+
+# Early leaves of the port registers delayed towards their mean
+if {[info exists ::env(PORT_LEAF_EARLY)]} {
+  source [file join [file dirname [info script]] port_leaf_balance.tcl]
+  port_leaf_balance $::env(PORT_LEAF_EARLY) $::env(PORT_LEAF_TARGET) {scan_en test_mode}
+  estimate_parasitics -placement
+}
 
 # Chains along the tree
 set ::env(SCAN_CHAIN_FILE) $::env(RESULTS_DIR)/scan_chains.txt

@@ -43,7 +43,18 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
 if {[info exists ::env(GRT_SLEW_MARGIN)]} {
   set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 }
+# on layer values scaled to sign-off's extraction (slew_rc.tcl)
+source [file join [file dirname [info script]] slew_rc.tcl]
+if {[slew_rc_scaled]} {
+  estimate_parasitics -global_routing
+}
 repair_design_helper
+if {[info exists ::env(SLEW_UPSIZE_TARGET)]} {
+  source [file join [file dirname [info script]] slew_upsize.tcl]
+  estimate_parasitics -global_routing
+  slew_upsize_drivers $::env(SLEW_UPSIZE_LIMIT) $::env(SLEW_UPSIZE_TARGET)
+}
+slew_rc_restore
 estimate_parasitics -global_routing
 corner_report "after slew repair"
 repair_timing_helper -setup
