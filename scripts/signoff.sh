@@ -47,7 +47,17 @@ names=(slice_build slice_signoff slice_cell_list slice_scan_flush unit_build uni
        flat_timing_SS flat_timing_FF four_state_rtl)
 
 # Partition
+# SIGNOFF_SLICE_FROM=eco restarts the partition from its ECO round on the
+# router's database that the build folder holds, for a change that reaches
+# no earlier stage; every later step runs as in a full run.
 slice_build() {
+    if [ "${SIGNOFF_SLICE_FROM:-}" = eco ]; then
+        test -s build/cull_slice/results/asap7/cull_slice/scan/5_route_routed.odb &&
+        make slice-eco THREADS="$THREADS" &&
+        make slice-final THREADS="$THREADS" &&
+        make slice-views THREADS="$THREADS"
+        return
+    fi
     make slice-place THREADS="$THREADS" &&
     make slice-late THREADS="$THREADS" &&
     make slice-views THREADS="$THREADS"

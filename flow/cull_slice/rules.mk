@@ -102,12 +102,14 @@ slice-route: platform
 	cp $(SLICE_SCAN_RESULTS)/5_route.odb $(SLICE_SCAN_RESULTS)/5_route_routed.odb
 
 # Timing ECO on the routed slice: threshold-flavour swaps that keep every wire
-# (flow/scripts/eco_vt.tcl), from the router's database to the 5_route.odb
+# (flow/scripts/eco_vt.tcl), with the leaves of port registers more than
+# SLICE_ECO_PORT_EARLY ps ahead of their mean slowed too, from the router's database to the 5_route.odb
 # that the final stage reads. The flow's run target does not pass on the
 # tool's exit status, so the new database is checked for.
 SLICE_ECO_SETUP_MARGIN ?= 10
 SLICE_ECO_HOLD_MARGIN ?= 5
 SLICE_ECO_HOLD_SETUP_GUARD ?= 40
+SLICE_ECO_PORT_EARLY ?= 40
 .PHONY: slice-eco
 slice-eco: platform
 	rm -f $(SLICE_SCAN_RESULTS)/5_4_eco.odb $(SLICE_SCAN_RESULTS)/5_4_eco.sdc $(SLICE_SCAN_RESULTS)/5_4_eco.spef
@@ -117,7 +119,7 @@ slice-eco: platform
 	$(SLICE_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_INPUT=5_route_routed.odb ECO_OUTPUT=5_4_eco.odb ECO_SPEF=$(SLICE_SCAN_RESULTS)/5_4_eco.spef \
 	    ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
-	    ECO_HOLD_SETUP_GUARD=$(SLICE_ECO_HOLD_SETUP_GUARD)
+	    ECO_HOLD_SETUP_GUARD=$(SLICE_ECO_HOLD_SETUP_GUARD) ECO_PORT_EARLY=$(SLICE_ECO_PORT_EARLY)
 	test -s $(SLICE_SCAN_RESULTS)/5_4_eco.odb -a -s $(SLICE_SCAN_RESULTS)/5_4_eco.sdc
 	cp $(SLICE_SCAN_RESULTS)/5_4_eco.odb $(SLICE_SCAN_RESULTS)/5_route.odb
 	cp $(SLICE_SCAN_RESULTS)/5_4_eco.sdc $(SLICE_SCAN_RESULTS)/5_route.sdc

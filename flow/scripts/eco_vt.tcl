@@ -7,11 +7,16 @@
 # wire. This round, on wires extracted by OpenRCX:
 #   1. setup: every logic cell on a path that misses ECO_SETUP_MARGIN ps at
 #      the slow corner goes one flavour faster (R to L to SL), pass by pass;
-#   2. hold: every logic cell on a path that misses ECO_HOLD_MARGIN ps at
-#      either corner goes one flavour slower, where its own setup slack at
-#      the slow corner keeps ECO_HOLD_SETUP_GUARD ps;
+#   2. port registers (ECO_PORT_EARLY): the driver of a leaf whose port
+#      register runs too far ahead of the port registers' mean goes one
+#      flavour slower;
+#   3. hold: every logic cell on a path that misses ECO_HOLD_MARGIN ps at
+#      either corner, and the scan flop that launches it, goes one flavour
+#      slower, where its own setup slack at the slow corner keeps
+#      ECO_HOLD_SETUP_GUARD ps;
 # then checks that no cell was added, removed, moved or changed in footprint.
-# Flip-flops, latches, clock gates and cells on clock nets are left alone.
+# Latches, clock gates and other cells on clock nets are left alone, and
+# flip-flops but for the hold step's launching scan flops.
 # The round reads ECO_INPUT and the SPEF of its wires (ECO_SPEF), and writes
 # ECO_OUTPUT with its SDC.
 
@@ -57,10 +62,14 @@ foreach inst [$block getInsts] {
 }
 
 set flavours {R L SL}
-proc swappable {inst} {
+proc swappable {inst {flops 0}} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master]} {
     return 0
+  }
+  # A scan flop that launches a hold path may go slower (hold pass only)
+  if {$flops && [regexp {^SDFH} $master]} {
+    return 1
   }
   if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAPCELL|FILLER|DECAP)} $master]} {
     return 0
@@ -148,7 +157,87 @@ proc read_parasitics_again {} {
 read_parasitics_again
 corner_report "after the setup swaps ($faster)"
 
-# 2. Hold
+# 2. Port registers' early leaves (ECO_PORT_EARLY, the slice)
+# Sign-off holds the port registers within 47.6 ps of their mean clock
+# arrival. The flow's estimate does not see how far the depth wait queue's
+# record registers run ahead on the routed slice (49.2 ps at SS in the run at
+# commit b65de02, within 10 ps on the tree step's estimate); on these
+# extracted wires the round does. The driver of each leaf that holds a port
+# register more than ECO_PORT_EARLY ps ahead of the mean at the slow corner
+# goes one flavour slower, where the registers it clocks keep
+# ECO_HOLD_SETUP_GUARD ps of setup at their outputs. Hold, which a later
+# capture clock takes from, is repaired after it.
+set port_slower 0
+# Arrivals as sign-off reads them for port skew: the midpoint of the early
+# and late arrival at the clock pin, against the mean over every register
+# (on the run at b65de02 this gives sign-off's 251.4 ps for the record and
+# 49.1 ps ahead; the late arrival alone read 36.6 ps ahead)
+proc eco_mid_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+proc eco_register_mean {} {
+  set pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [eco_mid_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+if {[info exists ::env(ECO_PORT_EARLY)]} {
+  source [file join [file dirname [info script]] port_leaf_balance.tcl]
+  set port_registers [plb_port_registers {scan_en test_mode}]
+  set arrivals [dict create]
+  dict for {name inst} $port_registers {
+    dict set arrivals $name [eco_mid_arrival [get_pins [[$inst findITerm CLK] getName /]]]
+  }
+  set mean [eco_register_mean]
+  set drivers [dict create]
+  dict for {name arrival} $arrivals {
+    set early [expr {$mean - $arrival}]
+    if {$early <= $::env(ECO_PORT_EARLY)} {
+      continue
+    }
+    set driver [plb_driver [[[dict get $port_registers $name] findITerm CLK] getNet]]
+    utl::info FLW 989 "$name [format %.1f $early] ps ahead of the registers' mean ([format %.1f $mean] ps)"
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  dict for {name inst} $drivers {
+    set master [flavour_step $inst -1]
+    if {$master eq ""} {
+      continue
+    }
+    set setup_slack 1e9
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == output"] {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "" && $slack < $setup_slack} {
+            set setup_slack $slack
+          }
+        }
+      }
+    }
+    if {$setup_slack > $::env(ECO_HOLD_SETUP_GUARD)} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      incr port_slower
+    }
+  }
+  utl::info FLW 990 "ECO port registers: [dict size $drivers] leaf drivers ahead by over $::env(ECO_PORT_EARLY) ps, $port_slower one flavour slower"
+  if {$port_slower} {
+    read_parasitics_again
+    dict for {name inst} $port_registers {
+      dict set arrivals $name [eco_mid_arrival [get_pins [[$inst findITerm CLK] getName /]]]
+    }
+    set mean [eco_register_mean]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    utl::info FLW 991 "ECO port registers after the swaps: mean [format %.1f $mean] ps, [format %.1f [expr {$mean - $earliest}]] ps ahead and [format %.1f [expr {$latest - $mean}]] ps behind at most"
+  }
+}
+
+# 3. Hold
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set guard $::env(ECO_HOLD_SETUP_GUARD)
 set slower 0
@@ -170,7 +259,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     unset paths
   }
   dict for {name inst} $candidates {
-    if {![swappable $inst]} {
+    if {![swappable $inst 1]} {
       continue
     }
     set master [flavour_step $inst -1]

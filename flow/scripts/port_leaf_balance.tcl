@@ -52,9 +52,9 @@ proc plb_platform_clock_rc {} {
   estimate_parasitics -placement
 }
 
-proc port_leaf_balance {early_limit target skipped_ports} {
-  plb_platform_clock_rc
-  set block [ord::get_db_block]
+# Port registers (name to instance): reached from a data input, or reaching
+# an output, through logic alone
+proc plb_port_registers {skipped_ports} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] ni $skipped_ports} {
@@ -78,8 +78,15 @@ proc port_leaf_balance {early_limit target skipped_ports} {
     }
   }
   if {[dict size $registers] == 0} {
-    utl::error FLW 964 "port leaf balance: no port register found"
+    utl::error FLW 964 "no port register found"
   }
+  return $registers
+}
+
+proc port_leaf_balance {early_limit target skipped_ports} {
+  plb_platform_clock_rc
+  set block [ord::get_db_block]
+  set registers [plb_port_registers $skipped_ports]
 
   # Port registers by leaf net
   set leaves [dict create]

@@ -1,13 +1,17 @@
-# Buffers and inverters whose net is over the slew target, one size up
+# Buffers and inverters whose output is over the slew target, one size up
 #
 # On a trial of the top from the release run's placement, slew repair at
 # global route found 200 violations and mended 118 nets; sign-off then read
 # 15 pins over at SS (up to 0.383 ns), every one the output of a BUFx2 or
 # INVx4 that drives two or four slices' inputs across the spine (190 to
 # 245 um). repair_design resized none of them. Each such driver, with its
-# output or a load of its net over SLEW_UPSIZE_TARGET percent of the slew
-# limit on the present estimate, takes the next size of its own threshold flavour, up to three
-# times; detailed placement legalises it afterwards.
+# output over SLEW_UPSIZE_TARGET percent of the slew limit on the present
+# estimate, takes the next size of its own threshold flavour, up to three
+# times; detailed placement legalises it afterwards. It must run inside
+# incremental global routing: outside it, the next timing repair stopped with
+# EST-0104 (inconsistent parasitics state) after 438 size steps on the top,
+# in a version that judged each driver by the worst slew anywhere on its net
+# rather than at its own output.
 
 proc slew_upsize_ladder {name} {
   if {![regexp {^(BUF|INV)x(\w+?)_ASAP7_75t_(\w+)$} $name -> kind size flavour]} {
@@ -20,15 +24,6 @@ proc slew_upsize_ladder {name} {
     return {}
   }
   return [format "%sx%s_ASAP7_75t_%s" $kind [lindex $ladder [expr {$index + 1}]] $flavour]
-}
-
-# The worst slew on a net, at its driver or any of its loads
-proc slew_upsize_worst {pins} {
-  set worst 0.0
-  foreach pin $pins {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
 }
 
 proc slew_upsize_drivers {limit_ps target_pct} {
@@ -46,16 +41,15 @@ proc slew_upsize_drivers {limit_ps target_pct} {
       continue
     }
     set pin [get_pins [$inst getName]/Y]
-    set net_pins [get_pins -of_objects [get_nets -of_objects $pin]]
-    for {set step 0} {$step < 3 && [slew_upsize_worst $net_pins] > $target} {incr step} {
+    for {set step 0} {$step < 3 && [get_property $pin slew_max] > $target} {incr step} {
       set bigger [slew_upsize_ladder [[$inst getMaster] getName]]
       if {$bigger eq "" || [$db findMaster $bigger] eq "NULL"} {
         break
       }
-      $inst swapMaster [$db findMaster $bigger]
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
       incr resized
     }
-    if {[slew_upsize_worst $net_pins] > $target} {
+    if {[get_property $pin slew_max] > $target} {
       incr left
     }
   }

@@ -49,11 +49,6 @@ if {[slew_rc_scaled]} {
   estimate_parasitics -global_routing
 }
 repair_design_helper
-if {[info exists ::env(SLEW_UPSIZE_TARGET)]} {
-  source [file join [file dirname [info script]] slew_upsize.tcl]
-  estimate_parasitics -global_routing
-  slew_upsize_drivers $::env(SLEW_UPSIZE_LIMIT) $::env(SLEW_UPSIZE_TARGET)
-}
 slew_rc_restore
 estimate_parasitics -global_routing
 corner_report "after slew repair"
@@ -67,6 +62,15 @@ if {[info exists ::env(TOP_GRT_HOLD_MARGIN)]} {
 repair_timing_helper -hold
 corner_report "after hold repair"
 global_route -start_incremental
+# Drivers still over the slew target go up a size, inside incremental
+# routing (flow/scripts/slew_upsize.tcl)
+if {[info exists ::env(SLEW_UPSIZE_TARGET)] && [slew_rc_scaled]} {
+  source [file join [file dirname [info script]] slew_upsize.tcl]
+  estimate_parasitics -global_routing
+  slew_upsize_drivers $::env(SLEW_UPSIZE_LIMIT) $::env(SLEW_UPSIZE_TARGET)
+  slew_rc_restore
+  estimate_parasitics -global_routing
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_top_repair.rpt
 
