@@ -98,16 +98,18 @@ proc flavour_step {inst step} {
   return $name
 }
 
+# The instances on a path, found through the timer's own pins: looked up by
+# name, an instance whose name has brackets (every register) was not found,
+# and the run at 2f919bb kept a scan hop 1.57 ps short of hold at FF whose
+# launching flop had 548 ps of setup to give.
 proc path_insts {path} {
-  global block
   set insts {}
   foreach point [get_property $path points] {
-    set name [get_full_name [get_property $point pin]]
-    set slash [string last / $name]
-    if {$slash < 0} {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
       continue
     }
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst ne "NULL" && $inst ni $insts} {
       lappend insts $inst
     }
@@ -169,9 +171,12 @@ corner_report "after the setup swaps ($faster)"
 # capture clock takes from, is repaired after it.
 set port_slower 0
 # Arrivals as sign-off reads them for port skew: the midpoint of the early
-# and late arrival at the clock pin, against the mean over every register
-# (on the run at b65de02 this gives sign-off's 251.4 ps for the record and
-# 49.1 ps ahead; the late arrival alone read 36.6 ps ahead)
+# and late arrival at the clock pin, against the mean over every register.
+# In a session of the slow corner alone, on the routed slice of the run at
+# b65de02, this gave sign-off's 251.4 ps for the record and 49.1 ps ahead
+# (the late arrival alone, 36.6 ps). This round has both corners loaded, so
+# its early arrival is the fast corner's: in the run at 2f919bb it read the
+# record 40.8 ps ahead of a mean of 243.0 ps.
 proc eco_mid_arrival {pin} {
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
