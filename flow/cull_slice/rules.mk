@@ -103,13 +103,17 @@ slice-route: platform
 
 # Timing ECO on the routed slice: threshold-flavour swaps that keep every wire
 # (flow/scripts/eco_vt.tcl), with the leaves of port registers more than
-# SLICE_ECO_PORT_EARLY ps ahead of their mean slowed too, from the router's database to the 5_route.odb
-# that the final stage reads. The flow's run target does not pass on the
+# SLICE_ECO_PORT_EARLY ps ahead of their mean slowed too, and the drivers of
+# nets with a pin over SLICE_ECO_SLEW_TARGET ps at SS made faster (80% of the
+# 320 ps limit: the flow's extraction is not sign-off's, and the slice's worst
+# pin read 314.8 ps in sign-off at commit 2c4ec07), from the router's database
+# to the 5_route.odb that the final stage reads. The flow's run target does not pass on the
 # tool's exit status, so the new database is checked for.
 SLICE_ECO_SETUP_MARGIN ?= 10
 SLICE_ECO_HOLD_MARGIN ?= 5
 SLICE_ECO_HOLD_SETUP_GUARD ?= 40
 SLICE_ECO_PORT_EARLY ?= 40
+SLICE_ECO_SLEW_TARGET ?= 256
 .PHONY: slice-eco
 slice-eco: platform
 	rm -f $(SLICE_SCAN_RESULTS)/5_4_eco.odb $(SLICE_SCAN_RESULTS)/5_4_eco.sdc $(SLICE_SCAN_RESULTS)/5_4_eco.spef
@@ -119,7 +123,8 @@ slice-eco: platform
 	$(SLICE_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_INPUT=5_route_routed.odb ECO_OUTPUT=5_4_eco.odb ECO_SPEF=$(SLICE_SCAN_RESULTS)/5_4_eco.spef \
 	    ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
-	    ECO_HOLD_SETUP_GUARD=$(SLICE_ECO_HOLD_SETUP_GUARD) ECO_PORT_EARLY=$(SLICE_ECO_PORT_EARLY)
+	    ECO_HOLD_SETUP_GUARD=$(SLICE_ECO_HOLD_SETUP_GUARD) ECO_PORT_EARLY=$(SLICE_ECO_PORT_EARLY) \
+	    ECO_SLEW_TARGET=$(SLICE_ECO_SLEW_TARGET)
 	test -s $(SLICE_SCAN_RESULTS)/5_4_eco.odb -a -s $(SLICE_SCAN_RESULTS)/5_4_eco.sdc
 	cp $(SLICE_SCAN_RESULTS)/5_4_eco.odb $(SLICE_SCAN_RESULTS)/5_route.odb
 	cp $(SLICE_SCAN_RESULTS)/5_4_eco.sdc $(SLICE_SCAN_RESULTS)/5_route.sdc

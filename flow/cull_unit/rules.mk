@@ -138,8 +138,11 @@ cull_unit-route: platform
 # the tool's exit status, so the new database is checked for.
 # The ECO swaps threshold flavours only (flow/scripts/eco_vt.tcl), so
 # it keeps every wire; top_eco.tcl, which buffers and routes again, is kept
-# for rounds that need new cells.
+# for rounds that need new cells. Drivers of nets with a pin over
+# TOP_ECO_SLEW_TARGET ps at SS go a flavour faster (80% of the 320 ps limit;
+# sign-off read four pins over, up to 395.5 ps, at commit 2f919bb).
 TOP_ECO_SCRIPT ?= eco_vt.tcl
+TOP_ECO_SLEW_TARGET ?= 256
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_HOLD_SETUP_GUARD ?= 40
@@ -154,7 +157,7 @@ cull_unit-eco: platform
 	    ECO_INPUT=5_route_routed.odb ECO_OUTPUT=5_4_eco.odb ECO_SPEF=$(abspath $(TOP_SCAN_RESULTS))/5_4_eco.spef \
 	    ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	    ECO_HOLD_SETUP_GUARD=$(TOP_ECO_HOLD_SETUP_GUARD)
+	    ECO_HOLD_SETUP_GUARD=$(TOP_ECO_HOLD_SETUP_GUARD) ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET)
 	test -s $(TOP_SCAN_RESULTS)/5_4_eco.odb -a -s $(TOP_SCAN_RESULTS)/5_4_eco.sdc
 	cp $(TOP_SCAN_RESULTS)/5_4_eco.odb $(TOP_SCAN_RESULTS)/5_route.odb
 	cp $(TOP_SCAN_RESULTS)/5_4_eco.sdc $(TOP_SCAN_RESULTS)/5_route.sdc

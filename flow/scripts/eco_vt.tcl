@@ -7,10 +7,12 @@
 # wire. This round, on wires extracted by OpenRCX:
 #   1. setup: every logic cell on a path that misses ECO_SETUP_MARGIN ps at
 #      the slow corner goes one flavour faster (R to L to SL), pass by pass;
-#   2. port registers (ECO_PORT_EARLY): the driver of a leaf whose port
+#   2. slew (ECO_SLEW_TARGET): the driver of a net with a pin over the
+#      target at the slow corner goes one flavour faster, up to two passes;
+#   3. port registers (ECO_PORT_EARLY): the driver of a leaf whose port
 #      register runs too far ahead of the port registers' mean goes one
 #      flavour slower;
-#   3. hold: every logic cell on a path that misses ECO_HOLD_MARGIN ps at
+#   4. hold: every logic cell on a path that misses ECO_HOLD_MARGIN ps at
 #      either corner, and the scan flop that launches it, goes one flavour
 #      slower, where its own setup slack at the slow corner keeps
 #      ECO_HOLD_SETUP_GUARD ps;
@@ -159,7 +161,79 @@ proc read_parasitics_again {} {
 read_parasitics_again
 corner_report "after the setup swaps ($faster)"
 
-# 2. Port registers' early leaves (ECO_PORT_EARLY, the slice)
+# 2. Signal slew (ECO_SLEW_TARGET, ps)
+# The slew repair at global route works on estimated wires. In the closure run
+# at commit 2f919bb, sign-off read four pins over the top's 320 ps limit at SS
+# on the routed top (worst 395.5 ps at a synthesized gate's output), and the
+# slice's worst pin stood at 314.8 ps. The driver of every net whose worst pin
+# is over ECO_SLEW_TARGET ps at the slow corner, on these extracted wires, goes
+# one flavour faster, up to two passes; the hold pass below leaves these
+# drivers alone. A faster flavour of the same size drives about 13% (L to SL)
+# to 18% (R to L) faster edges on a lumped load at SS, by the kit's tables.
+set slew_faster {}
+proc eco_slew_drivers {target} {
+  global block
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![swappable $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set worst 0.0
+      foreach other [$net getITerms] {
+        set pin [get_pins -quiet [$other getName /]]
+        if {$pin eq ""} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst > $target} {
+        dict set over [$inst getName] [list $inst $worst]
+      }
+    }
+  }
+  return $over
+}
+if {[info exists ::env(ECO_SLEW_TARGET)]} {
+  # Times are read in the SDC's unit, the picosecond
+  set slew_target $::env(ECO_SLEW_TARGET)
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set over [eco_slew_drivers $slew_target]
+    set stepped 0
+    dict for {name item} $over {
+      lassign $item inst worst
+      set master [flavour_step $inst 1]
+      utl::info FLW 992 "ECO slew pass $pass: $name ([[$inst getMaster] getName]) drives a net at [format %.1f $worst] ps[expr {$master eq "" ? ", no faster flavour" : ""}]"
+      if {$master ne ""} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        if {$name ni $slew_faster} {
+          lappend slew_faster $name
+        }
+        incr stepped
+      }
+    }
+    utl::info FLW 993 "ECO slew pass $pass: [dict size $over] drivers over $slew_target ps, $stepped one flavour faster"
+    incr faster $stepped
+    read_parasitics_again
+    if {!$stepped} {
+      break
+    }
+  }
+  set over [eco_slew_drivers $slew_target]
+  utl::info FLW 994 "ECO slew: [dict size $over] drivers still over $slew_target ps"
+}
+
+# 3. Port registers' early leaves (ECO_PORT_EARLY, the slice)
 # Sign-off holds the port registers within 47.6 ps of their mean clock
 # arrival. The flow's estimate does not see how far the depth wait queue's
 # record registers run ahead on the routed slice (49.2 ps at SS in the run at
@@ -242,7 +316,7 @@ if {[info exists ::env(ECO_PORT_EARLY)]} {
   }
 }
 
-# 3. Hold
+# 4. Hold
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set guard $::env(ECO_HOLD_SETUP_GUARD)
 set slower 0
@@ -264,7 +338,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     unset paths
   }
   dict for {name inst} $candidates {
-    if {![swappable $inst 1]} {
+    if {![swappable $inst 1] || $name in $slew_faster} {
       continue
     }
     set master [flavour_step $inst -1]
