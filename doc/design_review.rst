@@ -7,7 +7,7 @@ shown with a failing case and has been fixed in the plan, and each names the
 testbench run or check that covers it. Run names are those of the
 specification's verification plan (*Specification of the cull unit*, section
 "Verification"). Rows R8 and R9 also give what the layout runs have shown so
-far. Rows R11 to R17 come from the layout runs and changed the floorplan or
+far. Rows R11 to R20 come from the layout runs and changed the floorplan or
 the flow's plan.
 
 First review
@@ -182,7 +182,8 @@ First review
        tree step, before the chains follow the leaves.
      - Slice sign-off: 216 pins over at 34ac6df, 40 at ffb0ebc (dummy loads
        left leaves unsplit), none at 07988e0, which then missed port skew
-       and one scan hop's hold (release record). Open.
+       and one scan hop's hold (release record); none at 2c4ec07, with the
+       rows R19 and R20, where the slice signs off (closure run record).
    * - R17
      - Hold was repaired to 0 ps at global route and lost in routing: the
        top's position inputs and the slices' outputs missed by 10 ps in
@@ -192,6 +193,45 @@ First review
        slices' early data arcs 5% faster than sign-off does.
      - Top sign-off at 34ac6df (-6.59 ps inside the hierarchical-Z buffer,
        position inputs met) and at ffb0ebc (+0.32 ps).
+   * - R18
+     - The top's port nets to the slices' west and east pins were routed
+       over the slices on M2 to M4 with detours, where global route had
+       counted free tracks, and their far pins read up to 0.529 ns of slew
+       at SS in sign-off.
+     - major
+     - M6 and M7 get no global-route adjustment at the top, and M2 to M5
+       are closed to global routing over each slice's outline and its edge
+       strips, open only where the slice's pins face the spine.
+     - Global-route trials on the release run's tree step (port nets with
+       over 20 um of M2 to M4: 119 to 14, port-net slew record); closure
+       run: no port net over the limit.
+   * - R19
+     - The flow's slew repair at global route reads wires on the platform's
+       layer values, which sign-off's extraction exceeds: the slice's worst
+       net read 240 ps in the flow and 364 ps in sign-off.
+     - major
+     - Slew is repaired on layer values scaled to sign-off's (R x1.8,
+       C x1.25) with 10% margin, buffers and inverters still over 90% of
+       the limit go up a size inside incremental global routing, and the
+       routed level's ECO round makes the driver of a net over 80% of the
+       limit one flavour faster.
+     - Slice signal-slew record; closure run (slice 0 pins over, worst
+       314.8 ps; top 4 driver outputs over, worst 395.5 ps, before the
+       ECO round's slew pass was added).
+   * - R20
+     - Splitting wide clock leaves moves hold and port-register arrivals:
+       the second global-route reroute undid the hold repair (-88 ps on
+       the estimate), and the depth queue's record registers ran 49.2 ps
+       ahead of the registers' mean at SS, over the 47.6 ps port-skew
+       limit.
+     - major
+     - Hold is repaired again after the second reroute; the split leaves'
+       parents go to BUFx12; the routed slice's ECO round slows the leaf
+       driver of a port register over 40 ps ahead, and finds registers
+       through the timer's pins (a bracketed name was not found by name,
+       which left one scan hop 1.57 ps short).
+     - Closure run: slice hold +5.07 ps at FF, port skew 40.7 ps at SS,
+       SIGNOFF PASS at 2c4ec07.
 
 The review also noted four smaller points, each fixed in the plan. The
 ``ctl_phase`` enable never opens the gate two cycles running, and the gate

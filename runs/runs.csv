@@ -38,3 +38,8 @@ cull_unit_release,cull_unit,signoff,ffb0ebc,0.0,0,0.3,0,0,6027,"release run: rou
 cull_slice_leafsplit2,cull_slice,signoff,07988e0,15.8,0,-14.6,0,0,,"full run with the leaf split setting dummy loads aside: 280 leaves to 684 clones; router to 0 in ten passes (43 min); sign-off FAIL, 24 pass; clock slew 40.3 ps passes; one scan hop -14.6 ps at FF, port skew 61.3 ps on two registers, 7 pins over slew"
 cull_unit_leafsplit2,cull_unit,signoff,07988e0,0.0,0,-18.1,0,0,,"top of the same run: sign-off FAIL, 24 pass; hold -22.95 ps at SS and -18.06 ps at FF on slice 0's outputs into the hierarchical-Z entries, port skew 64.6 ps, 81 pins over slew; not the release"
 cull_unit_port_ndr,cull_unit,route,a4986f3,,,,0,,,"trial from the release run's tree step: 0.16 um rule on M6 and M7 for 330 west and east port nets; global route no overflow; router pass 0 20,335 violations in 45 min (release 11:45); stopped in pass 1, slews not measured"
+trial_t4_slice,cull_slice,signoff,f7f6535,18.5,0,1.34,0,,,"trial from the release run's placement, seven threads, sign-off --only timing: every wide leaf split at the driver's size, hold repaired again after global route's second reroute (-88.4 to +5.18 ps on the estimate); clock slew 40.3 ps passes; port skew 62.2 ps at SS fails; 25 pins over slew (clone inputs under three BUFx8 parents, up to 0.558 ns; scan-enable branches)"
+trial_t2_top,cull_unit,signoff,f7f6535,0.0,0,-5.39,0,,,"trial from the release run's placement and slice views, seven threads, sign-off --only timing: sized leaf split, scaled slew repair, M6/M7 unadjusted and M2-M5 closed over the slices' strips; port skew 36.0 ps passes; no port net over slew; 15 driver outputs over (up to 0.383 ns); hold -5.39 ps at FF on slice 1's outputs"
+closure_slice_b65de02,cull_slice,signoff,b65de02,15.8,0,-1.57,0,0,5793,"clean make signoff at eight threads, slice: router 27,854 to 0 in 13 passes (38:31); sign-off FAIL, 25 pass: hold -1.57 ps at FF on one scan hop, port skew 49.2 ps at SS; clock slew 34.3 ps, 0 pins over slew"
+closure_slice_2c4ec07,cull_slice,signoff,2c4ec07,15.8,0,5.07,0,0,5793,"the same routed slice through the corrected ECO round (flop lookup; record registers' leaf driver one flavour slower): SIGNOFF PASS, 27 passed; port skew 40.7 ps, clock slew 34.3 ps, worst slew 314.8 ps; 33,916 placed cells, 63.8%"
+closure_unit_2f919bb,cull_unit,signoff,2f919bb,0.0,0,5.23,0,0,6010,"closure run, top from synthesis at eight threads on the slice views of 2c4ec07: router 19,121 to 0 in six passes (37:40, peak 19.9 GB); ECO 830 flavour swaps; sign-off FAIL, 27 pass; only signal slew at SS fails: 4 pins over (driver outputs, worst _35611_/Y 395.5 ps); port skew 37.7 ps, clock slew 46.8 ps, drop 1.45%, 215.0 mW; 41,647 placed cells, die 69,604 um2"
