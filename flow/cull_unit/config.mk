@@ -144,6 +144,9 @@ export GRT_SLEW_MARGIN   = 10
 # that estimate then go up a size (flow/scripts/slew_upsize.tcl).
 export SLEW_UPSIZE_LIMIT  = 320
 export SLEW_UPSIZE_TARGET = 90
+# Logic gates with one output as well: the closure run's worst pin in
+# sign-off (395.5 ps) was a synthesized gate's output.
+export SLEW_UPSIZE_LOGIC  = 1
 # M6 and M7 at no adjustment, and M2 to M5 closed to global routing over the
 # slices' free edge strips and the channels between stacked slices, so that
 # the west and east port nets keep their straight M6 tracks
