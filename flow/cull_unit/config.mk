@@ -144,14 +144,9 @@ export GRT_SLEW_MARGIN   = 10
 # that estimate then go up a size (flow/scripts/slew_upsize.tcl).
 export SLEW_UPSIZE_LIMIT  = 320
 export SLEW_UPSIZE_TARGET = 90
-# Logic gates with one output as well, and buffers and inverters off the
-# ladder (the closure run's worst pin in sign-off, 395.5 ps, was an INVx1's
-# output). A net that reaches a slice's pin aims at 65% of the limit: on
-# such nets sign-off read up to 1.42 times this estimate (closure run at
-# 2f919bb against the global route of the run at f04bc6a), and 65% times
-# 1.42 is 92% of the limit.
+# Logic gates with one output as well: the closure run's worst pin in
+# sign-off (395.5 ps) was a synthesized gate's output.
 export SLEW_UPSIZE_LOGIC  = 1
-export SLEW_UPSIZE_BLOCK_TARGET = 65
 # M6 and M7 at no adjustment, and M2 to M5 closed to global routing over the
 # slices' free edge strips and the channels between stacked slices, so that
 # the west and east port nets keep their straight M6 tracks

@@ -12,14 +12,6 @@
 # EST-0104 (inconsistent parasitics state) after 438 size steps on the top,
 # in a version that judged each driver by the worst slew anywhere on its net
 # rather than at its own output.
-#
-# SLEW_UPSIZE_BLOCK_TARGET (percent of the limit) holds drivers whose net
-# reaches a hardened block's pin to a target of its own. In the run at
-# commit f04bc6a the two worst top drivers in the closure run's sign-off
-# read, on this scaled estimate after global route, 277.9 ps (an INVx1 to
-# slice 0's kill_credit, 395.5 ps in sign-off, 1.42 times) and 279.4 ps (a
-# BUFx2 to two slices' pos_data[84], 339.4 ps, 1.21 times): both under the
-# 288 ps target, and the INVx1 was off the inverter ladder as well.
 
 proc slew_upsize_ladder {name} {
   if {![regexp {^(BUF|INV)x(\w+?)_ASAP7_75t_(\w+)$} $name -> kind size flavour]} {
@@ -73,7 +65,6 @@ proc slew_upsize_drivers {limit_ps target_pct} {
   set resized 0
   set left 0
   set unfound 0
-  set block_nets 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set logic [expr {[info exists ::env(SLEW_UPSIZE_LOGIC)] && $::env(SLEW_UPSIZE_LOGIC)}]
@@ -100,21 +91,9 @@ proc slew_upsize_drivers {limit_ps target_pct} {
       incr unfound
       continue
     }
-    # A net that reaches a hardened block's pin aims at the block target
-    set aim $target
-    if {[info exists ::env(SLEW_UPSIZE_BLOCK_TARGET)]} {
-      foreach other [[$output getNet] getITerms] {
-        if {[[[$other getInst] getMaster] isBlock]} {
-          set aim [expr {$limit_ps * $::env(SLEW_UPSIZE_BLOCK_TARGET) / 100.0}]
-          incr block_nets
-          break
-        }
-      }
-    }
-    for {set step 0} {$step < 3 && [get_property $pin slew_max] > $aim} {incr step} {
+    for {set step 0} {$step < 3 && [get_property $pin slew_max] > $target} {incr step} {
       set bigger [slew_upsize_ladder [[$inst getMaster] getName]]
-      # Off the ladder (INVx1, BUFx3 and the like) or a logic gate
-      if {$bigger eq "" && $logic} {
+      if {$bigger eq "" && ![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
         set bigger [slew_upsize_equivalent [[$inst getMaster] getName]]
       }
       if {$bigger eq "" || [$db findMaster $bigger] eq "NULL"} {
@@ -123,9 +102,9 @@ proc slew_upsize_drivers {limit_ps target_pct} {
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
       incr resized
     }
-    if {[get_property $pin slew_max] > $aim} {
+    if {[get_property $pin slew_max] > $target} {
       incr left
     }
   }
-  utl::info FLW 973 "drivers over [format %.0f $target] ps of output slew (nets to a block's pin: $block_nets, aimed at their own target): $resized size steps, $left still over, $unfound outputs not found in the timer"
+  utl::info FLW 973 "drivers over [format %.0f $target] ps of output slew: $resized size steps, $left still over, $unfound outputs not found in the timer"
 }
