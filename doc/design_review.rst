@@ -217,7 +217,8 @@ First review
        limit one flavour faster.
      - Slice signal-slew record; closure run (slice 0 pins over, worst
        314.8 ps; top 4 driver outputs over, worst 395.5 ps, before the
-       ECO round's slew pass was added).
+       ECO round's slew pass was added); release run at f04bc6a (0 pins
+       over at both levels, the top's worst 290.7 ps).
    * - R20
      - Splitting wide clock leaves moves hold and port-register arrivals:
        the second global-route reroute undid the hold repair (-88 ps on
@@ -231,7 +232,8 @@ First review
        through the timer's pins (a bracketed name was not found by name,
        which left one scan hop 1.57 ps short).
      - Closure run: slice hold +5.07 ps at FF, port skew 40.7 ps at SS,
-       SIGNOFF PASS at 2c4ec07.
+       SIGNOFF PASS at 2c4ec07; the same figures in the release run at
+       f04bc6a.
 
 The review also noted four smaller points, each fixed in the plan. The
 ``ctl_phase`` enable never opens the gate two cycles running, and the gate

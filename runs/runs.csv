@@ -43,3 +43,7 @@ trial_t2_top,cull_unit,signoff,f7f6535,0.0,0,-5.39,0,,,"trial from the release r
 closure_slice_b65de02,cull_slice,signoff,b65de02,15.8,0,-1.57,0,0,5793,"clean make signoff at eight threads, slice: router 27,854 to 0 in 13 passes (38:31); sign-off FAIL, 25 pass: hold -1.57 ps at FF on one scan hop, port skew 49.2 ps at SS; clock slew 34.3 ps, 0 pins over slew"
 closure_slice_2c4ec07,cull_slice,signoff,2c4ec07,15.8,0,5.07,0,0,5793,"the same routed slice through the corrected ECO round (flop lookup; record registers' leaf driver one flavour slower): SIGNOFF PASS, 27 passed; port skew 40.7 ps, clock slew 34.3 ps, worst slew 314.8 ps; 33,916 placed cells, 63.8%"
 closure_unit_2f919bb,cull_unit,signoff,2f919bb,0.0,0,5.23,0,0,6010,"closure run, top from synthesis at eight threads on the slice views of 2c4ec07: router 19,121 to 0 in six passes (37:40, peak 19.9 GB); ECO 830 flavour swaps; sign-off FAIL, 27 pass; only signal slew at SS fails: 4 pins over (driver outputs, worst _35611_/Y 395.5 ps); port skew 37.7 ps, clock slew 46.8 ps, drop 1.45%, 215.0 mW; 41,647 placed cells, die 69,604 um2"
+release_f04bc6a_slice,cull_slice,signoff,f04bc6a,15.8,0,5.07,0,0,5793,"release run (make signoff from a clean worktree, eight threads, 2 h 47 min, every step passed): router 27,854 to 0 in 13 passes (37:28, 16.5 GB); ECO 106 swaps (6 for slew); SIGNOFF PASS, 27 passed; clock slew 34.3 ps, port skew 40.7 ps, worst slew 314.8 ps, drop 0.41%, 30.05 mW; 33,916 placed cells"
+release_f04bc6a_top,cull_unit,signoff,f04bc6a,0.0,0,5.23,0,0,6010,"release run, top: global route 43 size steps; router 19,121 to 0 in six passes (37:24, 19.6 GB); ECO 1,041 swaps (249 for slew); SIGNOFF PASS, 28 passed; worst slew 290.7 ps, clock slew 46.8 ps, port skew 23.7 ps (clk) and 37.7 ps (ctl_clk), hold +5.23 ps FF, drop 1.45%, 215.0 mW; 41,647 placed cells, die 69,604 um2; flat timing hold +5.07 ps FF"
+trial_d2f2536_grt,cull_unit,grt,d2f2536,-8.6,,0.2,,,,"trial of the top global-route stage at four threads on the tree-step database of the release run: nets to a block pin aimed at 65% of the slew limit, off-ladder sizes; 324 size steps (43 in the run); _35611_ INVx1 to INVx2, 277.9 to 144.1 ps on the scaled estimate; not routed; withdrawn in 1d76e05 (the release run passed without it)"
+stopped_d2f2536,cull_slice,place,d2f2536,,,,,,,"full make signoff at d2f2536 started 16:53 beside the release run, stopped at 17:39 in the slice build once the release run had signed off both levels; no figures"

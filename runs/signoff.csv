@@ -12,7 +12,7 @@ cull_slice,excepted_endpoints,0
 cull_slice,exceptions,4
 cull_slice,hold_slack_ns,0.00507
 cull_slice,period_ns,0.952
-cull_slice,power_mw,30.0513
+cull_slice,power_mw,30.0522
 cull_slice,setup_slack_ns,0.015782
 cull_slice,synth_cells,31534
 cull_slice,timed_endpoints,30044
@@ -30,7 +30,7 @@ cull_unit,excepted_endpoints,0
 cull_unit,exceptions,6
 cull_unit,hold_slack_ns,0.005232
 cull_unit,period_ns,0.952
-cull_unit,power_mw,214.991
+cull_unit,power_mw,215.013
 cull_unit,setup_slack_ns,0
 cull_unit,synth_cells,38498
 cull_unit,timed_endpoints,31346
