@@ -9,11 +9,11 @@ clock. Inside it are four hardened ``cull_slice`` partitions and the top's
 own logic. The ports and registers are specified in *Interface of the cull
 unit*, and the design in *Specification of the cull unit*.
 
-The block is not signed off: its release run (``make signoff`` at commit
-ffb0ebc, run record "Release run") passes routing, DRC, LVS, setup and hold
-at both levels, and fails clock slew and signal slew in the slice, and port
-skew and the slew of the port nets that cross a slice at the top (the
-README lists them). The figures below come from that run's databases.
+The block is signed off at both levels: its release run (``make signoff``
+at commit f04bc6a, run record "Release run: make signoff at commit
+f04bc6a") ended with SIGNOFF PASS at ``cull_slice`` and at ``cull_unit``,
+and the project's own checks passed. The figures below come from that
+run's databases.
 Every view and table named here is written again by ``make handoff`` from
 whatever database is current, so a rebuilt block brings its own figures.
 
@@ -94,9 +94,9 @@ Some of the block is not modelled:
 * ``scan_en`` and ``test_mode`` have no arc, since the functional mode holds
   them at 0, and shift mode has no Liberty view at all.
 * The clock tree path arcs on ``clk`` are not the insertion delay. In the
-  release run's slow view the minimum reads 207.1 ps (rise) and the maximum
-  235.7 ps, while the measured latency runs from 390.2 to 596.1 ps (the
-  seventh build's view gave 416.7 and 233.6 ps). The cause was not found,
+  release run's slow view the minimum reads 212.5 ps (rise) and the maximum
+  242.9 ps, while the measured latency runs from 397.8 to 635.3 ps (the
+  run at ffb0ebc: 207.1 and 235.7 ps against 390.2 to 596.1 ps). The cause was not found,
   so the table of the next section is the figure to use. OpenSTA
   applies these arcs only while the chip's clock is ideal. With the chip's
   propagated clock the setup and hold arcs, which hold the latency inside
@@ -114,7 +114,7 @@ the north edge and drives one tree for the whole block, slices included. In
 scan shift it runs at 100 MHz.
 
 The insertion delay was measured on the release run's routed top
-(ffb0ebc) with its SPEF in OpenSTA, one corner a session and the
+(f04bc6a) with its SPEF in OpenSTA, one corner a session and the
 functional constraints, by ``make cull_unit-clock-insertion``. The earliest
 and latest sinks include the slices' own trees, which their Liberty views
 carry, and the mean is taken over the top's own registers, which is the
@@ -130,34 +130,34 @@ point that the port budgets count from.
      - Mean at the top's registers
    * - SS
      - ``clk``
-     - 390.2
-     - 596.1
-     - 487.0
+     - 397.8
+     - 635.3
+     - 503.5
    * - SS
      - ``ctl_clk``
-     - 520.0
-     - 621.2
-     - 565.7
+     - 447.2
+     - 563.0
+     - 491.2
    * - TT
      - ``clk``
-     - 293.6
-     - 457.8
-     - 361.4
+     - 300.0
+     - 496.7
+     - 370.4
    * - TT
      - ``ctl_clk``
-     - 378.9
-     - 450.3
-     - 411.9
+     - 320.7
+     - 402.0
+     - 351.5
    * - FF
      - ``clk``
-     - 238.0
-     - 379.6
-     - 289.6
+     - 243.6
+     - 417.2
+     - 294.7
    * - FF
      - ``ctl_clk``
-     - 299.0
-     - 353.2
-     - 324.9
+     - 249.3
+     - 311.1
+     - 272.7
 
 The chip's tree must reach the block's ``clk`` pin earlier than the
 neighbours' registers by the mean at each corner, so that the block's port
@@ -353,27 +353,27 @@ feed points, so every point must be connected.
      - Share
      - Run
    * - ``cull_slice``
-     - 29.9 mW
+     - 30.05 mW
      - 0.40%
      - 0.41%
      - 0.5%
-     - ffb0ebc
+     - f04bc6a
    * - ``cull_unit``
-     - 214.7 mW
-     - 1.42%
-     - 1.44%
+     - 215.0 mW
+     - 1.32%
+     - 1.45%
      - 1.5%
-     - ffb0ebc
+     - f04bc6a
    * - Sum
      -
-     - 1.82%
-     - 1.85%
+     - 1.72%
+     - 1.86%
      - 2%
      -
 
-The figures are from the release run's sign-off, the top's with the slices
-and memories drawing 200.6 mW of its total. Memory power rests on the typical
-views and is an estimate.
+The figures are from the release run's sign-off. The top's power counts
+each slice at the 30.05 mW of its own run (120.2 mW for the four). Memory
+power rests on the typical views and is an estimate.
 
 Scan
 ----
@@ -388,7 +388,8 @@ gate, and ``clk`` at 100 MHz.
 A lockup latch follows each slice's scan output, because the slice's clock
 tree is not the top's, and another stands wherever a chain passes between
 the core clock's flops and the control clock's. Chains 3 and 7 cross
-twice and hold three latches, the others one, 20 in all (release run). Each latch is open
+twice and hold three latches, the others one, 20 in all (release run at
+f04bc6a). Each latch is open
 while its clock is low and takes the clock of the stage before it. In the
 top's part of a chain each flop's inverted output feeds the next flop, so
 every stage inverts. The tree step stitches the chains again in the order of the built clock
