@@ -542,20 +542,24 @@ table gives both. The slice figures are at a triangle queue depth of 16.
      - Measured by
    * - Slice cells
      - 22,000
-     - 32,872 instances after synthesis, about 31,700 logic cells placed
-     - commits dda9965 to 3fa9190
+     - 32,872 instances after synthesis at depth 16, about 31,700 logic
+       cells placed; at depth 10, 31,534 after synthesis and 33,916 placed
+       with the tree and hold buffers
+     - commits dda9965 to 3fa9190; release run (f04bc6a)
    * - Slice outline
      - 108.216 x 92.34 um
      - 122.04 x 103.68 um
      - commit dda9965
    * - Slice core
      - 106.056 x 90.18 um, 54.2% at the start
-     - 119.88 x 101.52 um, 53% after placement
-     - commit 3fa9190
+     - 119.88 x 101.52 um, 53% after placement; 52% at the floorplan, 55%
+       after placement and 64% on the final layout at depth 10
+     - commit 3fa9190; release run (f04bc6a, the flow's reports)
    * - Top cells
      - 16,000
-     - 37,286 to 38,160 after synthesis
-     - commit f894e4d
+     - 37,286 to 38,160 after synthesis; 38,498 after synthesis and 41,647
+       placed with the tree and hold buffers
+     - commit f894e4d; release run (f04bc6a)
    * - Spine
      - 87.696 x 195.48 um
      - 88.128 x 209.52 um
@@ -584,8 +588,11 @@ is still the one sized at depth 16.
 
 The top came out at more than twice its planned cells. The spine still holds
 them, because it was widened to 88 um for the hold buffers at the macro pins,
-where a 69 um spine would have been 73% full before any. The hold buffers are
-not in yet, since the top has no clock tree.
+where a 69 um spine would have been 73% full before any. In the release run
+(commit f04bc6a) the tree step and the repairs added 1,092 hold buffers and
+1,594 clock buffers at the top, and the spine held them; the top signed off
+with a die of 69,604 um2 against the goal of 72,000, and the slice with
+12,653 um2 against 12,900.
 
 Placement density
 ~~~~~~~~~~~~~~~~~
