@@ -124,3 +124,19 @@ that net), and the round ended with 113 drivers over 256 ps where sign-off
 found none over 320 ps. Its hold estimate at FF (-7.6 ps) was
 likewise below sign-off's (+5.23 ps). Both differences were read, not
 explained; the round's margins rest on sign-off's figures, not on its own.
+
+Release bars
+------------
+
+After the run, ``signoff run --release`` ran at each level on the same
+build folder, each with its own ``--out`` (the slice at four jobs, 18:06 to
+18:21; the top at six, 18:07 to 18:33): **SIGNOFF PASS at cull_slice, 28
+passed**, and **SIGNOFF PASS at cull_unit, 29 passed**, the ``record``
+check among them (every figure within the specification's band of
+``runs/signoff.csv``); lock, frozen, antenna, rebuilt and faults not
+applicable, levels too at the slice. Their check lines follow the run's in
+``runs/release_run_f04bc6a_signoff.txt``.
+
+CI (``.ci/run``) passed on commit ae3bb23, whose build inputs are those
+of f04bc6a, in a clean clone with an empty HOME: 7 of 7 steps in 10 min
+30 s, beside the top's release check.

@@ -47,3 +47,5 @@ release_f04bc6a_slice,cull_slice,signoff,f04bc6a,15.8,0,5.07,0,0,5793,"release r
 release_f04bc6a_top,cull_unit,signoff,f04bc6a,0.0,0,5.23,0,0,6010,"release run, top: global route 43 size steps; router 19,121 to 0 in six passes (37:24, 19.6 GB); ECO 1,041 swaps (249 for slew); SIGNOFF PASS, 28 passed; worst slew 290.7 ps, clock slew 46.8 ps, port skew 23.7 ps (clk) and 37.7 ps (ctl_clk), hold +5.23 ps FF, drop 1.45%, 215.0 mW; 41,647 placed cells, die 69,604 um2; flat timing hold +5.07 ps FF"
 trial_d2f2536_grt,cull_unit,grt,d2f2536,-8.6,,0.2,,,,"trial of the top global-route stage at four threads on the tree-step database of the release run: nets to a block pin aimed at 65% of the slew limit, off-ladder sizes; 324 size steps (43 in the run); _35611_ INVx1 to INVx2, 277.9 to 144.1 ps on the scaled estimate; not routed; withdrawn in 1d76e05 (the release run passed without it)"
 stopped_d2f2536,cull_slice,place,d2f2536,,,,,,,"full make signoff at d2f2536 started 16:53 beside the release run, stopped at 17:39 in the slice build once the release run had signed off both levels; no figures"
+release_check_f04bc6a,both,signoff,f04bc6a,,,,,,,"signoff run --release on the release run build: SIGNOFF PASS at cull_slice (28 passed) and cull_unit (29 passed), record check included"
+ci_ae3bb23,both,ci,ae3bb23,,,,,,,"CI (.ci/run) in a clean clone with an empty HOME: 7 of 7 steps passed in 10 min 30 s"

@@ -43,6 +43,10 @@ sign-off runs in `runs/release_run_f04bc6a_signoff.txt`):
   sixteen, four-state reset on the RTL and the netlists, flat timing at SS
   and FF.
 
+Afterwards `signoff run --release` (the release bars, nothing open) on
+the same build gave SIGNOFF PASS at both levels, 28 and 29 checks passed
+with the `record` comparison among them.
+
 The run took place in a worktree outside the project's home, where
 sign-off's `lock` check has no lock to compare and reports N/A; `signoff
 lock` in the project's checkout passes (0 of 2 locked files missing or
@@ -76,7 +80,7 @@ flow's own session and are estimates.
 | Equivalence and the rtl check | every output, register, clock, reset and macro input proved equal from RTL to layout at both levels (slice 7,238 registers' next states, top 6,788) | f04bc6a |
 | Testbench | 12 runs pass on RTL and on the synthesized and final netlists at both levels (gatesim); coverage 100% lines and 100% branches in the slice, 100% and 99.66% at the top; mutants 100% (30 of 30) at both levels, control mutants 18 of 20 | f04bc6a |
 | `make signoff` wall time and memory | 2 h 47 min on eight threads (sign-off at four jobs), largest process 19.6 GB resident; 15 of 15 steps passed. Other work shared the machine during it (the record lists it) | f04bc6a |
-| CI (`.ci/run`), aim 20 minutes | 11 min 25 s in a clean clone with an empty HOME, at low priority beside the release run's top build, 7 of 7 steps passed | f04bc6a |
+| CI (`.ci/run`), aim 20 minutes | 10 min 30 s in a clean clone with an empty HOME, 7 of 7 steps passed (on f04bc6a: 11 min 25 s, at low priority beside the release run's top build) | ae3bb23 |
 
 ## Size
 
