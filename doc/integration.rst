@@ -253,8 +253,9 @@ the middle of the die's width, over the spine.
 
 Every pin, in order along its edge with its layer and offset, is listed in
 *Pin order of cull_unit*, which ``make pin-order`` generates from the routed
-top (the committed copy comes from the seventh build, and the floorplan
-check found no pin moved on the release run's top). Within a group the
+top (the committed copy was written from the release run's routed top at
+f04bc6a, and its pins are those of the earlier builds; the floorplan check
+of that run found no pin moved). Within a group the
 pins are sorted by bit number first and by port name second, so the buses
 of a group interleave. The west edge, for example, starts ``idx_data[0]``,
 ``idx_last``, ``idx_mask[0]``, ``idx_ready``, ``idx_valid``,
