@@ -16,6 +16,10 @@ all: handoff
 -include flow/cull_unit/rules.mk
 -include flow/cull_unit/scan.mk
 -include flow/handoff.mk
+-include flow/handoff_timing.mk
+-include flow/layout_checks.mk
+-include flow/view_checks.mk
+-include flow/model_accuracy.mk
 -include model/murphi/rules.mk
 -include tests/rules.mk
 -include scripts/assertions.mk

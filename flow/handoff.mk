@@ -12,47 +12,53 @@ HANDOFF_RUN   = run LOG_DIR=$(abspath $(HANDOFF_WORK)) OBJECTS_DIR=$(abspath $(H
 .PHONY: handoff slice-handoff slice-handoff-sdc cull_unit-top-views cull_unit-handoff cull_unit-handoff-sdc
 .PHONY: cull_unit-clock-insertion cull_unit-final-cell-list pin-order cull_unit-check-final cull_unit-check-final-selftest
 
-# Constraints of each mode
+# Constraints of each mode at each corner
 # The flow's 6_final.sdc holds its repair constraints, not a mode's, so each
 # mode is read on the routed database and written out with its reference
 # pins resolved. The flow's run target does not pass on the tool's exit
 # status, so every file is checked for.
 slice-handoff-sdc: platform
 	mkdir -p $(HANDOFF_DIR)/cull_slice
-	for mode in func shift; do \
-	    rm -f $(HANDOFF_DIR)/cull_slice/cull_slice_$$mode.sdc; \
-	    $(SLICE_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=cull_slice_sdc_$$mode \
+	for mode in func shift; do for corner in slow typical fast; do \
+	    rm -f $(HANDOFF_DIR)/cull_slice/cull_slice_$${mode}_$$corner.sdc; \
+	    $(SLICE_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl \
+	        RUN_LOG_NAME_STEM=cull_slice_sdc_$${mode}_$$corner HANDOFF_CORNER=$$corner \
+	        HANDOFF_MACRO_LIBS=$(PLATFORM_COPY)/lib/NLDM/fakeram7_128x64.lib \
 	        HANDOFF_SDC_SOURCE=$(CURDIR)/constraints/cull_slice_$$mode.sdc \
-	        HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/cull_slice/cull_slice_$$mode.sdc; \
-	    test -s $(HANDOFF_DIR)/cull_slice/cull_slice_$$mode.sdc || exit 1; \
-	done
+	        HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/cull_slice/cull_slice_$${mode}_$$corner.sdc; \
+	    test -s $(HANDOFF_DIR)/cull_slice/cull_slice_$${mode}_$$corner.sdc || exit 1; \
+	done; done
 
 cull_unit-handoff-sdc: platform
 	mkdir -p $(HANDOFF_DIR)/cull_unit
-	for mode in func shift; do \
-	    rm -f $(HANDOFF_DIR)/cull_unit/cull_unit_$$mode.sdc; \
-	    $(TOP_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=cull_unit_sdc_$$mode \
+	for mode in func shift; do for corner in slow typical fast; do \
+	    rm -f $(HANDOFF_DIR)/cull_unit/cull_unit_$${mode}_$$corner.sdc; \
+	    $(TOP_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl \
+	        RUN_LOG_NAME_STEM=cull_unit_sdc_$${mode}_$$corner HANDOFF_CORNER=$$corner \
+	        HANDOFF_MACRO_LIBS="$(foreach name,fakeram_256x64 fakeregfile_128x64,$(PLATFORM_COPY)/lib/NLDM/$(name).lib) $(abspath $(TOP_SLICE_VIEWS))/cull_slice_$$corner.lib" \
 	        HANDOFF_SDC_SOURCE=$(CURDIR)/constraints/cull_unit_$$mode.sdc \
-	        HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/cull_unit/cull_unit_$$mode.sdc; \
-	    test -s $(HANDOFF_DIR)/cull_unit/cull_unit_$$mode.sdc || exit 1; \
-	done
+	        HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/cull_unit/cull_unit_$${mode}_$$corner.sdc; \
+	    test -s $(HANDOFF_DIR)/cull_unit/cull_unit_$${mode}_$$corner.sdc || exit 1; \
+	done; done
 
 slice-handoff: slice-handoff-sdc
 	mkdir -p $(HANDOFF_DIR)/cull_slice
 	cp $(SLICE_SCAN_RESULTS)/6_final.gds $(HANDOFF_DIR)/cull_slice/cull_slice.gds
 	cp $(SLICE_SCAN_RESULTS)/6_final.v $(HANDOFF_DIR)/cull_slice/cull_slice.v
 	cp $(SLICE_SCAN_RESULTS)/6_final.spef $(HANDOFF_DIR)/cull_slice/cull_slice.spef
-	cp $(SLICE_VIEWS)/cull_slice.lef $(SLICE_VIEWS)/cull_slice_slow.lib $(SLICE_VIEWS)/cull_slice_typical.lib \
-	    $(SLICE_VIEWS)/cull_slice_fast.lib $(HANDOFF_DIR)/cull_slice/
+	cp $(SLICE_VIEWS)/cull_slice.lef $(foreach corner,slow typical fast,$(SLICE_VIEWS)/cull_slice_$(corner).lib \
+	    $(SLICE_VIEWS)/cull_slice_$(corner)_early.lib) $(HANDOFF_DIR)/cull_slice/
 
 cull_unit-top-views: platform
 	for corner in slow typical fast; do \
-	    rm -f $(TOP_VIEWS)/cull_unit_$$corner.lib; \
+	    rm -f $(TOP_VIEWS)/cull_unit_$$corner.lib $(TOP_VIEWS)/cull_unit_$${corner}_clock_tree.txt \
+	        $(TOP_VIEWS)/cull_unit_$${corner}_early.lib; \
 	    $(TOP_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	        VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(TOP_VIEWS)) \
 	        VIEW_SDC=$(CURDIR)/constraints/cull_unit_func.sdc; \
-	    test -s $(TOP_VIEWS)/cull_unit_$$corner.lib || exit 1; \
+	    test -s $(TOP_VIEWS)/cull_unit_$${corner}_early.lib || exit 1; \
 	done
+	$(TOP_LEF_SUPPLY_PINS)
 
 # Insertion delay of both clocks at each corner, the slices' own trees included
 cull_unit-clock-insertion: platform
@@ -76,8 +82,8 @@ cull_unit-handoff: cull_unit-top-views cull_unit-handoff-sdc cull_unit-clock-ins
 	cp $(TOP_SCAN_RESULTS)/6_final.gds $(HANDOFF_DIR)/cull_unit/cull_unit.gds
 	cp $(TOP_SCAN_RESULTS)/6_final.v $(HANDOFF_DIR)/cull_unit/cull_unit.v
 	cp $(TOP_SCAN_RESULTS)/6_final.spef $(HANDOFF_DIR)/cull_unit/cull_unit.spef
-	cp $(TOP_VIEWS)/cull_unit.lef $(TOP_VIEWS)/cull_unit_slow.lib $(TOP_VIEWS)/cull_unit_typical.lib \
-	    $(TOP_VIEWS)/cull_unit_fast.lib $(HANDOFF_DIR)/cull_unit/
+	cp $(TOP_VIEWS)/cull_unit.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/cull_unit_$(corner).lib \
+	    $(TOP_VIEWS)/cull_unit_$(corner)_early.lib) $(HANDOFF_DIR)/cull_unit/
 
 handoff: slice-handoff cull_unit-handoff
 
@@ -121,24 +127,29 @@ cull_unit-check-final-selftest:
 	@echo "cull_unit-check-final-selftest: the moved pin, the M8 wire and the cut chain were caught"
 
 # The top's hand-off views read back as chip integration would: the LEF alone
-# with the kit's technology LEF against the routed top's size and pins, and
-# each Liberty view's arcs counted (scripts/handoff_read.tcl)
+# with the kit's technology LEF against the routed top's size, pins and bumps,
+# and each Liberty view's arcs counted (scripts/handoff_read.tcl)
 HANDOFF_READ = openroad -no_init -no_splash -exit scripts/handoff_read.tcl
 .PHONY: cull_unit-handoff-read cull_unit-handoff-read-selftest
 cull_unit-handoff-read:
-	HANDOFF_TOP=$(HANDOFF_DIR)/cull_unit TECH_LEF=$(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	    DATABASE=$(TOP_SCAN_RESULTS)/6_final.odb $(HANDOFF_READ)
+	HANDOFF_LEVEL=cull_unit HANDOFF_VIEWS=$(HANDOFF_DIR)/cull_unit TECH_LEF=$(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    POWER_CONFIG=signoff/cull_unit.toml DATABASE=$(TOP_SCAN_RESULTS)/6_final.odb $(HANDOFF_READ)
 
-# A copy of the views with one LEF pin a track off and the fast view gone,
-# which the read-back must fail
+# A copy of the views with one LEF pin a track off, the fast view gone, the
+# supply pin of the westernmost VDD strap removed and the M9 obstruction 1 um
+# past the north edge, which the read-back must fail
 cull_unit-handoff-read-selftest:
 	rm -rf $(HANDOFF_WORK)/read_bad && mkdir -p $(HANDOFF_WORK)/read_bad
 	cp $(HANDOFF_DIR)/cull_unit/* $(HANDOFF_WORK)/read_bad/
 	rm $(HANDOFF_WORK)/read_bad/cull_unit_fast.lib
-	$(PYTHON) -c "import re,sys; p=sys.argv[1]; s=open(p).read(); i=s.index('PIN surv_data[40]'); j=i+re.search(r'\\sRECT\\s', s[i:]).start()+1; k=s.index(';', j); r=s[j:k].split(); r[2]='%.3f' % (float(r[2])+0.048); r[4]='%.3f' % (float(r[4])+0.048); open(p,'w').write(s[:j]+' '.join(r)+' '+s[k:])" $(HANDOFF_WORK)/read_bad/cull_unit.lef
-	if HANDOFF_TOP=$(HANDOFF_WORK)/read_bad TECH_LEF=$(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	    DATABASE=$(TOP_SCAN_RESULTS)/6_final.odb $(HANDOFF_READ) > $(HANDOFF_WORK)/read_bad.log 2>&1; then \
+	$(PYTHON) tests/cases/handoff_bad/break_lef.py --lef $(HANDOFF_WORK)/read_bad/cull_unit.lef \
+	    --move-pin 'surv_data[40]' --drop-supply-at M9 29.2 9.0 --obstruction-past M9
+	if HANDOFF_LEVEL=cull_unit HANDOFF_VIEWS=$(HANDOFF_WORK)/read_bad TECH_LEF=$(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    POWER_CONFIG=signoff/cull_unit.toml DATABASE=$(TOP_SCAN_RESULTS)/6_final.odb $(HANDOFF_READ) \
+	    > $(HANDOFF_WORK)/read_bad.log 2>&1; then \
 	    echo "handoff_read passed broken views"; exit 1; fi
 	grep -q '^FAIL view cull_unit_fast.lib missing' $(HANDOFF_WORK)/read_bad.log
-	grep -q '^FAIL LEF pins differ from the routed top: surv_data\[40\]' $(HANDOFF_WORK)/read_bad.log
-	@echo "cull_unit-handoff-read-selftest: the missing view and the moved pin were caught"
+	grep -q '^FAIL LEF pins differ from the routed cull_unit: surv_data\[40\]' $(HANDOFF_WORK)/read_bad.log
+	grep -q '^FAIL bumps on no supply pin of their net: 21, VDD M9 29.200 9.000;' $(HANDOFF_WORK)/read_bad.log
+	grep -q '^FAIL LEF obstruction past the outline: M9 ' $(HANDOFF_WORK)/read_bad.log
+	@echo "cull_unit-handoff-read-selftest: the missing view, the moved pin, the missing bump pin and the obstruction past the edge were caught"

@@ -43,8 +43,9 @@ TOP_FINAL=build/cull_unit/results/asap7/cull_unit/scan
 SLICE_VIEWS=build/cull_slice/views
 
 names=(slice_build slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff
-       unit_cell_list floorplan_check handoff handoff_read unit_scan_flush four_state_gates
-       flat_timing_SS flat_timing_FF four_state_rtl)
+       unit_cell_list floorplan_check handoff handoff_read gds_read view_arcs model_accuracy handoff_timing
+       unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF four_state_rtl)
+view_checks=(handoff_read gds_read view_arcs model_accuracy handoff_timing)
 
 # Partition
 # SIGNOFF_SLICE_FROM=eco restarts the partition from its ECO round on the
@@ -75,6 +76,20 @@ unit_build() {
     make cull_unit-late TOP_SLICE_VIEWS=$SLICE_VIEWS TOP_THREADS="$THREADS"
 }
 
+# Checks of the hand-off views, each with its self-test: the read-back of
+# both levels' LEF and Liberty, the GDS against the LEF and database, the
+# views' arcs, the views against the netlists (two threads each, side by
+# side), and the hand-off netlist, SPEF and SDC timed in OpenSTA.
+handoff_checks() {
+    step handoff_read make cull_unit-handoff-read cull_unit-handoff-read-selftest \
+        slice-handoff-read slice-handoff-read-selftest
+    step gds_read make slice-gds-read slice-gds-read-selftest cull_unit-gds-read cull_unit-gds-read-selftest
+    step view_arcs make view-arcs view-arcs-selftest
+    step model_accuracy make model-accuracy model-accuracy-selftest &
+    step handoff_timing make handoff-timing handoff-timing-selftest
+    wait
+}
+
 # The top's sign-off reads the slice's report, and flat timing reads the
 # parasitics that both sign-off runs write.
 unit_signoff_and_timing() {
@@ -98,21 +113,29 @@ if step slice_build slice_build; then
         unit_pid=$!
         step unit_cell_list make cull_unit-final-cell-list
         step floorplan_check make cull_unit-check-final cull_unit-check-final-selftest
-        step handoff make handoff TOP_SLICE_VIEWS=$SLICE_VIEWS &&
-            step handoff_read make cull_unit-handoff-read cull_unit-handoff-read-selftest
+        if step handoff make handoff TOP_SLICE_VIEWS=$SLICE_VIEWS; then
+            handoff_checks &
+            handoff_pid=$!
+        else
+            for name in "${view_checks[@]}"; do
+                skip $name "the hand-off views were not written"
+            done
+            handoff_pid=
+        fi
         step unit_scan_flush make cull_unit-scan-flush TOP_SLICE_VIEWS=$SLICE_VIEWS \
             TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_CHAINS=$TOP_FINAL/scan_chains_tree.txt TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
         step four_state_gates make four-state-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
             FOUR_STATE_SLICE_NETLIST=$SLICE_FINAL/6_final.v
+        [ -n "$handoff_pid" ] && wait $handoff_pid
         wait $unit_pid
     else
         wait $slice_pid
-        for name in unit_signoff unit_cell_list floorplan_check handoff handoff_read unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
+        for name in unit_signoff unit_cell_list floorplan_check handoff "${view_checks[@]}" unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
             skip $name "the top did not build"
         done
     fi
 else
-    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff unit_cell_list floorplan_check handoff handoff_read unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
+    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff unit_cell_list floorplan_check handoff "${view_checks[@]}" unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
         skip $name "the slice did not build"
     done
 fi

@@ -98,9 +98,10 @@ sdc = ["constraints/cull_unit_shift.sdc"]
 
 # Supply bumps
 # 16 um pads, 30 um apart for each rail, VSS offset 15 um from VDD in both
-# directions. Each pad feeds its rail's M9 strap (VDD centred at x = 29.2 +
-# 30k, VSS at 14.2 + 30k) at three points 6 um apart under the pad. Pads stay
-# 8 um inside the die, so the easternmost VDD strap has none.
+# directions. Each pad feeds its rail's M9 strap (VDD straps span x = 25.2
+# to 29.2 + 30k, VSS straps 10.2 to 14.2 + 30k) at three points 6 um apart
+# under the pad, on the strap's east edge. Pads stay 8 um inside the die, so
+# the easternmost VDD strap has none.
 [power]
 sources.VDD = [
     ["M9", 29.2, 9.0], ["M9", 29.2, 15.0], ["M9", 29.2, 21.0],

@@ -135,11 +135,15 @@ slice-final: platform
 # Views for the top
 SLICE_VIEWS := $(SLICE_WORK)/views
 
+# Late and early timing views of each corner, and the abstract
 slice-views: platform
 	for corner in slow typical fast; do \
+	    rm -f $(SLICE_VIEWS)/cull_slice_$$corner.lib $(SLICE_VIEWS)/cull_slice_$${corner}_clock_tree.txt \
+	        $(SLICE_VIEWS)/cull_slice_$${corner}_early.lib; \
 	    $(SLICE_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	        SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(SLICE_VIEWS) \
 	        SLICE_FUNC_SDC=$(CURDIR)/constraints/cull_slice_func.sdc || exit 1; \
+	    test -s $(SLICE_VIEWS)/cull_slice_$${corner}_early.lib || exit 1; \
 	done
 	cp $(SLICE_SCAN_RESULTS)/6_final.v $(SLICE_VIEWS)/cull_slice.v
 

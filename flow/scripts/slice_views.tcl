@@ -7,6 +7,8 @@ set lib_lists {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB
 foreach lib [concat $::env([dict get $lib_lists $corner]) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
+source [file dirname [info script]]/view_clock_tree.tcl
+source [file dirname [info script]]/view_early.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
@@ -24,12 +26,37 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
-report_clock_latency
 report_wns
 report_worst_slack -min
+set derated [clock_tree_latencies clk]
 
+# Late view
+# The output load is taken off first, since write_timing_model counts it
+# twice into every clock-to-output table (9 to 13 ps at the slow corner) and
+# the chip adds its own load to the tables. The parasitics are read again as
+# well. Without that the load that the session has timed with stays in the
+# delays, and the view came out unchanged.
+set_load 0 [all_outputs]
 file mkdir $::env(SLICE_VIEWS)
-write_timing_model -library_name cull_slice_$corner $::env(SLICE_VIEWS)/cull_slice_$corner.lib
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set view $::env(SLICE_VIEWS)/cull_slice_$corner.lib
+write_timing_model -library_name cull_slice_$corner $view
+limit_input_slew $view
+
+# Clock tree path arcs
+# write_timing_model sets the constraints' derates aside, so the latencies
+# that go into the view are measured without them as well. The derated ones
+# are kept in the table beside them.
+unset_timing_derate
+set nominal [clock_tree_latencies clk]
+rewrite_clock_tree_arcs $view $nominal
+write_clock_tree_table $::env(SLICE_VIEWS)/cull_slice_${corner}_clock_tree.txt \
+  "cull_slice $corner, [file normalize $::env(RESULTS_DIR)/6_final.odb]" [list nominal $nominal derated $derated]
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/cull_slice.lef
 }
+
+# Early view
+write_early_view $view $::env(SLICE_VIEWS)/cull_slice_${corner}_early.lib cull_slice_${corner}_early \
+  [clock_output_arrivals clk]

@@ -1,0 +1,31 @@
+# Arcs of both levels' Liberty views, in their folders and in the hand-off
+
+VIEW_ARCS_DIR ?= $(BUILD)/view_arcs
+VIEW_ARCS      = $(PYTHON) scripts/view_arcs.py
+
+.PHONY: view-arcs view-arcs-selftest
+
+view-arcs:
+	$(VIEW_ARCS) --views cull_slice=$(SLICE_VIEWS) --views cull_unit=$(TOP_VIEWS) --handoff $(HANDOFF_DIR) \
+	    --insertion $(HANDOFF_DIR)/cull_unit/cull_unit_clock_insertion.rst
+
+# A copy of the top's views with one AXI4-Lite input's arcs deleted, the fast
+# view's latest rising sink set 50 ps before its earliest, one output's arc
+# deleted from the typical early view and another's slow early table set 50 ps
+# after the late one, which the check must fail
+view-arcs-selftest:
+	rm -rf $(VIEW_ARCS_DIR)/bad && mkdir -p $(VIEW_ARCS_DIR)/bad
+	cp $(TOP_VIEWS)/cull_unit_*.lib $(TOP_VIEWS)/cull_unit_*_clock_tree.txt $(VIEW_ARCS_DIR)/bad/
+	$(PYTHON) tests/cases/view_arcs_bad/break.py $(VIEW_ARCS_DIR)/bad
+	if $(VIEW_ARCS) --views cull_unit=$(VIEW_ARCS_DIR)/bad > $(VIEW_ARCS_DIR)/bad.log 2>&1; then \
+	    echo "view_arcs passed broken views"; exit 1; fi
+	grep -q '^FAIL cull_unit slow views: axi_wdata\[5\] is an input without setup_rising against clk$$' $(VIEW_ARCS_DIR)/bad.log
+	grep -q '^FAIL cull_unit slow views: axi_wdata\[5\] is an input without hold_rising against clk$$' $(VIEW_ARCS_DIR)/bad.log
+	grep -q '^FAIL cull_unit slow views: AXI4-Lite 23 of 24 read inputs and 37 of 37 driven outputs' $(VIEW_ARCS_DIR)/bad.log
+	grep -q '^FAIL cull_unit fast views: clk max_clock_tree_path rise -\?[0-9.]* below min_clock_tree_path rise [0-9.]*$$' $(VIEW_ARCS_DIR)/bad.log
+	grep -q '^PASS cull_unit typical views: clock tree path of clk ' $(VIEW_ARCS_DIR)/bad.log
+	grep -q '^FAIL cull_unit typical views, early: surv_valid\[0\] has 0 arcs in the early view, 1 in the late$$' $(VIEW_ARCS_DIR)/bad.log
+	grep -q '^FAIL cull_unit slow views, early: surv_data\[40\] cell_rise [0-9.]* ps in the early view, after the late view.s [0-9.]*$$' \
+	    $(VIEW_ARCS_DIR)/bad.log
+	tail -1 $(VIEW_ARCS_DIR)/bad.log | grep -q '^view arcs: FAIL$$'
+	@echo "view-arcs-selftest: the deleted AXI4-Lite arcs, the inverted clock tree path, the missing early arc and the late early table were caught"
