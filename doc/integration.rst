@@ -13,9 +13,17 @@ The block is signed off at both levels: its release run (``make signoff``
 at commit f04bc6a, run record "Release run: make signoff at commit
 f04bc6a") ended with SIGNOFF PASS at ``cull_slice`` and at ``cull_unit``,
 and the project's own checks passed. The figures below come from that
-run's databases.
-Every view and table named here is written again by ``make handoff`` from
-whatever database is current, so a rebuilt block brings its own figures.
+run's databases unless they name another run.
+
+The views described here are those that the flow now writes. They were
+written and checked on a second build of the release layout, whose routers
+and sign-off gave the release run's figures (run record "Hand-off views:
+causes and fixes on the layout of release 1.0"). That work found up to
+417.9 ps of slew at 57 of the slices' inputs on the signed-off top, which
+neither sign-off run judged, so the next release changes the top's layout
+and its views will come from that layout. Every view and table named here
+is written again by ``make handoff`` from whatever database is current, so
+a rebuilt block brings its own figures.
 
 Views handed over
 -----------------
@@ -36,13 +44,17 @@ timed with. Chip integration needs the top's.
      - Layout with the four slices merged in
      - Layout
    * - LEF
-     - ``write_abstract_lef`` on the routed database
-     - Signal pins on M6 and M7, obstruction over the outline on M1 to M9
+     - ``write_abstract_lef`` on the routed database, the top's supply pins
+       and obstruction edited after it
+     - Signal pins on M6 and M7, supply pins on the M9 straps under the feed
+       points and at the M6 and M8 strap ends, obstruction over the outline
+       on M1 to M9
      - Signal pins on M4, supply pins on the M5 straps, obstruction on M1 to M5
    * - Liberty
-     - ``write_timing_model``, one corner a session, with the routed SPEF
-     - SS, TT and FF, functional mode
-     - SS, TT and FF, functional mode
+     - ``write_timing_model``, one corner a session, with the routed SPEF,
+       then the clock tree path arcs and input slew limits written in
+     - Late and early views at SS, TT and FF, functional mode
+     - Late and early views at SS, TT and FF, functional mode
    * - Netlist
      - Final stage
      - Verilog with scan, slices and memories as instances
@@ -52,9 +64,11 @@ timed with. Chip integration needs the top's.
      - Top level only
      - Whole slice
    * - SDC
-     - Each mode's constraints read on the routed database and written out
-     - ``cull_unit_func.sdc``, ``cull_unit_shift.sdc``
-     - ``cull_slice_func.sdc``, ``cull_slice_shift.sdc``
+     - Each mode's constraints read on the routed database at each corner and
+       written out
+     - ``cull_unit_MODE_CORNER.sdc`` for ``func`` and ``shift`` at ``slow``,
+       ``typical`` and ``fast``
+     - ``cull_slice_MODE_CORNER.sdc``, the same six
    * - Tables
      - Generated from the routed database
      - Clock insertion delay, pin order
@@ -63,9 +77,14 @@ timed with. Chip integration needs the top's.
 The memories are the kit's placeholder macros (``fakeram_256x64``,
 ``fakeregfile_128x64``, ``fakeram7_128x64``). They have an abstract and a
 typical timing view but no layout, so the GDS holds them as empty cells.
+The GDS merge reads the slice's layout after the kit's cells, so in the
+top's GDS the cells under ``cull_slice`` hold every shape twice, with the
+same geometry.
 
-The SPEF comes from the one extraction rule set that the kit provides, so
-every corner's timing uses the same parasitics. Sign-off extracts its own.
+The SPEF is the one extraction that the kit's rule set gives, so every
+corner's timing uses the same parasitics. It is sign-off's extraction: in
+the second build of the release layout, each level's SPEF was identical to
+sign-off's SS, TT and FF files but for the date line.
 
 The mode constraints of the repository source the sign-off's port budget
 helpers, which pick the register clock pin nearest the mean clock arrival
@@ -75,36 +94,120 @@ and the files read in any STA without the helpers. The flow's own
 ``6_final.sdc`` holds its repair constraints, not a mode's, and is not
 handed over.
 
+Checks of the views
+-------------------
+
+``make signoff`` runs these checks after ``make handoff``, each with a
+self-test that feeds it a broken copy and must see it fail. The results
+are those of the views written on the second build of the release layout,
+where the slices' views carried the input limit and the top's layout was
+that of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it reads and requires
+     - Result
+   * - ``cull_unit-handoff-read``, ``slice-handoff-read``
+     - Each level's LEF alone with the kit's technology LEF: size, signal pins
+       against the routed database, supply rectangles on supply metal, every
+       feed point inside a port of its rail (top), every M5 strap a pin
+       (slice), no obstruction past the outline; each Liberty view's arcs
+     - Pass at both levels (top: 491 signal pins, 408 feed points; slice:
+       410 signal pins, 44 straps)
+   * - ``cull_unit-gds-read``, ``slice-gds-read``
+     - Each level's GDS against its LEF and database: top cell, box, layers,
+       pin labels, every macro and slice reference at its instance's place and
+       orientation, the slice's cell against its own GDS; empty memory cells
+       named
+     - Pass at both levels. The top's box reaches 0.052 um past the north
+       edge (reported, section "Pins and abutment")
+   * - ``view-arcs``
+     - Every port's arcs at every corner, ports without arcs only by a listed
+       reason, AXI4-Lite arcs against ``clk``, clock tree path arcs equal to
+       the session's measured latency within 1 ps, early views no later than
+       the late ones and otherwise equal
+     - Pass at both levels and corners
+   * - ``model-accuracy``
+     - Each view in a wrapper against the netlist with its SPEF, the same
+       constraints, every port's setup, hold, latest and earliest
+       clock-to-output, within 2% or 3 ps, whichever is larger
+     - Pass, no outlier; worst difference -4.2 ps in the slice and -7.3 ps
+       at the top, each within its own port's limit
+   * - ``handoff-timing``
+     - OpenSTA on the top's netlist, SPEF, the slices' late and early views and
+       the hand-off SDC of each mode and corner: no unconstrained endpoint,
+       setup and hold met, no pin over 320 ps at SS
+     - Fails on slew: 57 slice inputs over 320 ps at SS, worst 417.9 ps at
+       ``u_slice3/pos_data[66]``. No unconstrained endpoint in either mode;
+       setup met; hold +4.46 ps at SS and +5.23 ps at FF
+
 Timing model
 ------------
 
-Every port goes straight to or from a register, so the Liberty view has no
-combinational arc. It holds setup and hold arcs on 260 inputs and
-clock-to-output arcs on 130 outputs, all against the rising edge of
-``clk``, and it was written with the functional constraints less the input
-driving cell, because write_timing_model would count the driver into every
-arc.
+Every port goes straight to or from a register, so the Liberty views have
+no combinational arc. Each input has setup and hold arcs and each output a
+clock-to-output arc, all against the rising edge of ``clk``. The views were
+written with the functional constraints less the input driving cell and the
+output load, because write_timing_model would count both into every arc.
+Each view also limits the slew at every input to the kit's 320 ps, which
+write_timing_model leaves out.
 
-Some of the block is not modelled:
+The clock-to-output tables of a view come from the latest arrival at each
+output, so each corner has an early view beside it whose tables give the
+earliest. A chip reads both at each corner, for example at SS::
 
-* The 98 pins of the AXI4-Lite port have no arc. Their clock ``ctl_clk`` is
-  generated at a clock gate inside the block, and write_timing_model relates
-  arcs only to clock ports. The port must be timed from the netlist, SPEF and
-  functional SDC.
-* ``scan_en`` and ``test_mode`` have no arc, since the functional mode holds
-  them at 0, and shift mode has no Liberty view at all.
-* The clock tree path arcs on ``clk`` are not the insertion delay. In the
-  release run's slow view the minimum reads 212.5 ps (rise) and the maximum
-  242.9 ps, while the measured latency runs from 397.8 to 635.3 ps (the
-  run at ffb0ebc: 207.1 and 235.7 ps against 390.2 to 596.1 ps). The cause was not found,
-  so the table of the next section is the figure to use. OpenSTA
-  applies these arcs only while the chip's clock is ideal. With the chip's
-  propagated clock the setup and hold arcs, which hold the latency inside
-  the block, are timed as they are (run record "cull_unit: hand-off views
-  read back").
-* The memories have a typical view only. The SS and FF models read it at
-  every corner, with the derates of the SDC (10% either way on the
-  memories' and slices' own delays), so their memory paths are estimates.
+    read_liberty -corner ss -max cull_unit_slow.lib
+    read_liberty -corner ss -min cull_unit_slow_early.lib
+
+Read alone, the late view times hold at the outputs 15 to 27 ps optimistic
+at SS and 8 to 14 ps at FF. Check arcs, pin capacitances and clock tree path
+arcs are the same in both views.
+
+The AXI4-Lite port runs on the block's own ``ctl_clk``, which write_timing_model
+cannot name, so its arcs are written against ``clk`` at the control clock's
+edges, with the control clock gate's latency in them. The chip's SDC must
+then give those paths two core cycles, and ``ctl_phase`` must put the
+control clock's rising edge on the edge that its AXI4-Lite master uses
+(section "Clocks")::
+
+    set axi_in  [get_pins {u_cull_unit/axi_awvalid u_cull_unit/axi_awaddr[7] u_cull_unit/axi_awaddr[6]
+        u_cull_unit/axi_awaddr[5] u_cull_unit/axi_awaddr[4] u_cull_unit/axi_awaddr[3] u_cull_unit/axi_awaddr[2]
+        u_cull_unit/axi_wvalid u_cull_unit/axi_wdata[5] u_cull_unit/axi_wdata[4] u_cull_unit/axi_wdata[3]
+        u_cull_unit/axi_wdata[2] u_cull_unit/axi_wdata[1] u_cull_unit/axi_wdata[0] u_cull_unit/axi_wstrb[0]
+        u_cull_unit/axi_bready u_cull_unit/axi_arvalid u_cull_unit/axi_araddr[7] u_cull_unit/axi_araddr[6]
+        u_cull_unit/axi_araddr[5] u_cull_unit/axi_araddr[4] u_cull_unit/axi_araddr[3] u_cull_unit/axi_araddr[2]
+        u_cull_unit/axi_rready}]
+    set axi_out [get_pins {u_cull_unit/axi_awready u_cull_unit/axi_wready u_cull_unit/axi_bvalid
+        u_cull_unit/axi_arready u_cull_unit/axi_rvalid u_cull_unit/axi_rdata[*]}]
+    set_multicycle_path 2 -setup -end -to $axi_in
+    set_multicycle_path 1 -hold -end -to $axi_in
+    set_multicycle_path 2 -setup -start -through $axi_out
+    set_multicycle_path 1 -hold -start -through $axi_out
+    set_case_analysis 0 [get_pins {u_cull_unit/scan_en u_cull_unit/test_mode}]
+
+The lists name only the pins that have arcs. The other 33 inputs
+(``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, ``axi_wdata[31:6]``,
+``axi_wstrb[3:1]``) are never read and the four response outputs
+(``axi_bresp``, ``axi_rresp``) are tied low. In a wrapper with a 525 MHz
+master clock made from the chip's core clock, these lines left no AXI4-Lite
+endpoint unconstrained and added exactly one core cycle to every setup
+check. Static timing cannot check ``ctl_phase`` itself.
+
+``scan_en`` and ``test_mode`` have no arc, since the functional mode holds
+them at 0, and shift mode has no Liberty view.
+
+The clock tree path arcs on ``clk`` carry the insertion delay that each
+view's own session measured, from the earliest to the latest sink, the
+slices' own trees included. write_timing_model itself writes only the
+network latency up to the sinks, without the trees inside the slices' views
+(212.5 and 242.9 ps in the release run's slow view). The arcs are without
+derates, like every other arc. OpenSTA applies them only while the chip's
+clock is ideal.
+
+The memories have a typical view only. The SS and FF models read it at
+every corner, so their memory paths are estimates.
 
 Clocks
 ------
@@ -158,6 +261,10 @@ point that the port budgets count from.
      - 249.3
      - 311.1
      - 272.7
+
+The table holds the SDC's derates. The Liberty views carry the same sinks
+without them, 408.5 to 623.2 ps for the rising edge at SS on the second
+build of the release layout.
 
 The chip's tree must reach the block's ``clk`` pin earlier than the
 neighbours' registers by the mean at each corner, so that the block's port
@@ -268,10 +375,11 @@ face these on the same M6 tracks and in the same order. The block uses
 every layer from M1 to M9 over its whole outline. Its signals stop at M7,
 and M8 and M9 carry its own supply grid, so the chip routes nothing across
 the block and makes no connection to it other than the signal pins and the
-feed points below. The LEF obstructs M1 to M9 over the outline. Its
-obstruction reaches 0.023 um past the north edge (209.543 um), which the
-abstract writer adds, so a neighbour on the north side needs that much
-room.
+feed points below. The LEF obstructs M1 to M9 over the outline, clipped to
+it. The layout itself reaches up to 0.052 um past the north edge: 34 VSS
+straps on M5 end at 209.543 um, and the cells of the top row reach past it
+on their own layers (the substrate pin layer 3/251 furthest). A neighbour on
+the north side needs that much room.
 
 Port budgets
 ------------
@@ -335,10 +443,14 @@ apart on a square grid, as listed in *Specification of the cull unit*,
 section "Power". There are 70 VDD points and 66 VSS points, each under a
 round pad 16 um across, and every pad lies inside the block's outline.
 
-The LEF does not show the feed points. Its supply pins are the ends of the
-M6 and M8 straps on the west and east edges, and the M9 straps are covered
-by the obstruction, so the bump connections must be placed from the feed
-point table and the GDS.
+Each M9 strap that carries feed points is a port of its rail's supply pin
+in the LEF (``VDD`` with USE POWER, ``VSS`` with USE GROUND), beside the
+ends of the M6 and M8 straps on the west and east edges, so the bump
+connections can be placed from the abstract. ``scripts/lef_supply_pins.py``
+takes the points from the sign-off configuration and the straps from the
+routed top, and stops if a point lies on no strap of its rail. The feed
+points lie on the east edge of their straps. The easternmost VDD strap has
+no feed point and is no pin.
 
 The 2% static drop allowed per rail is shared between the levels, 0.5% for
 a slice and 1.5% for the top, measured with current entering only at the

@@ -152,3 +152,7 @@ Not checked
 - The memories have no layout in the GDS and a typical timing view only.
 - The unconstrained endpoints that OpenSTA lists in shift mode are not
   explained.
+
+Each of these items, and the shift mode's unconstrained endpoints, is taken
+up in the run record "Hand-off views: causes and fixes on the layout of
+release 1.0".

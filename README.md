@@ -47,6 +47,20 @@ Afterwards `signoff run --release` (the release bars, nothing open) on
 the same build gave SIGNOFF PASS at both levels, 28 and 29 checks passed
 with the `record` comparison among them.
 
+**Release 1.0.1, the hand-off views, is not made yet.** The views'
+defects are fixed and checked in commit 040ed2f (run record
+`runs/handoff_views.rst`): clock tree path arcs that carry the measured
+insertion delay, AXI4-Lite arcs, clock-to-output tables without the
+double-counted load, early views for hold, supply pins at the bumps, an
+obstruction inside the outline, and hand-off constraints that OpenSTA times
+fully in shift mode. Those checks, run on a second build of the release
+layout, found a defect of the layout itself: 57 of the slices' position and
+index inputs see up to 417.9 ps of slew at SS, over the 320 ps limit,
+which neither sign-off run judged, because the slice's timing view carried
+no limit on its inputs. The views now carry it, so the top's repair and its
+sign-off see these pins, and the top that the flow at the head builds
+differs from release 1.0's. That top has not yet been built to sign-off.
+
 The run took place in a worktree outside the project's home, where
 sign-off's `lock` check has no lock to compare and reports N/A; `signoff
 lock` in the project's checkout passes (0 of 2 locked files missing or
@@ -79,7 +93,8 @@ flow's own session and are estimates.
 | Routing, DRC and LVS | slice: router 27,854 to 0 violations in 13 passes (37 min), DRC clean (258 rules), LVS clean; top: 19,121 to 0 in six passes (37 min), DRC clean with the slices merged, LVS clean | f04bc6a |
 | Equivalence and the rtl check | every output, register, clock, reset and macro input proved equal from RTL to layout at both levels (slice 7,238 registers' next states, top 6,788) | f04bc6a |
 | Testbench | 12 runs pass on RTL and on the synthesized and final netlists at both levels (gatesim); coverage 100% lines and 100% branches in the slice, 100% and 99.66% at the top; mutants 100% (30 of 30) at both levels, control mutants 18 of 20 | f04bc6a |
-| `make signoff` wall time and memory | 2 h 47 min on eight threads (sign-off at four jobs), largest process 19.6 GB resident; 15 of 15 steps passed. Other work shared the machine during it (the record lists it) | f04bc6a |
+| `make signoff` wall time and memory | 2 h 47 min on eight threads (sign-off at four jobs) on the release run's host, largest process 19.6 GB resident; 15 of 15 steps passed. Other work shared the machine during it (the record lists it). The time varies by host: the same build inputs took 2 h 01 min for the slice's build (58 min in the release run) and 2 h 26 min for the top's (64 min) on a slower host of the same kind, with every router pass count and sign-off figure the same (`runs/handoff_views.rst`) | f04bc6a, be10e7c |
+| Hand-off views | read-back of both levels' LEF and Liberty, GDS against LEF and database, view arcs and model accuracy (worst -7.3 ps, no outlier) pass; hand-off timing in OpenSTA: no unconstrained endpoint in either mode, setup and hold met (+4.46 ps at SS, +5.23 ps at FF), 57 slice inputs over 320 ps at SS | be10e7c layout, views of 040ed2f |
 | CI (`.ci/run`), aim 20 minutes | 10 min 30 s in a clean clone with an empty HOME, 7 of 7 steps passed (on f04bc6a: 11 min 25 s, at low priority beside the release run's top build) | ae3bb23 |
 
 ## Size
@@ -119,20 +134,28 @@ test, and its commit message says which.
 
 ## Open items
 
-Nothing fails in sign-off, and `signoff/pending` is empty. What remains
-are thin margins and weaknesses that the runs, or reasoning about them,
-showed:
+Nothing fails in sign-off of release 1.0, and `signoff/pending` is empty.
+The project's hand-off timing check fails on that layout (the first item).
+What else remains are thin margins and weaknesses that the runs, or
+reasoning about them, showed:
 
 - Margins are small: hold +5.07 ps at FF inside the slice (one scan hop)
   and +5.23 ps at the top; the slice's setup +15.78 ps; the slice's worst
   signal slew 314.8 ps against 320, on a clock buffer's input, which the
   ECO round does not touch. Flat timing reads hold inside a slice as the
   slice alone does (+5.07 ps).
-- The ECO round's own figures at the top disagree with sign-off's: on its
-  extraction (slices as blocks) 113 drivers stayed over its 256 ps slew
-  target, up to 417.9 ps, where sign-off found none over 320 ps, and it
-  ended at -7.6 ps of hold at FF where sign-off read +5.23 ps. Neither
-  difference was explained; the margins rest on sign-off's figures.
+- The signed-off top has 57 slice inputs over the 320 ps slew limit at SS
+  (up to 417.9 ps at `u_slice3/pos_data[66]`), driven across the die from
+  the west edge by BUFx2 and BUFx3 buffers. A BUFx12 on each of the 39 nets
+  would still leave four over, so they need repeaters. This is the miss that
+  keeps release 1.0.1 open. The ECO round's reading of up to 417.9 ps was
+  these pins; sign-off read no slew there, because the slice's view had no
+  limit on its inputs (`runs/handoff_views.rst`). Its extraction is sign-off's
+  (the same SPEF but for cell names), and its -7.6 ps of hold at FF is the
+  flow constraints' deliberate 13 ps port hold margin.
+- Sign-off of the top reads the slices' late views only, so hold at the
+  slices' outputs is read up to 23 ps optimistic at SS. With the early views,
+  the hand-off timing reads +4.46 ps at SS where sign-off read +13.16 ps.
 - The top's global-route estimate reads the nets to the slices' pins low:
   sign-off read up to 1.42 times the scaled estimate on them. The release
   meets slew there through the ECO round's flavour swaps (249 at the top);
@@ -150,14 +173,13 @@ showed:
   buffer at 193 ps, on a net of five pins within 4 x 23 um with a short
   guide, and hold repair added 978 buffers for it; the cause was not found,
   and no later run showed it.
-- The top's Liberty views have no arc on the AXI4-Lite port, whose clock is
-  generated inside the block, and the clock tree path arcs that
-  write_timing_model writes on `clk` disagree with the measured insertion
-  delay (212.5 and 242.9 ps at SS against 397.8 to 635.3 ps). The release
-  run's views were read back for size, pins and arcs
-  (`make cull_unit-handoff-read`); the supply pins, which the LEF shows only
-  as strap ends on the west and east edges, and timing through the views
-  were read on the seventh build's (`runs/cull_unit_handoff_read.rst`).
+- The top's views model the AXI4-Lite port against `clk`, so the chip's
+  SDC must carry the multicycles that `doc/integration.rst` gives, and
+  `ctl_phase` cannot be checked by static timing. At the top the view's
+  clock-to-output reads 1.7 to 2.4 ps early against the netlist at 0 ps
+  input transition, for a reason not found (inside the tolerance).
+- The layout reaches 0.052 um past the top's north edge (cell layers and M5
+  straps), while the LEF's obstruction stops at the edge.
 - The control clock gate's enable register has no reset, so in four-state
   simulation it is unknown until three cycles after reset; the control
   domain's reset still reaches its registers, because Icarus counts a change
@@ -221,23 +243,26 @@ OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD
 builds take eight threads, and sign-off four jobs beside them), 47 GB of
 memory (the release run's largest process peaked at 19.6 GB; this machine
 had no swap), about 8 GB of disk under `build/`, and about 2 hours 50
-minutes. Thread counts are pinned (8), since the router's result depends
-on them. CI needs 10 to 12 minutes.
+minutes on the release run's host; a slower host of the same kind took
+more than twice as long for the builds. Thread counts are pinned (8), since
+the router's result depends on them. CI needs 10 to 12 minutes.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
-| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their read-back, and the project's own checks (scan flushes, four-state reset on RTL and netlists, flat timing at SS and FF). About 2 hours 50 minutes on eight threads; the last line counts the steps that failed |
+| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their five checks with self-tests, and the project's own checks (scan flushes, four-state reset on RTL and netlists, flat timing at SS and FF), 20 steps in all. About 2 hours 50 minutes on eight threads on the release run's host, and the two builds alone took 4 hours 27 minutes on a slower one; the last line counts the steps that failed |
 | `make slice-place`, `make slice-late`, `make slice-views` | The slice through placement, from scan insertion to GDS (with the ECO round), and its views for the top (one corner a session) |
 | `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS (with the ECO round between routing and the final stage); `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
 | `make slice-eco`, `make cull_unit-eco` | The ECO round on a level's routed database: parasitics extracted in a session of their own, then threshold-flavour swaps that keep every wire (`flow/scripts/eco_vt.tcl`): faster for setup and for the drivers of nets over 256 ps of slew, slower for the slice's early port-register leaves and for hold; it always starts from the router's database |
 | `make cull_unit-hold-eco` | A hold round on the routed top after the ECO round, outside the build: delay cells at every core-clock endpoint under 5 ps, legalised alone and routed incrementally (`flow/scripts/top_eco.tcl`, trial in `runs/cull_unit_hold.rst`) |
 | `make picture-slice-congestion`, `make picture-unit-congestion` | The congestion map of a level's global route under `runs/` (a second global route on the stage's database, drawn from the routing heat map) |
 | `make cull_unit-gds`, `make cull_unit-image`, `make picture-unit-final` | The top's GDS merged again with the slices' layout, and the pictures of the routed top under `runs/` |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode for both levels under `build/handoff`, with the top's clock insertion delay and pin order tables |
-| `make cull_unit-handoff-read` | The top's hand-off views read back as an integrator would: the LEF alone against the routed top's size and pins, each Liberty view's arcs counted (`scripts/handoff_read.tcl`); `-selftest` removes a view and moves a pin, and must fail |
+| `make handoff` | GDS, LEF, late and early Liberty at three corners, netlist, SPEF and the SDC of each mode and corner for both levels under `build/handoff`, with the top's clock insertion delay and pin order tables |
+| `make cull_unit-handoff-read`, `make slice-handoff-read` | Each level's hand-off views read back as an integrator would: the LEF alone against the routed database's size, pins, supply straps and bumps, each Liberty view's arcs counted (`scripts/handoff_read.tcl`); each `-selftest` breaks a copy and must fail |
+| `make cull_unit-gds-read`, `make slice-gds-read` | Each level's GDS against its LEF and routed database (`scripts/gds_read.py`), with self-tests |
+| `make view-arcs`, `make model-accuracy`, `make handoff-timing` | The views' arcs, clock tree path arcs and early views (`scripts/view_arcs.py`); each view against its netlist and SPEF, port by port (`scripts/model_accuracy.py`); the top's hand-off netlist, SPEF and SDC in OpenSTA at SS, TT and FF in both modes (`scripts/handoff_timing.py`); each with a `-selftest` |
 | `make pin-order` | The top's pin order written afresh from its routed database into `doc/pin_order.rst`; `make cull_unit-check-final` holds the routed top to it (with the rest of the floorplan check), and `cull_unit-check-final-selftest` moves one pin a track, puts a signal wire on M8 and cuts a chain, and must fail |
 | `make slice-scan-flush`, `make cull_unit-scan-flush` | A shift through every chain of the slice, and through all sixteen chains of the top with the slices inside (Icarus, typical cells); each has a `-selftest` that cuts a chain |
 | `make four-state-reset`, `make four-state-reset-gates` | The four-state reset run in Icarus on the RTL and on the netlists; `four-state-reset-selftest` removes a reset |
