@@ -7,7 +7,7 @@ shown with a failing case and has been fixed in the plan, and each names the
 testbench run or check that covers it. Run names are those of the
 specification's verification plan (*Specification of the cull unit*, section
 "Verification"). Rows R8 and R9 also give what the layout runs have shown so
-far. Rows R11 to R20 come from the layout runs and changed the floorplan or
+far. Rows R11 to R21 come from the layout runs and changed the floorplan or
 the flow's plan.
 
 First review
@@ -234,6 +234,17 @@ First review
      - Closure run: slice hold +5.07 ps at FF, port skew 40.7 ps at SS,
        SIGNOFF PASS at 2c4ec07; the same figures in the release run at
        f04bc6a.
+   * - R21
+     - The slice's timing view had no slew limit on its inputs, so neither the
+       top's repair nor its sign-off judged the slew at the slices' pins: 57
+       position and index inputs of the signed-off top read up to 417.9 ps
+       at SS, over the 320 ps limit.
+     - major
+     - Each view carries the kit's 320 ps on every input; the top is built
+       again against these views.
+     - ``make handoff-timing`` on the release layout fails with the 57 pins
+       (run record "Hand-off views: causes and fixes on the layout of
+       release 1.0"); the top built on the new views is not yet signed off.
 
 The review also noted four smaller points, each fixed in the plan. The
 ``ctl_phase`` enable never opens the gate two cycles running, and the gate
