@@ -63,7 +63,8 @@ set_input_delay {*}$core_outside -min [expr {-$port_hold_margin}] $port_hold_inp
 # 9.8 ps at FF from global route to the routed extraction: the capture side's
 # clock (root buffer and clock gates) comes later once extracted, and the
 # loss grows with delay (runs/cull_unit_hold.rst). Repair therefore sees the
-# slice's data arcs 5% faster than sign-off does (0.855 = 0.90 x 0.95), about
-# 17 ps at SS and 7 ps at FF on a 350 ps and a 150 ps arc. Only the early data
-# arcs change, so setup and the slice's clock insertion are timed as before.
+# slice's early data arcs 0.855 of their late view. Sign-off takes 0.95 of
+# the same view, and the slice's early view, which sign-off cannot read, is
+# another 4 to 6% earlier, so repair covers both. Only the early data arcs
+# change, so setup and the slice's clock insertion are timed as before.
 set_timing_derate -early -data -cell_delay 0.855 [get_lib_cells */cull_slice]

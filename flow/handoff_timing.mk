@@ -4,6 +4,7 @@ HANDOFF_TIMING_DIR ?= $(HANDOFF_DIR)/work/timing
 HANDOFF_DESIGN     ?= cull_unit
 HANDOFF_NETLIST    ?= $(HANDOFF_DIR)/cull_unit/cull_unit.v
 HANDOFF_SLICE_LIB  ?= $(HANDOFF_DIR)/cull_slice/cull_slice_CORNER.lib
+HANDOFF_SLICE_EARLY_LIB ?= $(HANDOFF_DIR)/cull_slice/cull_slice_CORNER_early.lib
 
 # Each mode's constraints as written for each corner (CORNER is slow, typical
 # or fast)
@@ -16,6 +17,7 @@ HANDOFF_SPEF ?= $(HANDOFF_DIR)/cull_unit/cull_unit.spef
 
 HANDOFF_TIMING = $(PYTHON) scripts/handoff_timing.py --netlist $(HANDOFF_NETLIST) --design $(HANDOFF_DESIGN) --spef '$(HANDOFF_SPEF)' \
                  --libs $(PLATFORM_COPY)/lib/NLDM --slice-lib '$(HANDOFF_SLICE_LIB)' \
+                 --slice-early-lib '$(HANDOFF_SLICE_EARLY_LIB)' \
                  --macro-libs $(foreach name,fakeram_256x64 fakeregfile_128x64,$(PLATFORM_COPY)/lib/NLDM/$(name).lib)
 
 .PHONY: handoff-timing handoff-timing-selftest

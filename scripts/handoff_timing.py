@@ -17,12 +17,11 @@ PHYSICAL_ONLY = re.compile(r"module (TAPCELL|FILLER|DECAP)\w* not found")
 
 
 def corner_libraries(args, corner):
-    """Restricted cell views of the corner, the memories' views and the slice's view."""
+    """Restricted cell views of the corner and the memories' views."""
     label = CORNERS[corner]
     found = [pathlib.Path(args.libs) / f"asap7sc7p5t_{group}_{flavour}_{label}_nldm_{release}"
              for group, release in RELEASES.items() for flavour in ("LVT", "RVT", "SLVT")]
     found += [pathlib.Path(path) for path in args.macro_libs]
-    found.append(pathlib.Path(args.slice_lib.replace("CORNER", corner)))
     return found
 
 
@@ -34,12 +33,15 @@ def session(args, mode, sdc, corner):
     spef = args.spef.replace("CORNER", corner)
     sdc = sdc.replace("CORNER", corner)
     libraries = corner_libraries(args, corner)
+    late = pathlib.Path(args.slice_lib.replace("CORNER", corner))
+    early = pathlib.Path(args.slice_early_lib.replace("CORNER", corner))
     missing = [str(path) for path in [pathlib.Path(args.netlist), pathlib.Path(spef), pathlib.Path(sdc)] + libraries
-               if not path.is_file()]
+               + [late, early] if not path.is_file()]
     if missing:
         return f"{label}: FAIL (missing {', '.join(missing)})", False
 
     environment = dict(os.environ, TIMING_LIBS=" ".join(str(path) for path in libraries),
+                       TIMING_BLOCK_LATE=str(late), TIMING_BLOCK_EARLY=str(early),
                        TIMING_NETLIST=args.netlist, TIMING_DESIGN=args.design, TIMING_SPEF=spef,
                        TIMING_SDC=sdc, TIMING_REPORT=str(work), TIMING_SLEW_LIMIT=str(args.slew_limit))
     log = work / "session.log"
@@ -110,7 +112,8 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True, help="MODE=FILE for each mode, a file or a pattern with CORNER")
     parser.add_argument("--libs", required=True, help="folder of the restricted cell views")
     parser.add_argument("--macro-libs", nargs="*", default=[])
-    parser.add_argument("--slice-lib", required=True, help="the slice's view, a pattern with CORNER")
+    parser.add_argument("--slice-lib", required=True, help="the slice's late view, a pattern with CORNER")
+    parser.add_argument("--slice-early-lib", required=True, help="the slice's early view, a pattern with CORNER")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--slew-limit", type=float, default=320)
     parser.add_argument("--slew-corners", nargs="+", default=["slow"])

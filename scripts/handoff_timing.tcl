@@ -7,6 +7,10 @@ file mkdir $report
 foreach library $::env(TIMING_LIBS) {
   read_liberty $library
 }
+
+# The slices' late view times setup and the early one hold, as a chip reads them
+read_liberty -max $::env(TIMING_BLOCK_LATE)
+read_liberty -min $::env(TIMING_BLOCK_EARLY)
 read_verilog $::env(TIMING_NETLIST)
 link_design $::env(TIMING_DESIGN)
 read_spef $::env(TIMING_SPEF)
