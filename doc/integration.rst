@@ -136,12 +136,12 @@ that of release 1.0.
      - Pass, no outlier; worst difference -4.2 ps in the slice and -7.3 ps
        at the top, each within its own port's limit
    * - ``handoff-timing``
-     - OpenSTA on the top's netlist, SPEF, the slices' late and early views and
-       the hand-off SDC of each mode and corner: no unconstrained endpoint,
+     - OpenSTA on the top's netlist, SPEF, the slices' late views (setup) and
+       early views (hold) and the hand-off SDC of each mode and corner: no unconstrained endpoint,
        setup and hold met, no pin over 320 ps at SS
      - Fails on slew: 57 slice inputs over 320 ps at SS, worst 417.9 ps at
        ``u_slice3/pos_data[66]``. No unconstrained endpoint in either mode;
-       setup met; hold +4.46 ps at SS and +5.23 ps at FF
+       setup met; hold +9.34 ps at SS and +5.23 ps at FF
 
 Timing model
 ------------

@@ -247,10 +247,16 @@ Hand-off timing
 ---------------
 
 ``make handoff-timing`` times the top's hand-off netlist and SPEF in OpenSTA
-with the slices' late and early views and the hand-off SDC of each mode and
-corner. On the release layout, with the slices' new views:
+with the slices' late views for setup, their early views for hold
+(``read_liberty -max`` and ``-min``), and the hand-off SDC of each mode and
+corner. The first runs on the release layout read hold -9.21 ps at SS from
+``u_slice2/zreq_depth[2]`` into the hierarchical-Z buffer, where flat timing
+of both netlists reads +17.83 ps. Most of the gap (about 18.5 ps on that
+path's 371 ps early arc) was the top's constraints still derating the slices
+by 10%, a figure set while they had a typical view only. The slices now take
+the cells' 5%:
 
-.. list-table::
+.. list-table:: Hand-off timing of the release layout, slices' new views
    :header-rows: 1
 
    * - Mode and corner
@@ -261,7 +267,7 @@ corner. On the release layout, with the slices' new views:
    * - func SS
      - 0
      - +0.00 ps (the lockup latch item)
-     - +4.46 ps
+     - +9.34 ps
      - 57, worst 417.9 ps
    * - func TT
      - 0
@@ -276,13 +282,13 @@ corner. On the release layout, with the slices' new views:
    * - shift SS, TT, FF
      - 0
      - +0.00 ps
-     - +4.46, +10.05, +5.23 ps
+     - +9.34, +10.05, +5.23 ps
      - as in func
 
-The check judges slew at SS only, so it fails on the 57 pins. The worst hold
-at SS, +4.46 ps from ``u_slice2/zreq_depth[2]`` into the hierarchical-Z
-buffer, comes from the slice's early view. Sign-off, which reads the late
-view alone, read +13.16 ps as the worst hold at SS.
+The check judges slew at SS only, so it fails on the 57 pins. With the old
+views and constraints, the same sessions gave sign-off's own figures at
+every endpoint (15,673 endpoints within 0.001 ps; shift mode adds the 104
+gates' test-enable checks) and its worst hold, +13.16 ps at SS.
 
 LEF and GDS
 -----------
@@ -308,4 +314,5 @@ Not checked
   judged through the pin.
 - Sign-off of the top reads one slice view a corner, the late one, so its
   hold at the slices' outputs stays optimistic by the early views' shifts.
-  Flat timing and ``make handoff-timing`` read them.
+  Flat timing and ``make handoff-timing`` cover them. The top's sign-off
+  with the new views and the 5% derate was not run on the release layout.

@@ -80,13 +80,14 @@ unit_build() {
 # both levels' LEF and Liberty, the GDS against the LEF and database, the
 # views' arcs, the views against the netlists (two threads each, side by
 # side), and the hand-off netlist, SPEF and SDC timed in OpenSTA.
+# A failing check must not keep its self-test from running, hence make -k.
 handoff_checks() {
-    step handoff_read make cull_unit-handoff-read cull_unit-handoff-read-selftest \
+    step handoff_read make -k cull_unit-handoff-read cull_unit-handoff-read-selftest \
         slice-handoff-read slice-handoff-read-selftest
-    step gds_read make slice-gds-read slice-gds-read-selftest cull_unit-gds-read cull_unit-gds-read-selftest
-    step view_arcs make view-arcs view-arcs-selftest
-    step model_accuracy make model-accuracy model-accuracy-selftest &
-    step handoff_timing make handoff-timing handoff-timing-selftest
+    step gds_read make -k slice-gds-read slice-gds-read-selftest cull_unit-gds-read cull_unit-gds-read-selftest
+    step view_arcs make -k view-arcs view-arcs-selftest
+    step model_accuracy make -k model-accuracy model-accuracy-selftest &
+    step handoff_timing make -k handoff-timing handoff-timing-selftest
     wait
 }
 
