@@ -19,9 +19,11 @@ those of f04bc6a, ran in a clean worktree on a slower host than the release
 run's. The slice's build took 2 h 01 min (58 min in the release run) and the
 top's 2 h 26 min (64 min). Both routers made the release run's passes,
 count for count (slice 27,854 to 0 in 13 passes, 1 h 25 min; top 19,121 to
-0 in six), the top's ECO round made the same 1,041 swaps, and the slice's
-sign-off gave SIGNOFF PASS with the same figures (setup +15.78 ps, hold
-+5.07 ps). Every figure below comes from this build's databases. The view
+0 in six), the top's ECO round made the same 1,041 swaps, and both sign-off
+runs gave SIGNOFF PASS with the release run's figures (slice 27 checks,
+setup +15.78 ps, hold +5.07 ps; top 28 checks, hold +5.23 ps, 215.0 mW).
+The whole run took 5 h 58 min, every one of its 15 steps passed, and its
+largest process reached 19.8 GB. Every figure below comes from this build's databases. The view
 scripts and checks were run on them in folders of their own, at two
 threads.
 

@@ -49,7 +49,7 @@ trial_d2f2536_grt,cull_unit,grt,d2f2536,-8.6,,0.2,,,,"trial of the top global-ro
 stopped_d2f2536,cull_slice,place,d2f2536,,,,,,,"full make signoff at d2f2536 started 16:53 beside the release run, stopped at 17:39 in the slice build once the release run had signed off both levels; no figures"
 release_check_f04bc6a,both,signoff,f04bc6a,,,,,,,"signoff run --release on the release run build: SIGNOFF PASS at cull_slice (28 passed) and cull_unit (29 passed), record check included"
 ci_ae3bb23,both,ci,ae3bb23,,,,,,,"CI (.ci/run) in a clean clone with an empty HOME: 7 of 7 steps passed in 10 min 30 s"
-rebuild_be10e7c,both,final,be10e7c,15.78,0,5.07,,0,,"make signoff THREADS=8 in a clean worktree on a slower host: slice build 2 h 01 min, top build 2 h 26 min, router pass counts and the slice's sign-off figures (SIGNOFF PASS, 27 passed) equal to the release run's"
+rebuild_be10e7c,both,final,be10e7c,15.78,0,5.07,,0,,"make signoff THREADS=8 in a clean worktree on a slower host: slice build 2 h 01 min, top build 2 h 26 min, 5 h 58 min in all, 15 of 15 steps passed; router pass counts and both sign-off runs (SIGNOFF PASS, 27 and 28 passed) equal to the release run's"
 views_be10e7c,cull_unit,handoff,040ed2f,0,0,4.46,,,,"views of 040ed2f on the be10e7c layout (slices' views with the input slew limit): read-back, GDS, view arcs and model accuracy pass; hand-off timing fails with 57 slice inputs over 320 ps at SS (worst 417.9 ps), hold +4.46 ps at SS and +5.23 ps at FF, no unconstrained endpoint"
 trial_top_040ed2f_views,cull_unit,place,be10e7c,,,,,,,"top build from synthesis on the be10e7c slice with the slice views of 040ed2f (input slew limit, no double-counted load); placement repair buffered 784 nets (748 before); started 07:00, not run to sign-off"
 views_5e79a56,cull_unit,handoff,5e79a56,0,0,9.34,,,,"hand-off timing on the be10e7c layout with the slices' late and early views and the 5% slice derate: hold +9.34 ps at SS, +10.05 ps at TT, +5.23 ps at FF, setup met, no unconstrained endpoint; fails with 57 slice inputs over 320 ps at SS; self-test caught its broken input"

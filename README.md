@@ -93,7 +93,7 @@ flow's own session and are estimates.
 | Routing, DRC and LVS | slice: router 27,854 to 0 violations in 13 passes (37 min), DRC clean (258 rules), LVS clean; top: 19,121 to 0 in six passes (37 min), DRC clean with the slices merged, LVS clean | f04bc6a |
 | Equivalence and the rtl check | every output, register, clock, reset and macro input proved equal from RTL to layout at both levels (slice 7,238 registers' next states, top 6,788) | f04bc6a |
 | Testbench | 12 runs pass on RTL and on the synthesized and final netlists at both levels (gatesim); coverage 100% lines and 100% branches in the slice, 100% and 99.66% at the top; mutants 100% (30 of 30) at both levels, control mutants 18 of 20 | f04bc6a |
-| `make signoff` wall time and memory | 2 h 47 min on eight threads (sign-off at four jobs) on the release run's host, largest process 19.6 GB resident; 15 of 15 steps passed. Other work shared the machine during it (the record lists it). The time varies by host: the same build inputs took 2 h 01 min for the slice's build (58 min in the release run) and 2 h 26 min for the top's (64 min) on a slower host of the same kind, with every router pass count and sign-off figure the same (`runs/handoff_views.rst`) | f04bc6a, be10e7c |
+| `make signoff` wall time and memory | 2 h 47 min on eight threads (sign-off at four jobs) on the release run's host, largest process 19.6 GB resident; 15 of 15 steps passed. Other work shared the machine during it (the record lists it). The time varies by host: one `make signoff` of be10e7c, whose build inputs are the release run's, took 5 h 58 min on a slower host of the same kind (slice build 2 h 01 min against 58 min, top build 2 h 26 min against 64 min, top sign-off 1 h 21 min against 41 min, largest process 19.8 GB), with every step passed and every router pass count and sign-off figure the same (`runs/handoff_views.rst`) | f04bc6a, be10e7c |
 | Hand-off views | read-back of both levels' LEF and Liberty, GDS against LEF and database, view arcs and model accuracy (worst -7.3 ps, no outlier) pass; hand-off timing in OpenSTA with the slices' early views: no unconstrained endpoint in either mode, setup and hold met (+9.34 ps at SS, +5.23 ps at FF), 57 slice inputs over 320 ps at SS | be10e7c layout, views of 040ed2f |
 | CI (`.ci/run`), aim 20 minutes | 10 min 30 s in a clean clone with an empty HOME, 7 of 7 steps passed (on f04bc6a: 11 min 25 s, at low priority beside the release run's top build) | ae3bb23 |
 
@@ -246,7 +246,7 @@ builds take eight threads, and sign-off four jobs beside them), 47 GB of
 memory (the release run's largest process peaked at 19.6 GB; this machine
 had no swap), about 8 GB of disk under `build/`, and about 2 hours 50
 minutes on the release run's host; a slower host of the same kind took
-more than twice as long for the builds. Thread counts are pinned (8), since
+5 hours 58 minutes. Thread counts are pinned (8), since
 the router's result depends on them. CI needs 10 to 12 minutes.
 
 ## Use
@@ -254,7 +254,7 @@ the router's result depends on them. CI needs 10 to 12 minutes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
-| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their five checks with self-tests, and the project's own checks (scan flushes, four-state reset on RTL and netlists, flat timing at SS and FF), 20 steps in all. About 2 hours 50 minutes on eight threads on the release run's host, and the two builds alone took 4 hours 27 minutes on a slower one; the last line counts the steps that failed |
+| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their five checks with self-tests, and the project's own checks (scan flushes, four-state reset on RTL and netlists, flat timing at SS and FF), 19 steps in all. About 2 hours 50 minutes on eight threads on the release run's host and 6 hours on a slower one; the last line counts the steps that failed |
 | `make slice-place`, `make slice-late`, `make slice-views` | The slice through placement, from scan insertion to GDS (with the ECO round), and its views for the top (one corner a session) |
 | `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS (with the ECO round between routing and the final stage); `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
 | `make slice-eco`, `make cull_unit-eco` | The ECO round on a level's routed database: parasitics extracted in a session of their own, then threshold-flavour swaps that keep every wire (`flow/scripts/eco_vt.tcl`): faster for setup and for the drivers of nets over 256 ps of slew, slower for the slice's early port-register leaves and for hold; it always starts from the router's database |
