@@ -29,7 +29,7 @@ sign off and is kept as a record (`runs/release_run.rst`).
 
 **Both levels are signed off.** One `make signoff` from a clean worktree of
 commit f04bc6a, with no `build/` folder, built both levels to GDS and ran
-every check in 2 hours 47 minutes on this machine, and every one of its 15
+every check in 2 hours 47 minutes on the host it ran on, and every one of its 15
 steps passed (`runs/release_run_f04bc6a.rst`, with the check lines of both
 sign-off runs in `runs/release_run_f04bc6a_signoff.txt`):
 
@@ -47,8 +47,13 @@ Afterwards `signoff run --release` (the release bars, nothing open) on
 the same build gave SIGNOFF PASS at both levels, 28 and 29 checks passed
 with the `record` comparison among them.
 
+The run took place in a worktree outside the project's home, where
+sign-off's `lock` check has no lock to compare and reports N/A; `signoff
+lock` in the project's checkout passes (0 of 2 locked files missing or
+changed). `signoff/pending` is empty.
+
 **Release 1.0.1, the hand-off views, is not made yet.** The views'
-defects are fixed and checked in commit 040ed2f (run record
+defects are fixed and checked in commits 040ed2f and 5e79a56 (run record
 `runs/handoff_views.rst`): clock tree path arcs that carry the measured
 insertion delay, AXI4-Lite arcs, clock-to-output tables without the
 double-counted load, early views for hold, supply pins at the bumps, an
@@ -59,12 +64,10 @@ index inputs see up to 417.9 ps of slew at SS, over the 320 ps limit,
 which neither sign-off run judged, because the slice's timing view carried
 no limit on its inputs. The views now carry it, so the top's repair and its
 sign-off see these pins, and the top that the flow at the head builds
-differs from release 1.0's. That top has not yet been built to sign-off.
-
-The run took place in a worktree outside the project's home, where
-sign-off's `lock` check has no lock to compare and reports N/A; `signoff
-lock` in the project's checkout passes (0 of 2 locked files missing or
-changed). `signoff/pending` is empty.
+differs from release 1.0's. The slices are derated by the cells' 5% now
+that their views are written at each corner (10% before). That top has not
+yet been built to sign-off: a trial of its build on the same slice, with
+the constraints of be10e7c, is listed in `runs/runs.csv`.
 
 ## Targets and results
 
