@@ -16,11 +16,16 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_pins {u_slice0/zreq_tag[4] u_slice1/zreq_tag[4] u_slice2/zreq_tag[4] u_slice3/zreq_tag[4]}]
 
 # Derates
-# The memory macros have a typical view only. The slices' views are written
-# at each corner and take the cells' 5%, as their cells do in flat timing.
+# The memory macros have a typical view only. The routed slice's views are
+# written at each corner and take the cells' 5%, as its cells do in flat
+# timing; the provisional slice view (library cull_slice, one for every
+# corner) takes the memories' 10%.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set single_view_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+if {[llength [get_libs -quiet cull_slice]]} {
+  set single_view_cells [concat $single_view_cells [get_lib_cells cull_slice/cull_slice]]
+}
 set_timing_derate -early -cell_delay 0.90 $single_view_cells
 set_timing_derate -late -cell_delay 1.10 $single_view_cells
 

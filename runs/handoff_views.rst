@@ -239,6 +239,18 @@ slices:
    u_slice3/pos_data[107]                320.00  410.64  -90.64 (VIOLATED)
    u_slice3/pos_data[73]                 320.00  410.40  -90.40 (VIOLATED)
 
+Sign-off sees them too once the views carry the limit. ``signoff run
+signoff/cull_unit.toml --only timing`` on the release layout, with the
+slices' new views (``-D slice_views``) and the 5% slice derate, failed
+only its ``electrical`` check::
+
+   fail slew/func/SS: 57 pins over; worst u_slice3/pos_data[66] 0.4179 ns (at most 0.32), ...
+   fail slew/func/TT: 14 pins over; worst u_slice3/pos_data[107] 0.3831 ns (at most 0.32), ...
+   fail slew/func/FF: 8 pins over; worst u_slice3/pos_data[107] 0.3682 ns (at most 0.32), ...
+
+and the same in shift mode; ``slack``, ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``corners`` and ``parasitics`` passed.
+
 The 39 drivers are mostly BUFx2 and BUFx3 in SLVT already. On the same
 wires, a BUFx12 for every one still left 4 pins over (348.7 ps), so the
 wires themselves need repeaters, and the layout must change. Both views now
@@ -256,7 +268,8 @@ corner. The first runs on the release layout read hold -9.21 ps at SS from
 of both netlists reads +17.83 ps. Most of the gap (about 18.5 ps on that
 path's 371 ps early arc) was the top's constraints still derating the slices
 by 10%, a figure set while they had a typical view only. The slices now take
-the cells' 5%:
+the cells' 5%. The provisional slice view, one library for every corner,
+keeps the memories' 10%, which sign-off requires of a typical-only view:
 
 .. list-table:: Hand-off timing of the release layout, slices' new views
    :header-rows: 1
