@@ -51,8 +51,9 @@ release_check_f04bc6a,both,signoff,f04bc6a,,,,,,,"signoff run --release on the r
 ci_ae3bb23,both,ci,ae3bb23,,,,,,,"CI (.ci/run) in a clean clone with an empty HOME: 7 of 7 steps passed in 10 min 30 s"
 rebuild_be10e7c,both,final,be10e7c,15.78,0,5.07,,0,,"make signoff THREADS=8 in a clean worktree on a slower host: slice build 2 h 01 min, top build 2 h 26 min, 5 h 58 min in all, 15 of 15 steps passed; router pass counts and both sign-off runs (SIGNOFF PASS, 27 and 28 passed) equal to the release run's"
 views_be10e7c,cull_unit,handoff,040ed2f,0,0,4.46,,,,"views of 040ed2f on the be10e7c layout (slices' views with the input slew limit): read-back, GDS, view arcs and model accuracy pass; hand-off timing fails with 57 slice inputs over 320 ps at SS (worst 417.9 ps), hold +4.46 ps at SS and +5.23 ps at FF, no unconstrained endpoint"
-trial_top_040ed2f_views,cull_unit,place,be10e7c,,,,,,,"top build from synthesis on the be10e7c slice with the slice views of 040ed2f (input slew limit, no double-counted load); placement repair buffered 784 nets (748 before); started 07:00, not run to sign-off"
+trial_top_040ed2f_views,cull_unit,place,be10e7c,,,,,,,"top build from synthesis on the be10e7c slice with the slice views of 040ed2f (input slew limit, no double-counted load); placement repair buffered 784 nets (748 before); global route estimate after the reroute setup -8.8 ps, hold -5.7 ps at FF (-6.5 and +0.2 in the be10e7c build); router 19,335, 3,843, 3,280 violations after three passes at 09:11, when it was left unfinished; not run to sign-off"
 views_5e79a56,cull_unit,handoff,5e79a56,0,0,9.34,,,,"hand-off timing on the be10e7c layout with the slices' late and early views and the 5% slice derate: hold +9.34 ps at SS, +10.05 ps at TT, +5.23 ps at FF, setup met, no unconstrained endpoint; fails with 57 slice inputs over 320 ps at SS; self-test caught its broken input"
 ci_040ed2f,both,ci,040ed2f,,,,,,,"CI (.ci/run) in a clean clone with an empty HOME, on a slower host beside the trial build: 7 of 7 steps passed in 20 min 50 s"
 ci_fe6b29b,both,ci,fe6b29b,,,,,,,"CI in a clean clone with an empty HOME: 6 of 7 steps passed in 26 min; the top's early sign-off failed sdc, since the provisional slice view (one typical library) was derated 5%"
 signoff_views_release,cull_unit,signoff,fe6b29b,0,0,,,,,"signoff run --only timing on the be10e7c layout with the slices' new views: electrical fails with 57 slice inputs over 320 ps at SS (14 at TT, 8 at FF), slack, clocks, sdc, constrained, exceptions, corners and parasitics pass"
+ci_33228ec,both,ci,33228ec,,,,,,,"CI (.ci/run) in a clean clone with an empty HOME, on the slower host: 7 of 7 steps passed in 20 min 41 s"
