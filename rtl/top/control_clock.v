@@ -24,8 +24,16 @@ module control_clock (
     // enable has no reset because clearing it could pass two edges in a row.
     wire enable = (phase_q || reset_request_q || ctl_reset) && !enabled_q;
 
+    // The register also loads 1 in the cycle after a ctl_phase pulse, when
+    // the gate is enabled anyway in steady running. Loading 1 never opens the
+    // gate, so no two edges pass in a row, and it makes the register known
+    // from the first ctl_phase pulse of any reset, whatever it held before.
+    // With ctl_phase held high or low the term is 0 and the gate runs as
+    // above.
+    wire phase_ended = phase_q && !ctl_phase;
+
     always @(posedge clk) begin
-        enabled_q <= enable;
+        enabled_q <= enable || phase_ended;
     end
 
     clock_gate u_gate (
