@@ -33,7 +33,7 @@ cull_unit-handoff-sdc: platform
 	mkdir -p $(HANDOFF_DIR)/cull_unit
 	for mode in func shift; do for corner in slow typical fast; do \
 	    rm -f $(HANDOFF_DIR)/cull_unit/cull_unit_$${mode}_$$corner.sdc; \
-	    $(TOP_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl \
+	    $(TOP_FINAL_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl \
 	        RUN_LOG_NAME_STEM=cull_unit_sdc_$${mode}_$$corner HANDOFF_CORNER=$$corner \
 	        HANDOFF_MACRO_LIBS="$(foreach name,fakeram_256x64 fakeregfile_128x64,$(PLATFORM_COPY)/lib/NLDM/$(name).lib) $(abspath $(TOP_SLICE_VIEWS))/cull_slice_$$corner.lib" \
 	        HANDOFF_SDC_SOURCE=$(CURDIR)/constraints/cull_unit_$$mode.sdc \
@@ -53,7 +53,7 @@ cull_unit-top-views: platform
 	for corner in slow typical fast; do \
 	    rm -f $(TOP_VIEWS)/cull_unit_$$corner.lib $(TOP_VIEWS)/cull_unit_$${corner}_clock_tree.txt \
 	        $(TOP_VIEWS)/cull_unit_$${corner}_early.lib; \
-	    $(TOP_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    $(TOP_FINAL_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	        VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(TOP_VIEWS)) \
 	        VIEW_SDC=$(CURDIR)/constraints/cull_unit_func.sdc; \
 	    test -s $(TOP_VIEWS)/cull_unit_$${corner}_early.lib || exit 1; \
@@ -65,23 +65,23 @@ cull_unit-clock-insertion: platform
 	mkdir -p $(HANDOFF_DIR)/cull_unit
 	for corner in slow typical fast; do \
 	    rm -f $(abspath $(HANDOFF_WORK))/clock_insertion_$$corner.txt; \
-	    $(TOP_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_insertion.tcl \
+	    $(TOP_FINAL_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_insertion.tcl \
 	        RUN_LOG_NAME_STEM=clock_insertion_$$corner VIEW_CORNER=$$corner \
 	        VIEW_SDC=$(CURDIR)/constraints/cull_unit_func.sdc \
 	        INSERTION_FILE=$(abspath $(HANDOFF_WORK))/clock_insertion_$$corner.txt; \
 	    test -s $(HANDOFF_WORK)/clock_insertion_$$corner.txt || exit 1; \
 	done
-	$(PYTHON) scripts/clock_insertion_table.py --database $(TOP_SCAN_RESULTS)/6_final.odb \
+	$(PYTHON) scripts/clock_insertion_table.py --database $(TOP_FINAL_RESULTS)/6_final.odb \
 	    --out $(HANDOFF_DIR)/cull_unit/cull_unit_clock_insertion.rst \
 	    $(foreach corner,slow typical fast,$(HANDOFF_WORK)/clock_insertion_$(corner).txt)
 
 cull_unit-handoff: cull_unit-top-views cull_unit-handoff-sdc cull_unit-clock-insertion
 	mkdir -p $(HANDOFF_DIR)/cull_unit
-	openroad -python -no_splash -exit scripts/pin_order.py --database $(TOP_SCAN_RESULTS)/6_final.odb \
+	openroad -python -no_splash -exit scripts/pin_order.py --database $(TOP_FINAL_RESULTS)/6_final.odb \
 	    --out $(HANDOFF_DIR)/cull_unit/cull_unit_pin_order.rst
-	cp $(TOP_SCAN_RESULTS)/6_final.gds $(HANDOFF_DIR)/cull_unit/cull_unit.gds
-	cp $(TOP_SCAN_RESULTS)/6_final.v $(HANDOFF_DIR)/cull_unit/cull_unit.v
-	cp $(TOP_SCAN_RESULTS)/6_final.spef $(HANDOFF_DIR)/cull_unit/cull_unit.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/cull_unit/cull_unit.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/cull_unit/cull_unit.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/cull_unit/cull_unit.spef
 	cp $(TOP_VIEWS)/cull_unit.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/cull_unit_$(corner).lib \
 	    $(TOP_VIEWS)/cull_unit_$(corner)_early.lib) $(HANDOFF_DIR)/cull_unit/
 
@@ -89,14 +89,14 @@ handoff: slice-handoff cull_unit-handoff
 
 # Cell list on the top's final database and netlist
 cull_unit-final-cell-list: cell-list-selftest
-	$(PYTHON) scripts/check_cell_list.py $(TOP_SCAN_RESULTS)/6_final.v
-	$(PYTHON) scripts/check_cell_list.py $(TOP_SCAN_RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_cell_list.py $(TOP_FINAL_RESULTS)/6_final.v
+	$(PYTHON) scripts/check_cell_list.py $(TOP_FINAL_RESULTS)/6_final.odb
 
 # Pin order
 # The team's written pin order is the committed doc/pin_order.rst, generated
 # here from the routed top. The floorplan check holds every database to it.
 PIN_ORDER_DIR      ?= $(BUILD)/pin_order
-PIN_ORDER_DATABASE ?= $(TOP_SCAN_RESULTS)/6_final.odb
+PIN_ORDER_DATABASE ?= $(TOP_FINAL_RESULTS)/6_final.odb
 
 pin-order:
 	rm -f $(PIN_ORDER_DIR)/pin_order.rst
@@ -133,7 +133,7 @@ HANDOFF_READ = openroad -no_init -no_splash -exit scripts/handoff_read.tcl
 .PHONY: cull_unit-handoff-read cull_unit-handoff-read-selftest
 cull_unit-handoff-read:
 	HANDOFF_LEVEL=cull_unit HANDOFF_VIEWS=$(HANDOFF_DIR)/cull_unit TECH_LEF=$(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	    POWER_CONFIG=signoff/cull_unit.toml DATABASE=$(TOP_SCAN_RESULTS)/6_final.odb $(HANDOFF_READ)
+	    POWER_CONFIG=signoff/cull_unit.toml DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb $(HANDOFF_READ)
 
 # A copy of the views with one LEF pin a track off, the fast view gone, the
 # supply pin of the westernmost VDD strap removed and the M9 obstruction 1 um
@@ -145,7 +145,7 @@ cull_unit-handoff-read-selftest:
 	$(PYTHON) tests/cases/handoff_bad/break_lef.py --lef $(HANDOFF_WORK)/read_bad/cull_unit.lef \
 	    --move-pin 'surv_data[40]' --drop-supply-at M9 29.2 9.0 --obstruction-past M9
 	if HANDOFF_LEVEL=cull_unit HANDOFF_VIEWS=$(HANDOFF_WORK)/read_bad TECH_LEF=$(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	    POWER_CONFIG=signoff/cull_unit.toml DATABASE=$(TOP_SCAN_RESULTS)/6_final.odb $(HANDOFF_READ) \
+	    POWER_CONFIG=signoff/cull_unit.toml DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb $(HANDOFF_READ) \
 	    > $(HANDOFF_WORK)/read_bad.log 2>&1; then \
 	    echo "handoff_read passed broken views"; exit 1; fi
 	grep -q '^FAIL view cull_unit_fast.lib missing' $(HANDOFF_WORK)/read_bad.log

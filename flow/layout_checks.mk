@@ -15,7 +15,7 @@ BREAK_GDS        = openroad -python -no_splash -exit tests/cases/handoff_bad/bre
 # This adds, for each bump of the sign-off configuration, the strap that it
 # lands on, and clips the obstruction to the outline. Run again, it adds nothing.
 # The views stage (cull_unit-top-views) ends with it.
-TOP_LEF_SUPPLY_PINS = $(LEF_SUPPLY_PINS) --lef $(TOP_VIEWS)/cull_unit.lef --database $(TOP_SCAN_RESULTS)/6_final.odb \
+TOP_LEF_SUPPLY_PINS = $(LEF_SUPPLY_PINS) --lef $(TOP_VIEWS)/cull_unit.lef --database $(TOP_FINAL_RESULTS)/6_final.odb \
                       --power-config signoff/cull_unit.toml
 
 cull_unit-lef-supply-pins:
@@ -47,7 +47,7 @@ slice-handoff-read-selftest:
 # GDS of each level against its LEF and routed database
 cull_unit-gds-read:
 	$(GDS_READ) --gds $(HANDOFF_DIR)/cull_unit/cull_unit.gds --lef $(HANDOFF_DIR)/cull_unit/cull_unit.lef \
-	    --database $(TOP_SCAN_RESULTS)/6_final.odb --block-gds cull_slice=$(SLICE_SCAN_RESULTS)/6_final.gds
+	    --database $(TOP_FINAL_RESULTS)/6_final.odb --block-gds cull_slice=$(SLICE_SCAN_RESULTS)/6_final.gds
 
 slice-gds-read:
 	$(GDS_READ) --gds $(HANDOFF_DIR)/cull_slice/cull_slice.gds --lef $(HANDOFF_DIR)/cull_slice/cull_slice.lef \
@@ -58,7 +58,7 @@ cull_unit-gds-read-selftest:
 	mkdir -p $(LAYOUT_WORK)
 	$(BREAK_GDS) --gds $(HANDOFF_DIR)/cull_unit/cull_unit.gds --out $(LAYOUT_WORK)/cull_unit_bad.gds --cell cull_slice
 	if $(GDS_READ) --gds $(LAYOUT_WORK)/cull_unit_bad.gds --lef $(HANDOFF_DIR)/cull_unit/cull_unit.lef \
-	    --database $(TOP_SCAN_RESULTS)/6_final.odb --block-gds cull_slice=$(SLICE_SCAN_RESULTS)/6_final.gds \
+	    --database $(TOP_FINAL_RESULTS)/6_final.odb --block-gds cull_slice=$(SLICE_SCAN_RESULTS)/6_final.gds \
 	    > $(LAYOUT_WORK)/cull_unit_bad.log 2>&1; then \
 	    echo "gds_read passed a broken top GDS"; exit 1; fi
 	grep -q '^FAIL the top cell is not named cull_unit' $(LAYOUT_WORK)/cull_unit_bad.log

@@ -24,7 +24,7 @@ picture-slice-place:
 # The routed top, slices drawn from their abstract
 .PHONY: picture-unit-final
 picture-unit-final:
-	$(call layout_picture,$(TOP_SCAN_RESULTS)/6_final.odb,runs/cull_unit_layout.png,$(abspath $(TOP_SLICE_VIEWS))/cull_slice.lef)
+	$(call layout_picture,$(TOP_FINAL_RESULTS)/6_final.odb,runs/cull_unit_layout.png,$(abspath $(TOP_SLICE_VIEWS))/cull_slice.lef)
 
 # Congestion of the deciding global route (a second global route on the
 # global-route stage's database, flow/scripts/congestion_map.tcl)

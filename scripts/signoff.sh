@@ -39,7 +39,8 @@ skip() {
 }
 
 SLICE_FINAL=build/cull_slice/results/asap7/cull_slice/scan
-TOP_FINAL=build/cull_unit/results/asap7/cull_unit/scan
+TOP_FINAL=build/cull_unit/results/asap7/cull_unit/eco
+TOP_SCAN=build/cull_unit/results/asap7/cull_unit/scan
 SLICE_VIEWS=build/cull_slice/views
 
 names=(slice_build slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff
@@ -124,7 +125,7 @@ if step slice_build slice_build; then
             handoff_pid=
         fi
         step unit_scan_flush make cull_unit-scan-flush TOP_SLICE_VIEWS=$SLICE_VIEWS \
-            TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_CHAINS=$TOP_FINAL/scan_chains_tree.txt TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
+            TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_CHAINS=$TOP_SCAN/scan_chains_tree.txt TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
         step four_state_gates make four-state-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
             FOUR_STATE_SLICE_NETLIST=$SLICE_FINAL/6_final.v
         [ -n "$handoff_pid" ] && wait $handoff_pid

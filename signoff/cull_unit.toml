@@ -12,10 +12,22 @@ patience = 3
 [vars]
 slice_views = "build/cull_slice/views"
 
+# The layout is the base top (the RTL of release 1.0.1) after the functional
+# ECO, so synth is the RTL as it stands, synthesised on its own.
 [files]
-synth = "build/cull_unit/results/asap7/cull_unit/base/1_2_yosys.v"
-odb = "build/cull_unit/results/asap7/cull_unit/scan/6_final.odb"
-gds = "build/cull_unit/results/asap7/cull_unit/scan/6_final.gds"
+synth = "build/cull_unit/results/asap7/cull_unit/rtl/1_2_yosys.v"
+odb = "build/cull_unit/results/asap7/cull_unit/eco/6_final.odb"
+gds = "build/cull_unit/results/asap7/cull_unit/eco/6_final.gds"
+
+# Functional ECO
+# One cell is added beside the control clock gate's enable register and six
+# nets are routed again. The fill cells that give way to it are drawn again
+# around it.
+[frozen]
+start = "build/cull_unit/results/asap7/cull_unit/scan/6_final.odb"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+except = ["FILL_*"]
+reason = "the row fill under the ECO's cell is taken out and the rest of its run filled again"
 
 # Scan
 # Every top register becomes its SDFH twin under its own name, and each chain
