@@ -22,8 +22,12 @@ endmodule
 """
 
 
+# The control clock runs share these steps and set their own name here
+CHECK = "four-state reset"
+
+
 def fail(message):
-    print(f"four-state reset: FAIL {message}")
+    print(f"{CHECK}: FAIL {message}")
     sys.exit(1)
 
 

@@ -1,10 +1,12 @@
-# The project's own checks beside sign-off: four-state reset run and flat timing
+# The project's own checks beside sign-off: four-state reset run, control clock runs and flat timing
 
-OWN_CHECKS_DIR ?= $(BUILD)/own_checks
-FOUR_STATE_DIR  = $(OWN_CHECKS_DIR)/four_state
-FLAT_DIR        = $(OWN_CHECKS_DIR)/flat_timing
+OWN_CHECKS_DIR   ?= $(BUILD)/own_checks
+FOUR_STATE_DIR    = $(OWN_CHECKS_DIR)/four_state
+CONTROL_CLOCK_DIR = $(OWN_CHECKS_DIR)/control_clock
+FLAT_DIR          = $(OWN_CHECKS_DIR)/flat_timing
 
 .PHONY: four-state-reset four-state-reset-gates four-state-reset-selftest flat-timing flat-timing-estimate flat-timing-selftest
+.PHONY: control-clock-reset control-clock-reset-gates control-clock-reset-selftest
 
 # Four-state reset
 four-state-reset:
@@ -13,10 +15,11 @@ four-state-reset:
 FOUR_STATE_TOP_NETLIST   ?= $(BUILD)/cull_unit/results/asap7/cull_unit/base/6_final.v
 FOUR_STATE_SLICE_NETLIST ?= $(BUILD)/cull_slice/results/asap7/cull_slice/scan/6_final.v
 
+FOUR_STATE_LIBS           = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_*))
+
 four-state-reset-gates: platform
 	$(PYTHON) scripts/four_state_reset.py --work $(FOUR_STATE_DIR)/gates \
-	    --netlists $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_SLICE_NETLIST) \
-	    --libs $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_*))
+	    --netlists $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_SLICE_NETLIST) --libs $(FOUR_STATE_LIBS)
 
 # The survivor valid register without its reset, which the run must catch
 four-state-reset-selftest:
@@ -30,6 +33,53 @@ four-state-reset-selftest:
 	grep -q '^four-state reset: FAIL RTL: .* unknown control samples' $(FOUR_STATE_DIR)/fault.log
 	grep -q '^ready 0: unknown: surv_valid = xx' $(FOUR_STATE_DIR)/fault.log
 	@echo "four-state-reset-selftest: the register without reset was caught"
+
+# Control clock through resets
+# The gate-level runs read the same netlists as the four-state run. Each
+# gate-level run takes about 45 s and 1.4 GB, the compile about 3 GB.
+CONTROL_CLOCK_JOBS ?= 2
+
+control-clock-reset:
+	$(PYTHON) scripts/control_clock_reset.py --work $(CONTROL_CLOCK_DIR)/rtl --jobs $(CONTROL_CLOCK_JOBS)
+
+control-clock-reset-gates: platform
+	$(PYTHON) scripts/control_clock_reset.py --work $(CONTROL_CLOCK_DIR)/gates --jobs $(CONTROL_CLOCK_JOBS) \
+	    --netlists $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_SLICE_NETLIST) --libs $(FOUR_STATE_LIBS)
+
+# The release's control clock, whose enable stays unknown through the
+# power-up control reset, and three broken gates on the fixed one: two edges
+# in a row, no running in a control reset, and the gate enabled from
+# ctl_phase before its register. Each must fail with its own lines.
+CONTROL_CLOCK_FAULT = $(CONTROL_CLOCK_DIR)/fault
+
+control-clock-reset-selftest:
+	rm -rf $(CONTROL_CLOCK_FAULT)
+	mkdir -p $(CONTROL_CLOCK_FAULT)/base
+	cp -r rtl $(CONTROL_CLOCK_FAULT)/base/
+	cp flow/cull_unit/base_rtl/control_clock.v $(CONTROL_CLOCK_FAULT)/base/rtl/top/control_clock.v
+	if $(PYTHON) scripts/control_clock_reset.py --work $(CONTROL_CLOCK_FAULT)/base/out --rtl-root $(CONTROL_CLOCK_FAULT)/base \
+	    --jobs $(CONTROL_CLOCK_JOBS) > $(CONTROL_CLOCK_FAULT)/base.log 2>&1; then \
+	    echo "control_clock_reset passed the release's control clock"; exit 1; fi
+	grep -q '^control clock: FAIL RTL: 24 of 24 runs failed' $(CONTROL_CLOCK_FAULT)/base.log
+	grep -q '^powerup_together_p0: gate enable or ctl_clk unknown at 16 rising edges of clk, the last at edge 19$$' $(CONTROL_CLOCK_FAULT)/base.log
+	grep -q '^control_alone_p1: gate enable x before rising edge 4$$' $(CONTROL_CLOCK_FAULT)/base.log
+	for fault in two_edges:control_held_high_p0 no_reset_run:control_held_low_p0 unregistered_phase:core_alone_p0; do \
+	    name=$${fault%%:*}; \
+	    mkdir -p $(CONTROL_CLOCK_FAULT)/$$name; \
+	    cp -r rtl $(CONTROL_CLOCK_FAULT)/$$name/; \
+	    patch -d $(CONTROL_CLOCK_FAULT)/$$name -p1 < tests/cases/control_clock_fault/$$name.patch || exit 1; \
+	    if $(PYTHON) scripts/control_clock_reset.py --work $(CONTROL_CLOCK_FAULT)/$$name/out \
+	        --rtl-root $(CONTROL_CLOCK_FAULT)/$$name --runs $${fault##*:} > $(CONTROL_CLOCK_FAULT)/$$name.log 2>&1; then \
+	        echo "control_clock_reset passed the fault $$name"; exit 1; fi; \
+	done
+	grep -q '^control_held_high_p0: ctl_clk rose at rising edges [0-9]* and [0-9]* of clk$$' $(CONTROL_CLOCK_FAULT)/two_edges.log
+	grep -q '^miss: no ctl_clk edge at rising edges 66 and 67 of clk with the control reset in force$$' \
+	    $(CONTROL_CLOCK_FAULT)/no_reset_run/out/control_held_low_p0.log
+	grep -q '^miss: read of 0x00 gave 0000002a, expected 0000001f (a control reset in between)$$' \
+	    $(CONTROL_CLOCK_FAULT)/no_reset_run/out/control_held_low_p0.log
+	grep -q '^miss: ctl_clk 0 at rising edge [0-9]* of clk after ctl_phase 1$$' \
+	    $(CONTROL_CLOCK_FAULT)/unregistered_phase/out/core_alone_p0.log
+	@echo "control-clock-reset-selftest: the release's control clock and the three broken gates were caught"
 
 # Flat timing
 FLAT_TOP_NETLIST   ?= $(BUILD)/cull_unit/results/asap7/cull_unit/base/6_final.v
