@@ -145,10 +145,13 @@ def netlist_registers(netlist, models, gate):
     top, instances, assigns = netlist_instances(netlist)
     outputs = cell_outputs(models)
     drivers = {}
+    loads = {}
     for cell, name, connections in instances:
-        for pin in outputs.get(cell, ()):
-            if pin in connections:
-                drivers[connections[pin]] = (cell, name, connections)
+        for pin, net in connections.items():
+            if pin in outputs.get(cell, ()):
+                drivers[net] = (cell, name, connections)
+            else:
+                loads.setdefault(net, []).append(pin)
     by_name = {name: (cell, connections) for cell, name, connections in instances}
     if gate not in by_name or not by_name[gate][0].startswith("ICG"):
         fail(f"no clock gate {gate} in {netlist}")
@@ -156,6 +159,7 @@ def netlist_registers(netlist, models, gate):
         fail(f"the clock gate {gate} drives {by_name[gate][1].get('GCLK')}, not ctl_clk")
 
     registers = []
+    scan_only = 0
     for cell, name, connections in instances:
         if cell.startswith("ICG") or "CLK" not in connections:
             continue
@@ -178,9 +182,16 @@ def netlist_registers(netlist, models, gate):
                 net = driver[2].get("CLK")
             else:
                 break
-        if net == "ctl_clk":
-            registers.append((name, instance_path(name, pins[0])))
-    print(f"{top}: {len(instances)} instances")
+        if net != "ctl_clk":
+            continue
+
+        # A lockup latch that feeds only scan inputs holds no function
+        sinks = [pin for output in pins for pin in loads.get(connections[output], [])]
+        if sinks and all(pin == "SI" for pin in sinks):
+            scan_only += 1
+            continue
+        registers.append((name, instance_path(name, pins[0])))
+    print(f"{top}: {len(instances)} instances, {scan_only} on ctl_clk left out as they feed only scan inputs")
     return registers
 
 

@@ -15,7 +15,7 @@ four-state-reset:
 FOUR_STATE_TOP_NETLIST   ?= $(BUILD)/cull_unit/results/asap7/cull_unit/base/6_final.v
 FOUR_STATE_SLICE_NETLIST ?= $(BUILD)/cull_slice/results/asap7/cull_slice/scan/6_final.v
 
-FOUR_STATE_LIBS           = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_*))
+FOUR_STATE_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_*))
 
 four-state-reset-gates: platform
 	$(PYTHON) scripts/four_state_reset.py --work $(FOUR_STATE_DIR)/gates \
