@@ -918,6 +918,8 @@ The project's own scripts cover what the ``signoff`` command does not:
 * a scan shift simulation through each of the 16 chains
 * a short four-state simulation in Icarus in which no control output is
   unknown after reset
+* four-state runs of the control clock through resets of both domains
+  (below)
 * flat timing across the hierarchy, from both levels' final netlists and
   parasitics
 * the cell list (no withdrawn cell in any netlist or database, SLVT share at
@@ -930,3 +932,121 @@ Each target and its measured figure go into the run records, and a figure in
 this document names the run that produced it. So far the floorplan check
 passes 17 of 17 on the placed top of commit b7b380b, and a flush of each of
 the slice's four chains passes (run record "cull_slice: scan insertion").
+
+Control clock runs
+~~~~~~~~~~~~~~~~~~
+
+The four-state simulation above passes on release 1.0 only because Icarus
+counts a change from 0 to unknown as a rising edge, so unknown pulses of
+``ctl_clk`` still reset the control domain. The control clock runs watch the
+gate itself. They sample ``ctl_clk`` in the middle of each half of ``clk``
+and the gate's enable in the middle of the low half, and they count an edge
+to or from unknown as a miss, never as an edge. The gate is found by its
+instance, ``u_control_clock.u_gate.u_icg`` in the RTL and in the routed top.
+The registers on ``ctl_clk`` are found by tracing each register's clock back
+through buffers and clock gates. The runs check 29 of them in the RTL (58
+bits) and 58 flops in release 1.0's top netlist, where two lockup latches
+that feed only scan inputs are left out.
+
+Every run starts at power-up with both resets low, ends at cycle 160, and
+checks these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What is checked
+   * - Known clock
+     - The gate's enable and ``ctl_clk`` are 0 or 1 at every sample from the
+       fourth rising edge of ``clk`` on, and ``ctl_clk`` changes only with
+       ``clk``. A running ``ctl_phase`` pulses in one of the first two
+       cycles and the enable register loads 1 in the cycle after the pulse,
+       which gives the four edges.
+   * - One edge in two
+     - ``ctl_clk`` never rises at two rising edges of ``clk`` in a row.
+   * - Running in reset
+     - From the second edge after ``ctl_rst_n`` is taken low up to the edge
+       that takes it high, no two edges in a row pass without a ``ctl_clk``
+       edge.
+   * - In phase
+     - Once ``ctl_rst_n`` has been high for 12 edges and ``ctl_phase`` has
+       toggled for three cycles, ``ctl_clk`` rises at exactly the edges that
+       follow a cycle with ``ctl_phase`` high.
+   * - Known control domain
+     - From 12 cycles after the power-up resets release, every register on
+       ``ctl_clk`` and every AXI4-Lite ready and valid output is known, and
+       ``axi_rdata`` while ``axi_rvalid`` is high. The input queue entries
+       and the read data register load only with a transfer and are left
+       out.
+   * - Ready after reset
+     - The three AXI4-Lite ready outputs are high 12 cycles after the later
+       reset input rises.
+   * - Reset taking effect
+     - ``CONTROL`` reads 0x1F after power-up and 0x2A after the bench writes
+       it. After a later control reset it reads 0x1F again, and after a core
+       reset alone it keeps 0x2A. ``ID`` reads 0x43554C31.
+
+There are 24 runs. Each of the first eleven in the table runs twice, with
+``ctl_phase`` in either phase against the reset edges (names ending in
+``_p0`` and ``_p1``). Cycles count falling edges of ``clk`` from time 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+   * - ``powerup_together``
+     - Both power-up resets released at cycle 16
+   * - ``powerup_core_first``, ``powerup_control_first``
+     - One power-up reset released 5 cycles before the other
+   * - ``core_alone``, ``control_alone``
+     - One reset for 8 or 9 cycles from cycle 64, after the ``CONTROL`` write
+   * - ``both_together``
+     - Both resets from cycle 64 to 73
+   * - ``both_core_first``, ``both_control_first``
+     - Both resets, one asserted a cycle earlier and released 5 cycles
+       earlier than the other
+   * - ``control_held_high``, ``control_held_low``
+     - Control reset alone, with ``ctl_phase`` held from 2 cycles before it
+       to 2 cycles after
+   * - ``phase_held_high``
+     - ``ctl_phase`` held high for 11 cycles, with no reset
+   * - ``powerup_held_high``, ``powerup_held_low``
+     - ``ctl_phase`` held from time 0 until the power-up resets release
+
+``make control-clock-reset`` runs them on the RTL in 15 to 30 seconds on two
+threads. ``make control-clock-reset-gates`` runs them on the netlists that
+the four-state run reads, at about 45 seconds and 1.4 GB a run (7 minutes
+for all 24 on three threads). ``make
+control-clock-reset-selftest`` runs them on a copy of the RTL with release
+1.0's control clock, which must fail every run with the enable unknown up to
+edge 19 of ``powerup_together_p0``. It also runs three broken gates on the
+fixed one (without the last-enable term, without the reset terms, and
+enabled from ``ctl_phase`` before its register), each of which must fail
+with its own lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Runs passed
+     - Misses
+   * - RTL of commit 9f5d796
+     - 22 of 24
+     - ``powerup_held_high`` and ``powerup_held_low``, below
+   * - The same RTL with release 1.0's control clock
+     - 0 of 24
+     - Enable and ``ctl_clk`` unknown from edge 4 through the power-up
+       control reset, up to edge 18 to 24
+   * - Release 1.0's netlists (build of commit be10e7c)
+     - 0 of 24
+     - The same edges as release 1.0's RTL
+
+The two runs with ``ctl_phase`` held from power-up fail on the fixed RTL.
+The enable register starts unknown and only the cycle after a ``ctl_phase``
+pulse loads it, so with ``ctl_phase`` held the enable and ``ctl_clk`` stay
+unknown through the whole power-up control reset (up to edge 17 held high
+and edge 19 held low). The control domain is then reset only by Icarus's
+unknown edges. In silicon the register holds 0 or 1 and the gate runs every
+second cycle as specified, but four-state simulation cannot show it. The
+two runs stay in as misses until the RTL or this document changes.
