@@ -1019,7 +1019,7 @@ threads. ``make control-clock-reset-gates`` runs them on the netlists that
 the four-state run reads, at about 45 seconds and 1.4 GB a run (7 minutes
 for all 24 on three threads). ``make
 control-clock-reset-selftest`` runs them on a copy of the RTL with release
-1.0's control clock, which must fail every run with the enable unknown up to
+1.0's control clock, which must fail 22 runs as misses, with the enable unknown up to
 edge 19 of ``powerup_together_p0``. It also runs three broken gates on the
 fixed one (without the last-enable term, without the reset terms, and
 enabled from ``ctl_phase`` before its register), each of which must fail
@@ -1033,11 +1033,12 @@ with its own lines.
      - Misses
    * - RTL of commit 9f5d796
      - 22 of 24
-     - ``powerup_held_high`` and ``powerup_held_low``, below
+     - ``powerup_held_high`` and ``powerup_held_low``, known misses, below
    * - The same RTL with release 1.0's control clock
      - 0 of 24
      - Enable and ``ctl_clk`` unknown from edge 4 through the power-up
-       control reset, up to edge 18 to 24
+       control reset, up to edge 18 to 24 (the two held runs fail as the
+       known misses below, the other 22 as misses)
    * - Release 1.0's netlists (build of commit be10e7c)
      - 0 of 24
      - The same edges as release 1.0's RTL
@@ -1048,5 +1049,10 @@ pulse loads it, so with ``ctl_phase`` held the enable and ``ctl_clk`` stay
 unknown through the whole power-up control reset (up to edge 17 held high
 and edge 19 held low). The control domain is then reset only by Icarus's
 unknown edges. In silicon the register holds 0 or 1 and the gate runs every
-second cycle as specified, but four-state simulation cannot show it. The
-two runs stay in as misses until the RTL or this document changes.
+second cycle as specified, but four-state simulation cannot show it. With
+every input held, no register can leave the unknown state and still
+alternate, so no enable logic that keeps the gate running through a control
+reset can pass these two runs. They stay in as known misses: the runner
+reports them by name, and the check fails if either of them passes or fails
+on anything but the unknown enable. A chip's own four-state runs must
+therefore run ``ctl_phase`` during the power-up reset.

@@ -50,7 +50,7 @@ slice_then_unit() {
 start cases_check cases_check
 start cell_list_selftest make -s cell-list-selftest
 start assertions make -s assertions assertions-selftest
-start control_clock_selftest make -s control-clock-reset-selftest
+start control_clock make -s control-clock-reset control-clock-reset-selftest
 start unit_function signoff run signoff/cull_unit.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/signoff_unit
 start slice_function signoff run signoff/cull_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_slice
 echo "start slice_flow, then unit_floorplan"

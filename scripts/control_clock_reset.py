@@ -51,9 +51,22 @@ for parity in (0, 1):
     add_run(f"phase_held_high_p{parity}", "ctl_phase held high for 11 cycles, no reset", parity,
             hold_level=1, hold_start=64, hold_end=75)
 
+# Known misses
+# With ctl_phase held through the power-up resets every input is constant,
+# and in four-state simulation no register can then leave the unknown state
+# and still alternate, so the gate's enable stays unknown until the resets
+# release. Silicon starts from 0 or 1 and runs the gate. These runs must fail
+# on the unknown enable alone; any other miss, or a pass, fails the check.
+KNOWN_MISS = ("ctl_phase held through the power-up resets: every input is constant, so four-state simulation "
+              "cannot make the gate's enable known before the release")
+# What the unknown enable shows as: unknown edges no later than the edge
+# after the resets release, and no pair of edges judged in the control reset
+UNKNOWN_ENABLE = re.compile(r"^(gate enable or ctl_clk unknown at |only \d+ reset pairs judged|gate enable x before "
+                            r"|ctl_clk x in the |ctl_clk went from [01x] to [01x] at )")
+KNOWN_MISS_LAST_EDGE = 20
 for level, word in ((1, "high"), (0, "low")):
     add_run(f"powerup_held_{word}", f"ctl_phase held {word} from time 0 until the power-up resets release",
-            hold_level=level, hold_start=0, hold_end=16)
+            hold_level=level, hold_start=0, hold_end=16, known_miss=KNOWN_MISS)
 
 SUMMARY = re.compile(r"^summary of run (\S+): (\d+) edges, (\d+) ctl_clk edges, (\d+) known samples, (\d+) pulse pairs, "
                      r"(\d+) pairs in control reset, (\d+) phase edges, (\d+) registers, (\d+) register samples, "
@@ -310,8 +323,18 @@ def main():
             results[name] = judge(name, returncode, log, checked)
 
     failed = []
+    known = []
     for name in names:
         problems, figures = results[name]
+        if RUNS[name].get("known_miss") and figures:
+            if not problems:
+                problems = ["passed, but it is listed as a known miss"]
+            elif (problems[0].startswith("gate enable or ctl_clk unknown")
+                  and figures["last_unknown_edge"] <= KNOWN_MISS_LAST_EDGE
+                  and all(UNKNOWN_ENABLE.match(problem) for problem in problems)):
+                print(f"{name}: known miss, {problems[0]}: {RUNS[name]['known_miss']}")
+                known.append(name)
+                continue
         if figures:
             print(f"{name}: {RUNS[name]['description']}, {figures['ctl_clk_edges']} ctl_clk edges in {figures['edges']}, "
                   f"{figures['known_samples']} known samples, {figures['reset_pairs']} pairs in control reset, "
@@ -326,7 +349,9 @@ def main():
 
     if failed:
         fail(f"{level}: {len(failed)} of {len(names)} runs failed: {' '.join(failed)}")
-    print(f"control clock: PASS {level}, {len(names)} runs, {checked} registers on ctl_clk")
+    listed = f", {len(known)} known misses: {' '.join(known)}" if known else ""
+    print(f"control clock: PASS {level}, {len(names) - len(known)} of {len(names)} runs{listed}, "
+          f"{checked} registers on ctl_clk")
 
 
 if __name__ == "__main__":

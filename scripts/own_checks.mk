@@ -60,7 +60,7 @@ control-clock-reset-selftest:
 	if $(PYTHON) scripts/control_clock_reset.py --work $(CONTROL_CLOCK_FAULT)/base/out --rtl-root $(CONTROL_CLOCK_FAULT)/base \
 	    --jobs $(CONTROL_CLOCK_JOBS) > $(CONTROL_CLOCK_FAULT)/base.log 2>&1; then \
 	    echo "control_clock_reset passed the release's control clock"; exit 1; fi
-	grep -q '^control clock: FAIL RTL: 24 of 24 runs failed' $(CONTROL_CLOCK_FAULT)/base.log
+	grep -q '^control clock: FAIL RTL: 22 of 24 runs failed' $(CONTROL_CLOCK_FAULT)/base.log
 	grep -q '^powerup_together_p0: gate enable or ctl_clk unknown at 16 rising edges of clk, the last at edge 19$$' $(CONTROL_CLOCK_FAULT)/base.log
 	grep -q '^control_alone_p1: gate enable x before rising edge 4$$' $(CONTROL_CLOCK_FAULT)/base.log
 	for fault in two_edges:control_held_high_p0 no_reset_run:control_held_low_p0 unregistered_phase:core_alone_p0; do \
