@@ -53,7 +53,10 @@ Clocks and resets
 enabled in a core cycle when the registered ``ctl_phase`` is high and the gate
 was not enabled in the cycle before, so it never passes two edges in a row.
 While the control domain is in reset the gate runs every second cycle whatever
-``ctl_phase`` does, so that a control reset always takes effect.
+``ctl_phase`` does, so that a control reset always takes effect. In
+four-state simulation ``ctl_clk`` is known from the first ``ctl_phase`` pulse
+of a reset, so a chip's own four-state runs should keep ``ctl_phase``
+running during the power-up reset.
 
 A reset of one domain alone does this:
 

@@ -368,6 +368,17 @@ control domain is in reset the gate runs every second cycle whatever
 constraints define ``ctl_clk`` as a clock generated at the gate's output from
 edges 1, 2 and 5 of ``clk``.
 
+The register that remembers the last enable has no reset, because clearing
+it could let two edges through in a row. Instead it also loads 1 in the cycle
+after a ``ctl_phase`` pulse (registered ``ctl_phase`` high, ``ctl_phase`` low
+again), when the gate is enabled anyway in steady running. Loading 1 never
+opens the gate, and it makes the register known from the first ``ctl_phase``
+pulse of any reset in four-state simulation, whatever it held before. With
+``ctl_phase`` held high or low the term is 0 and the gate runs as above. Up
+to release 1.0.1 the term was missing, and the register, the gate's enable
+and ``ctl_clk`` stayed unknown through a control reset in four-state
+simulation.
+
 One tree drives ``clk`` to the whole block, and each slice builds its own
 part from its clock pin. At SS that part takes 267 ps to the slice's
 registers on average (226 to 289 ps), about 150 ps at FF, with placement

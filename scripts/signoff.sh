@@ -43,9 +43,9 @@ TOP_FINAL=build/cull_unit/results/asap7/cull_unit/eco
 TOP_SCAN=build/cull_unit/results/asap7/cull_unit/scan
 SLICE_VIEWS=build/cull_slice/views
 
-names=(slice_build slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff
+names=(slice_build slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff base_timing
        unit_cell_list floorplan_check handoff handoff_read gds_read view_arcs model_accuracy handoff_timing
-       unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF four_state_rtl)
+       unit_scan_flush four_state_gates control_clock_gates flat_timing_SS flat_timing_FF four_state_rtl control_clock_rtl)
 view_checks=(handoff_read gds_read view_arcs model_accuracy handoff_timing)
 
 # Partition
@@ -93,9 +93,12 @@ handoff_checks() {
 }
 
 # The top's sign-off reads the slice's report, and flat timing reads the
-# parasitics that both sign-off runs write.
+# parasitics that both sign-off runs write. The base top's timing is judged
+# too, before the functional ECO, for the comparison.
 unit_signoff_and_timing() {
     step unit_signoff signoff run signoff/cull_unit.toml -j "$SIGNOFF_JOBS" --record
+    step base_timing signoff run signoff/cull_unit.toml --only timing -D final_variant=scan -j 2 \
+        --out build/signoff/cull_unit_base
     for corner in SS:slow FF:fast; do
         step flat_timing_${corner%%:*} make flat-timing FLAT_CORNERS=${corner##*:} \
             OWN_CHECKS_DIR=build/own_checks/${corner%%:*} \
@@ -128,20 +131,23 @@ if step slice_build slice_build; then
             TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_CHAINS=$TOP_SCAN/scan_chains_tree.txt TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
         step four_state_gates make four-state-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
             FOUR_STATE_SLICE_NETLIST=$SLICE_FINAL/6_final.v
+        step control_clock_gates make control-clock-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
+            FOUR_STATE_SLICE_NETLIST=$SLICE_FINAL/6_final.v
         [ -n "$handoff_pid" ] && wait $handoff_pid
         wait $unit_pid
     else
         wait $slice_pid
-        for name in unit_signoff unit_cell_list floorplan_check handoff "${view_checks[@]}" unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
+        for name in unit_signoff base_timing unit_cell_list floorplan_check handoff "${view_checks[@]}" unit_scan_flush four_state_gates control_clock_gates flat_timing_SS flat_timing_FF; do
             skip $name "the top did not build"
         done
     fi
 else
-    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff unit_cell_list floorplan_check handoff "${view_checks[@]}" unit_scan_flush four_state_gates flat_timing_SS flat_timing_FF; do
+    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff base_timing unit_cell_list floorplan_check handoff "${view_checks[@]}" unit_scan_flush four_state_gates control_clock_gates flat_timing_SS flat_timing_FF; do
         skip $name "the slice did not build"
     done
 fi
 step four_state_rtl make four-state-reset
+step control_clock_rtl make control-clock-reset control-clock-reset-selftest
 
 # A step without a status file did not run to its end: it counts as failed.
 failed_steps=()

@@ -89,6 +89,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
+# The incremental global router notes only the changes made after it starts,
+# so it starts before the new net exists.
+global_route -start_incremental
+
 # The new cell and net
 set master_name $::env(ECO_CELL)
 set master [$db findMaster $master_name]
@@ -203,7 +207,6 @@ if {$moved} {
 # Wires of the touched nets, then incremental routing
 # The router treats nets that keep their wires as routed, so its first pass
 # routes only these.
-global_route -start_incremental
 foreach net $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -215,6 +218,18 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 set drc_report $::env(REPORTS_DIR)/5_functional_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+
+# Every touched net must have its wires again
+foreach net $touched_nets {
+  if {[$net getWire] eq "NULL"} {
+    fail "[$net getName] has no wires after routing"
+  }
+}
+set markers [expr {[file exists $drc_report] ? [llength [regexp -all -inline -line {^\s*srcs:} [read [open $drc_report]]]] : 0}]
+record "router markers left: $markers"
+if {$markers} {
+  fail "$markers markers left by the router (see $drc_report)"
+}
 
 close $report
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
