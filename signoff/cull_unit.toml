@@ -23,13 +23,11 @@ gds = "build/cull_unit/results/asap7/cull_unit/$final_variant/6_final.gds"
 
 # Functional ECO
 # One cell is added beside the control clock gate's enable register and six
-# nets are routed again. The fill cells that give way to it are drawn again
-# around it.
+# nets are routed again. Sign-off does not count the row fill that gives way
+# to the cell.
 [frozen]
 start = "build/cull_unit/results/asap7/cull_unit/scan/6_final.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-except = ["FILL_*"]
-reason = "the row fill under the ECO's cell is taken out and the rest of its run filled again"
 
 # Scan
 # Every top register becomes its SDFH twin under its own name, and each chain
