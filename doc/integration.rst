@@ -98,10 +98,11 @@ Checks of the views
 -------------------
 
 ``make signoff`` runs these checks after ``make handoff``, each with a
-self-test that feeds it a broken copy and must see it fail. The results
-are those of the views written on the second build of the release layout,
-where the slices' views carried the input limit and the top's layout was
-that of release 1.0.
+self-test that feeds it a broken copy and must see it fail. The results in
+the table are those of the views written on the second build of the release
+layout, where the slices' views carried the input limit and the top's layout
+was that of release 1.0. The release run of commit 073da82, whose top was
+built on those views, gave the results after the table.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +143,18 @@ that of release 1.0.
      - Fails on slew: 57 slice inputs over 320 ps at SS, worst 417.9 ps at
        ``u_slice3/pos_data[66]``. No unconstrained endpoint in either mode;
        setup met; hold +9.34 ps at SS and +5.23 ps at FF
+
+In the release run of commit 073da82 (``runs/release_run_073da82.rst``) the
+read-back, GDS, view arcs and hand-off timing passed: no pin over 320 ps
+(worst 297.5 ps at SS), no unconstrained endpoint, hold +6.04 ps at SS and
++1.11 ps at FF. Model accuracy failed on the top's ``surv_data[26]``, whose
+early view reads 8.47 ps early at FF against a limit of 8.34 ps. The error
+grows with the chip's load (no outlier at 0 fF, up to 25.6 ps at 16 fF),
+because the views add the load at the output's driver and leave out the
+resistance of the wire in front of it. Until the views are fixed, a chip
+that loads an output with more than a few fF must add that wire's
+resistance times its load to the view's clock-to-output, or time the block
+from the netlist and SPEF.
 
 Timing model
 ------------
