@@ -52,22 +52,66 @@ sign-off's `lock` check has no lock to compare and reports N/A; `signoff
 lock` in the project's checkout passes (0 of 2 locked files missing or
 changed). `signoff/pending` is empty.
 
-**Release 1.0.1, the hand-off views, is not made yet.** The views'
-defects are fixed and checked in commits 040ed2f and 5e79a56 (run record
-`runs/handoff_views.rst`): clock tree path arcs that carry the measured
-insertion delay, AXI4-Lite arcs, clock-to-output tables without the
-double-counted load, early views for hold, supply pins at the bumps, an
-obstruction inside the outline, and hand-off constraints that OpenSTA times
-fully in shift mode. Those checks, run on a second build of the release
-layout, found a defect of the layout itself: 57 of the slices' position and
-index inputs see up to 417.9 ps of slew at SS, over the 320 ps limit,
-which neither sign-off run judged, because the slice's timing view carried
-no limit on its inputs. The views now carry it, so the top's repair and its
-sign-off see these pins, and the top that the flow at the head builds
-differs from release 1.0's. The slices are derated by the cells' 5% now
-that their views are written at each corner (10% before). That top has not
-yet been built to sign-off: a trial of its build on the same slice, with
-the constraints of be10e7c, is listed in `runs/runs.csv`.
+**Release 1.0.1, the hand-off views, is not made.** Its release run, one
+`make signoff` of commit 073da82 from a clean worktree with no `build/`
+folder, took 6 h 40 min on the slower host (09:33 to 16:14, 19.7 GB at
+most), and 18 of its 19 steps passed (`runs/release_run_073da82.rst`):
+
+- `cull_slice`: **SIGNOFF PASS**, 27 checks, with release 1.0's figures.
+- `cull_unit`: **SIGNOFF PASS**, 28 checks. The top was built again on the
+  slices' corrected views, so its layout differs from release 1.0's: hold
+  +1.11 ps at FF (+5.23 before), 215.26 mW.
+- The hand-off checks: read-back, GDS, view arcs and the hand-off timing
+  passed. The slices' inputs now meet the slew limit (worst pin 297.5 ps at
+  SS, against 417.9 ps on release 1.0's layout), no endpoint is
+  unconstrained in either mode, and hold is +6.04 ps at SS and +1.11 ps at
+  FF.
+- `model_accuracy` failed on one port: the early view gives `surv_data[26]`
+  at FF 408.61 ps against the netlist's 417.08, 8.47 ps early against a
+  limit of 8.34 ps.
+
+The views' earlier defects are fixed in commits 040ed2f, 5e79a56 and
+33228ec (`runs/handoff_views.rst`): clock tree path arcs that carry the
+measured insertion delay, AXI4-Lite arcs against `clk`, clock-to-output
+tables without the double-counted load, early views for hold, the input
+slew limit, supply pins at the bumps, an obstruction inside the outline,
+and hand-off constraints that OpenSTA times fully in shift mode. The
+hand-off SPEF is sign-off's extraction, and the ECO round's -7.6 ps of hold
+at FF on release 1.0's layout was the flow constraints' deliberate 13 ps
+port hold margin.
+
+The failed step is a defect of the top's views, not of the margin. The same check
+at other chip loads on the same views shows the error growing with the load:
+no outlier at 0 fF (worst 2.8 ps), one at the check's 4 fF, and 232 at FF
+with 16 fF (up to 25.6 ps, the slice up to 5.5 ps). The views add the
+chip's load at the driver, so a port at the end of a long wire (16.5 fF on
+`surv_data[26]`, driven by a BUFx2) reads early by about the wire's
+resistance times that load, which is optimistic for the chip's setup. A
+first fix, the wire's whole delay added to each table, was started and
+stopped before the check, since at 0 fF the views read every port within
+2.8 ps, so the wire's delay (up to 52.9 ps) is already in them. The fix still
+to make rebuilds each clock-to-output table from arrivals measured at its
+own load points, and the check must then compare at more than one load.
+Another full run follows it.
+
+**Release 1.1, the control clock known from reset, is prepared but not
+made.** The control clock gate's enable register now also loads 1 in the
+cycle after a `ctl_phase` pulse (commit 9f5d796, the specification's
+control clock section), which release 1.0.1's RTL did not. The layout is
+taken the way a late change is taken: `make signoff` builds the base top
+from release 1.0.1's control clock module (`flow/cull_unit/base_rtl`, kept
+unchanged, which gives the same synthesised netlist as release 1.0.1), and
+the functional ECO stage then adds one OAI22 beside the register on the
+routed top and routes the six touched nets incrementally (variant `eco`).
+Sign-off reads the ECO's layout, with the RTL as it stands synthesised alone
+for its `equiv` check and `[frozen]` against the base. The slice is built
+as in release 1.0.1. A trial of the stage on release 1.0's layout changed
+one cell, two fill cells and the routing of exactly the six touched nets,
+and passed sign-off's equiv, rtl, lvs and timing
+(`runs/functional_eco_trial.rst`). The stage has not yet run on release
+1.0.1's top, and no `make signoff` of the change has run. The control clock
+runs (the specification's "Control clock runs") fail on release 1.0.1's
+RTL and pass on the change, with two known misses.
 
 ## Targets and results
 
@@ -137,25 +181,24 @@ test, and its commit message says which.
 
 ## Open items
 
-Nothing fails in sign-off of release 1.0, and `signoff/pending` is empty.
-The project's hand-off timing check fails on that layout (the first item).
+Nothing fails in sign-off of release 1.0 or of release 1.0.1's run, and
+`signoff/pending` is empty. The project's model accuracy check fails on the
+views of release 1.0.1's run (the second item).
 What else remains are thin margins and weaknesses that the runs, or
 reasoning about them, showed:
 
-- Margins are small: hold +5.07 ps at FF inside the slice (one scan hop)
-  and +5.23 ps at the top; the slice's setup +15.78 ps; the slice's worst
+- Margins are small (release 1.0): hold +5.07 ps at FF inside the slice
+  (one scan hop) and +5.23 ps at the top; the slice's setup +15.78 ps; the slice's worst
   signal slew 314.8 ps against 320, on a clock buffer's input, which the
   ECO round does not touch. Flat timing reads hold inside a slice as the
   slice alone does (+5.07 ps).
-- The signed-off top has 57 slice inputs over the 320 ps slew limit at SS
-  (up to 417.9 ps at `u_slice3/pos_data[66]`), driven across the die from
-  the west edge by BUFx2 and BUFx3 buffers. A BUFx12 on each of the 39 nets
-  would still leave four over, so they need repeaters. This is the miss that
-  keeps release 1.0.1 open. The ECO round's reading of up to 417.9 ps was
-  these pins; sign-off read no slew there, because the slice's view had no
-  limit on its inputs (`runs/handoff_views.rst`). Its extraction is sign-off's
-  (the same SPEF but for cell names), and its -7.6 ps of hold at FF is the
-  flow constraints' deliberate 13 ps port hold margin.
+- The top's Liberty views read clock-to-output early by about the output
+  wire's resistance times the chip's load: 8.47 ps at 4 fF on
+  `surv_data[26]` at FF, up to 25.6 ps at 16 fF (release run of 073da82).
+  This is the miss that keeps release 1.0.1 open (above).
+- Hold at the top is +1.11 ps at FF in sign-off of release 1.0.1's run.
+  Its hand-off timing reads the same figure on `idx_data[15]` into its
+  input register.
 - Sign-off of the top reads the slices' late views only, so hold at the
   slices' outputs is read up to 23 ps optimistic at SS. Flat timing and the
   hand-off timing, which reads the early views, cover it. The top's
@@ -185,11 +228,14 @@ reasoning about them, showed:
   input transition, for a reason not found (inside the tolerance).
 - The layout reaches 0.052 um past the top's north edge (cell layers and M5
   straps), while the LEF's obstruction stops at the edge.
-- The control clock gate's enable register has no reset, so in four-state
-  simulation it is unknown until three cycles after reset; the control
-  domain's reset still reaches its registers, because Icarus counts a change
-  from 0 to unknown as a rising edge. A strict four-state simulator would
-  leave the control domain unknown.
+- Up to release 1.0.1 the control clock gate's enable register stayed
+  unknown in four-state simulation through a control reset, and the control
+  domain's reset reached its registers only because Icarus counts a change
+  from 0 to unknown as a rising edge. The change for release 1.1 makes it
+  known from the first `ctl_phase` pulse. With `ctl_phase` held through the
+  power-up resets it stays unknown until they release: with every input
+  constant, no register can leave the unknown state and still alternate.
+  The control clock runs list these two runs as known misses.
 - Two of the twenty control mutants survive at each level (the `mutants`
   check's listing); each changes only timing that the interface leaves
   free, or guards against a race that the runs never produce (the batch
@@ -257,7 +303,7 @@ the router's result depends on them. CI needs 10 to 12 minutes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, the control clock runs' self-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
-| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, the top's functional ECO on its routed base, `signoff run --record` at each level (the slice's beside the top's build) and sign-off's timing group on the base top before the ECO, the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their five checks with self-tests, and the project's own checks (scan flushes, four-state reset and control clock runs on RTL and netlists, flat timing at SS and FF), 22 steps in all. Release 1.0.1's run, without the ECO, took 2 hours 50 minutes on eight threads on the release run's host and 6 hours on a slower one; the time varies by host. The last line counts the steps that failed |
+| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, the top's functional ECO on its routed base, `signoff run --record` at each level (the slice's beside the top's build) and sign-off's timing group on the base top before the ECO, the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their five checks with self-tests, and the project's own checks (scan flushes, four-state reset and control clock runs on RTL and netlists, flat timing at SS and FF), 22 steps in all. Without the ECO it took 2 h 47 min on eight threads in release 1.0's run (commit f04bc6a) and 6 h 40 min in the run of commit 073da82 on a slower host; the time varies by host, and the ECO stage adds about 2 hours on four threads there. The last line counts the steps that failed |
 | `make slice-place`, `make slice-late`, `make slice-views` | The slice through placement, from scan insertion to GDS (with the ECO round), and its views for the top (one corner a session) |
 | `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS (with the ECO round between routing and the final stage); `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
 | `make slice-eco`, `make cull_unit-eco` | The ECO round on a level's routed database: parasitics extracted in a session of their own, then threshold-flavour swaps that keep every wire (`flow/scripts/eco_vt.tcl`): faster for setup and for the drivers of nets over 256 ps of slew, slower for the slice's early port-register leaves and for hold; it always starts from the router's database |
