@@ -62,12 +62,14 @@ router's two passes over the whole die (17.9 GB peak). The final stage and
 GDS took 5 min more.
 
 Sign-off of the second trial (``--only equiv,rtl,frozen,timing,drc,lvs``,
-files.synth the RTL of 05e0092 synthesised alone): equiv, rtl, lvs and the
-whole timing group passed. frozen failed on its own exception, which named
-row fill that the check does not count; commit 366848e takes the exception
-out. The drc result of that run had not come in when this record was
-written. The control clock runs on the trial's netlist passed 22 of 24 runs
-with the two known misses of the specification's "Control clock runs".
+files.synth the RTL of 05e0092 synthesised alone): equiv, rtl, drc, lvs and
+the whole timing group passed, with hold +5.23 ps at FF and +13.16 ps at SS
+(release 1.0: +5.23 ps at FF). frozen gave cells_added 1, cells_removed 0,
+cells_resized 0, cells_moved 0 and nets_rerouted 6, and failed only on its
+own exception, which named row fill that the check does not count; commit
+366848e takes the exception out. The control clock runs on the trial's
+netlist passed 22 of 24 runs with the two known misses of the
+specification's "Control clock runs".
 
 Not done here: the stage on release 1.0.1's routed top, a full ``make
 signoff`` of the base and the ECO, and the timing figures before and after,

@@ -107,7 +107,8 @@ Sign-off reads the ECO's layout, with the RTL as it stands synthesised alone
 for its `equiv` check and `[frozen]` against the base. The slice is built
 as in release 1.0.1. A trial of the stage on release 1.0's layout changed
 one cell, two fill cells and the routing of exactly the six touched nets,
-and passed sign-off's equiv, rtl, lvs and timing
+and passed sign-off's equiv, rtl, drc, lvs and timing (frozen: one cell
+added, none moved, six nets rerouted)
 (`runs/functional_eco_trial.rst`). The stage has not yet run on release
 1.0.1's top, and no `make signoff` of the change has run. The control clock
 runs (the specification's "Control clock runs") fail on release 1.0.1's
