@@ -49,15 +49,23 @@ slice-handoff: slice-handoff-sdc
 	cp $(SLICE_VIEWS)/cull_slice.lef $(foreach corner,slow typical fast,$(SLICE_VIEWS)/cull_slice_$(corner).lib \
 	    $(SLICE_VIEWS)/cull_slice_$(corner)_early.lib) $(HANDOFF_DIR)/cull_slice/
 
+# The three corners run side by side, one session each
 cull_unit-top-views: platform
-	for corner in slow typical fast; do \
+	mkdir -p $(TOP_VIEWS) $(HANDOFF_WORK)
+	pids=; for corner in slow typical fast; do \
 	    rm -f $(TOP_VIEWS)/cull_unit_$$corner.lib $(TOP_VIEWS)/cull_unit_$${corner}_clock_tree.txt \
 	        $(TOP_VIEWS)/cull_unit_$${corner}_early.lib; \
 	    $(TOP_LATE) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	        VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(TOP_VIEWS)) \
-	        VIEW_SDC=$(CURDIR)/constraints/cull_unit_func.sdc; \
-	    test -s $(TOP_VIEWS)/cull_unit_$${corner}_early.lib || exit 1; \
-	done
+	        VIEW_SDC=$(CURDIR)/constraints/cull_unit_func.sdc > $(HANDOFF_WORK)/7_views_$$corner.out 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow typical fast; do \
+	    test -s $(TOP_VIEWS)/cull_unit_$${corner}_early.lib || { tail -n 20 $(HANDOFF_WORK)/7_views_$$corner.out; status=1; }; \
+	done; \
+	grep -h '^output tables' $(foreach corner,slow typical fast,$(HANDOFF_WORK)/7_views_$(corner).out); \
+	exit $$status
 	$(TOP_LEF_SUPPLY_PINS)
 
 # Insertion delay of both clocks at each corner, the slices' own trees included

@@ -2,6 +2,7 @@
 """Port timing of each level's Liberty views against its hand-off netlist and SPEF."""
 
 import argparse
+import concurrent.futures
 import os
 import pathlib
 import re
@@ -222,77 +223,84 @@ def main():
     parser.add_argument("--report", required=True, help="the .rst report to write")
     parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
-    parser.add_argument("--load", type=float, default=4.0, help="fF on every output")
+    parser.add_argument("--loads", type=float, nargs="+", default=[0.0, 4.0, 16.0],
+                        help="fF on every output, one comparison at each")
+    parser.add_argument("--jobs", type=int, default=3, help="comparisons side by side")
     parser.add_argument("--input-transition", type=float, default=10.0, help="ps on every input")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     handoff = pathlib.Path(args.handoff)
-    boundary = {"ACCURACY_PERIOD": f"{PERIOD:g}", "ACCURACY_LOAD": f"{args.load:g}",
-                "ACCURACY_INPUT_TRANSITION": f"{args.input_transition:g}"}
-    failures = []
-    results = []
     started = time.time()
 
-    for level in args.levels:
-        for corner in args.corners:
-            label = f"{level} {corner}"
-            try:
-                cases = mode_cases(need(pathlib.Path(args.constraints) / f"{level}_func.sdc", "constraints"))
-                port_cases = " ".join(f"{value} {name}" for value, name in cases["get_ports"])
-                pin_cases = " ".join(f"{value} {name}" for value, name in cases["get_pins"])
-                view = need(handoff / level / f"{level}_{corner}.lib", "view")
-                early_view = need(handoff / level / f"{level}_{corner}_early.lib", "early view")
-                netlist = need(handoff / level / f"{level}.v", "netlist")
-                spef = need(handoff / level / f"{level}.spef", "SPEF")
-                supplies = supply_pins(need(handoff / level / f"{level}.lef", "abstract"))
-                libraries = cell_libraries(args.libs, corner, level)
-                block_views = {"ACCURACY_LATE_LIBS": "", "ACCURACY_EARLY_LIBS": ""}
-                if level == "cull_unit":
-                    block_views = {
-                        "ACCURACY_LATE_LIBS": need(handoff / "cull_slice" / f"cull_slice_{corner}.lib", "slice view"),
-                        "ACCURACY_EARLY_LIBS": need(handoff / "cull_slice" / f"cull_slice_{corner}_early.lib",
-                                                    "slice early view")}
+    def check(load, level, corner):
+        """One level at one corner and one load: its label, summary, comparison and failures."""
+        label = f"{level} {corner} {load:g} fF"
+        tag = f"{level}_{corner}_{load:g}fF"
+        failures = []
+        boundary = {"ACCURACY_PERIOD": f"{PERIOD:g}", "ACCURACY_LOAD": f"{load:g}",
+                    "ACCURACY_INPUT_TRANSITION": f"{args.input_transition:g}"}
+        try:
+            cases = mode_cases(need(pathlib.Path(args.constraints) / f"{level}_func.sdc", "constraints"))
+            port_cases = " ".join(f"{value} {name}" for value, name in cases["get_ports"])
+            pin_cases = " ".join(f"{value} {name}" for value, name in cases["get_pins"])
+            view = need(handoff / level / f"{level}_{corner}.lib", "view")
+            early_view = need(handoff / level / f"{level}_{corner}_early.lib", "early view")
+            netlist = need(handoff / level / f"{level}.v", "netlist")
+            spef = need(handoff / level / f"{level}.spef", "SPEF")
+            supplies = supply_pins(need(handoff / level / f"{level}.lef", "abstract"))
+            libraries = cell_libraries(args.libs, corner, level)
+            block_views = {"ACCURACY_LATE_LIBS": "", "ACCURACY_EARLY_LIBS": ""}
+            if level == "cull_unit":
+                block_views = {
+                    "ACCURACY_LATE_LIBS": need(handoff / "cull_slice" / f"cull_slice_{corner}.lib", "slice view"),
+                    "ACCURACY_EARLY_LIBS": need(handoff / "cull_slice" / f"cull_slice_{corner}_early.lib",
+                                                "slice early view")}
 
-                # Session A, the view inside a wrapper
-                wrapper = work / f"{level}_{corner}_wrapper.v"
-                write_wrapper(view_ports(view, level), level, wrapper)
-                view_figures, view_clocks, view_seconds = session(
-                    f"{level}_{corner}_view", work,
-                    dict(boundary, ACCURACY_LIBS="", ACCURACY_LATE_LIBS=view, ACCURACY_EARLY_LIBS=early_view,
-                         ACCURACY_NETLIST=str(wrapper), ACCURACY_TOP="chip_slot",
-                         ACCURACY_SPEF="", ACCURACY_PORT_CASES=port_cases, ACCURACY_PIN_CASES=""))
+            # Session A, the view inside a wrapper
+            wrapper = work / f"{tag}_wrapper.v"
+            write_wrapper(view_ports(view, level), level, wrapper)
+            view_figures, view_clocks, view_seconds = session(
+                f"{tag}_view", work,
+                dict(boundary, ACCURACY_LIBS="", ACCURACY_LATE_LIBS=view, ACCURACY_EARLY_LIBS=early_view,
+                     ACCURACY_NETLIST=str(wrapper), ACCURACY_TOP="chip_slot",
+                     ACCURACY_SPEF="", ACCURACY_PORT_CASES=port_cases, ACCURACY_PIN_CASES=""))
 
-                # Session B, the netlist with its parasitics
-                netlist_figures, netlist_clocks, netlist_seconds = session(
-                    f"{level}_{corner}_netlist", work,
-                    dict(boundary, **block_views, ACCURACY_LIBS=" ".join(libraries), ACCURACY_NETLIST=netlist,
-                         ACCURACY_TOP=level, ACCURACY_SPEF=spef, ACCURACY_PORT_CASES=port_cases,
-                         ACCURACY_PIN_CASES=pin_cases))
-            except Missing as problem:
-                failures.append(f"{label}: {problem}")
-                results.append((label, f"not compared, {problem}", None))
-                continue
+            # Session B, the netlist with its parasitics
+            netlist_figures, netlist_clocks, netlist_seconds = session(
+                f"{tag}_netlist", work,
+                dict(boundary, **block_views, ACCURACY_LIBS=" ".join(libraries), ACCURACY_NETLIST=netlist,
+                     ACCURACY_TOP=level, ACCURACY_SPEF=spef, ACCURACY_PORT_CASES=port_cases,
+                     ACCURACY_PIN_CASES=pin_cases))
+        except Missing as problem:
+            return label, f"not compared, {problem}", None, [f"{label}: {problem}"]
 
-            rows, outliers, one_sided, no_path = compare(view_figures, netlist_figures, supplies)
-            supplies_in_view = sorted(supplies & set(view_figures))
-            if sorted(view_clocks) != sorted(netlist_clocks):
-                one_sided.append(f"clock ports {' '.join(view_clocks)} in the view, "
-                                 f"{' '.join(netlist_clocks)} in the netlist")
-            ports = len({row[0] for row in rows})
-            worst = max(rows, key=lambda row: abs(row[4]), default=None)
-            worst_text = f"{worst[4]:+.2f} ps ({worst[0]} {worst[1]})" if worst else "none"
-            summary = (f"{ports} ports compared, worst difference {worst_text}, "
-                       f"{len(outliers)} outliers, {len(one_sided)} with a path in one session only; "
-                       f"no path in either: {', '.join(no_path) or 'none'}; clock {' '.join(netlist_clocks)}; "
-                       f"supply pins of the view, not timed: {', '.join(supplies_in_view) or 'none'} "
-                       f"(view {view_seconds:.0f} s, netlist {netlist_seconds:.0f} s)")
-            for port, figure, ours, theirs, difference, limit in outliers:
-                failures.append(f"{label}: outlier {port} {figure}: view {ours:.2f} ps, netlist {theirs:.2f} ps, "
-                                f"difference {difference:+.2f} ps, limit {limit:.2f} ps")
-            failures += [f"{label}: one session only: {text}" for text in one_sided]
-            results.append((label, summary, (rows, outliers, one_sided)))
+        rows, outliers, one_sided, no_path = compare(view_figures, netlist_figures, supplies)
+        supplies_in_view = sorted(supplies & set(view_figures))
+        if sorted(view_clocks) != sorted(netlist_clocks):
+            one_sided.append(f"clock ports {' '.join(view_clocks)} in the view, "
+                             f"{' '.join(netlist_clocks)} in the netlist")
+        ports = len({row[0] for row in rows})
+        worst = max(rows, key=lambda row: abs(row[4]), default=None)
+        worst_text = f"{worst[4]:+.2f} ps ({worst[0]} {worst[1]})" if worst else "none"
+        summary = (f"{ports} ports compared, worst difference {worst_text}, "
+                   f"{len(outliers)} outliers, {len(one_sided)} with a path in one session only; "
+                   f"no path in either: {', '.join(no_path) or 'none'}; clock {' '.join(netlist_clocks)}; "
+                   f"supply pins of the view, not timed: {', '.join(supplies_in_view) or 'none'} "
+                   f"(view {view_seconds:.0f} s, netlist {netlist_seconds:.0f} s)")
+        for port, figure, ours, theirs, difference, limit in outliers:
+            failures.append(f"{label}: outlier {port} {figure}: view {ours:.2f} ps, netlist {theirs:.2f} ps, "
+                            f"difference {difference:+.2f} ps, limit {limit:.2f} ps")
+        failures += [f"{label}: one session only: {text}" for text in one_sided]
+        return label, summary, (rows, outliers, one_sided), failures
+
+    # Every load, level and corner, a few at a time (each session has two threads)
+    jobs = [(load, level, corner) for load in args.loads for level in args.levels for corner in args.corners]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(lambda job: check(*job), jobs))
+    results = [(label, summary, compared) for label, summary, compared, _ in outcomes]
+    failures = [failure for _, _, _, found in outcomes for failure in found]
 
     # Report
     lines = ["Model accuracy of the Liberty views", "===================================", "",
@@ -301,7 +309,8 @@ def main():
              "and -min), and its hand-off netlist with its SPEF, with the slices' views read the same way at "
              "the top, at the same corner and under the same constraints: "
              f"``clk`` at {PERIOD:g} ps and propagated, every input and output delay 0 ps against ``clk``, "
-             f"{args.load:g} fF on every output, {args.input_transition:g} ps transition on every input, the "
+             f"the same load on every output ({', '.join(f'{load:g}' for load in args.loads)} fF, one comparison at "
+             f"each), {args.input_transition:g} ps transition on every input, the "
              "functional constraints' case analysis, and no derate or uncertainty.", "",
              "An input's figures are its setup and hold requirements (the period less the worst setup slack, "
              "and the negated worst hold slack), an output's its latest and earliest arrival after the clock "
@@ -309,7 +318,8 @@ def main():
              f"{TOLERANCE_SHARE * 100:g}% of the netlist's figure or {TOLERANCE_PS:g} ps, whichever is larger.", "",
              "The views' form sets some limits. write_timing_model writes each setup and hold value as a "
              "scalar, so the views do not follow the input transition. Their clock-to-output tables run over "
-             "the load only, the late view's from the latest arrival and the early view's from the earliest. "
+             "the load only; the flow writes them from the latest (late view) and earliest (early view) "
+             "arrivals that its own session measured at 0, 2, 4, 8, 16, 32 and 64 fF. "
              "The clock tree path arcs apply only to an ideal clock and do not enter here.", ""]
     lines += rst_table("Summary", ["Level and corner", "Result"], [[label, summary] for label, summary, _ in results])
     worst_rows = []

@@ -12,6 +12,10 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
+# The top's sign-off runs alone for most of its time: with 4 cores it took
+# 1 h 51 min in the release run of 073da82, its DRC windows queued behind the
+# mutants. Its verdict and figures do not depend on the count.
+UNIT_SIGNOFF_JOBS=${UNIT_SIGNOFF_JOBS:-8}
 LOG=build/signoff_run
 rm -rf "$LOG"
 mkdir -p "$LOG"
@@ -94,7 +98,7 @@ handoff_checks() {
 # The top's sign-off reads the slice's report, and flat timing reads the
 # parasitics that both sign-off runs write.
 unit_signoff_and_timing() {
-    step unit_signoff signoff run signoff/cull_unit.toml -j "$SIGNOFF_JOBS" --record
+    step unit_signoff signoff run signoff/cull_unit.toml -j "$UNIT_SIGNOFF_JOBS" --record
     for corner in SS:slow FF:fast; do
         step flat_timing_${corner%%:*} make flat-timing FLAT_CORNERS=${corner##*:} \
             OWN_CHECKS_DIR=build/own_checks/${corner%%:*} \
@@ -103,6 +107,7 @@ unit_signoff_and_timing() {
             FLAT_SLICE_NETLIST=build/signoff/cull_slice/layout/final.v \
             FLAT_SLICE_SPEF=build/signoff/cull_slice/parasitics/${corner%%:*}.spef
     done
+    wait
 }
 
 if step slice_build slice_build; then

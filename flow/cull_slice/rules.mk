@@ -136,15 +136,24 @@ slice-final: platform
 SLICE_VIEWS := $(SLICE_WORK)/views
 
 # Late and early timing views of each corner, and the abstract
+# The three corners run side by side, one session each (the sessions' output
+# is in 7_views_CORNER.out beside the views, and in the flow's logs).
 slice-views: platform
-	for corner in slow typical fast; do \
+	mkdir -p $(SLICE_VIEWS)
+	pids=; for corner in slow typical fast; do \
 	    rm -f $(SLICE_VIEWS)/cull_slice_$$corner.lib $(SLICE_VIEWS)/cull_slice_$${corner}_clock_tree.txt \
 	        $(SLICE_VIEWS)/cull_slice_$${corner}_early.lib; \
 	    $(SLICE_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	        SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(SLICE_VIEWS) \
-	        SLICE_FUNC_SDC=$(CURDIR)/constraints/cull_slice_func.sdc || exit 1; \
-	    test -s $(SLICE_VIEWS)/cull_slice_$${corner}_early.lib || exit 1; \
-	done
+	        SLICE_FUNC_SDC=$(CURDIR)/constraints/cull_slice_func.sdc > $(SLICE_VIEWS)/7_views_$$corner.out 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow typical fast; do \
+	    test -s $(SLICE_VIEWS)/cull_slice_$${corner}_early.lib || { tail -n 20 $(SLICE_VIEWS)/7_views_$$corner.out; status=1; }; \
+	done; \
+	grep -h '^output tables' $(foreach corner,slow typical fast,$(SLICE_VIEWS)/7_views_$(corner).out); \
+	exit $$status
 	cp $(SLICE_SCAN_RESULTS)/6_final.v $(SLICE_VIEWS)/cull_slice.v
 
 # Scan insertion to GDS, in that order

@@ -76,6 +76,11 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/cull_unit.lef
 }
 
-# Early view
-write_early_view $view $::env(VIEW_DIR)/cull_unit_${corner}_early.lib cull_unit_${corner}_early \
-  [clock_output_arrivals clk]
+# Clock-to-output tables of the late and early views, from the arrivals at
+# each load (view_early.tcl)
+set tables [clock_output_tables clk $output_loads $::env(RESULTS_DIR)/6_final.spef]
+set late_model $::env(OBJECTS_DIR)/cull_unit_${corner}_model.lib
+file copy -force $view $late_model
+write_output_tables $late_model $view cull_unit_$corner $tables $output_loads max
+write_output_tables $late_model $::env(VIEW_DIR)/cull_unit_${corner}_early.lib cull_unit_${corner}_early \
+  $tables $output_loads min
