@@ -80,19 +80,21 @@ hand-off SPEF is sign-off's extraction, and the ECO round's -7.6 ps of hold
 at FF on release 1.0's layout was the flow constraints' deliberate 13 ps
 port hold margin.
 
-The failed step is a defect of the top's views, not of the margin. The same check
-at other chip loads on the same views shows the error growing with the load:
-no outlier at 0 fF (worst 2.8 ps), one at the check's 4 fF, and 232 at FF
-with 16 fF (up to 25.6 ps, the slice up to 5.5 ps). The views add the
-chip's load at the driver, so a port at the end of a long wire (16.5 fF on
-`surv_data[26]`, driven by a BUFx2) reads early by about the wire's
-resistance times that load, which is optimistic for the chip's setup. A
-first fix, the wire's whole delay added to each table, was started and
-stopped before the check, since at 0 fF the views read every port within
-2.8 ps, so the wire's delay (up to 52.9 ps) is already in them. The fix still
-to make rebuilds each clock-to-output table from arrivals measured at its
-own load points, and the check must then compare at more than one load.
-Another full run follows it.
+The failed step was a defect of the views, not of the margin. The error
+grew with the chip's load: no outlier at 0 fF, one at the check's 4 fF, and
+232 at FF with 16 fF (up to 25.6 ps, the slice up to 5.5 ps), because
+write_timing_model's tables leave out the resistance of the block's wire in
+front of the chip's load. Since commit e5bc466 (branch `release-1.0.1`,
+073da82 with this change alone) the flow writes every clock-to-output table
+of both levels' late and early views from the arrivals and slews that the
+view session measures at 0, 2, 4, 8, 16, 32 and 64 fF, reading the
+parasitics again at each load, and the model accuracy check compares at 0,
+4 and 16 fF; its self-test also catches a table that is right at 0 fF and
+wrong at 16 fF. Views written that way on the 073da82 run's layouts passed
+at every load, level and corner, every clock-to-output figure within 2.4 to
+3.0 ps of the netlist's at all three loads (`runs/view_tables_073da82.rst`).
+The release needs one more `make signoff` of that branch from a clean
+checkout: the slice's views change, so the top is built again on them.
 
 **Release 1.1, the control clock known from reset, is prepared but not
 made.** The control clock gate's enable register now also loads 1 in the
@@ -182,9 +184,10 @@ test, and its commit message says which.
 
 ## Open items
 
-Nothing fails in sign-off of release 1.0 or of release 1.0.1's run, and
-`signoff/pending` is empty. The project's model accuracy check fails on the
-views of release 1.0.1's run (the second item).
+Nothing fails in sign-off of release 1.0 or of the 073da82 run, and
+`signoff/pending` is empty. The project's model accuracy check failed on the
+views of the 073da82 run (the second item), and passes on views of the same
+layouts written by commit e5bc466.
 What else remains are thin margins and weaknesses that the runs, or
 reasoning about them, showed:
 
@@ -193,11 +196,12 @@ reasoning about them, showed:
   signal slew 314.8 ps against 320, on a clock buffer's input, which the
   ECO round does not touch. Flat timing reads hold inside a slice as the
   slice alone does (+5.07 ps).
-- The top's Liberty views read clock-to-output early by about the output
-  wire's resistance times the chip's load: 8.47 ps at 4 fF on
-  `surv_data[26]` at FF, up to 25.6 ps at 16 fF (release run of 073da82).
-  This is the miss that keeps release 1.0.1 open (above).
-- Hold at the top is +1.11 ps at FF in sign-off of release 1.0.1's run.
+- The views of the 073da82 run read clock-to-output early by about the
+  output wire's resistance times the chip's load: 8.47 ps at 4 fF on
+  `surv_data[26]` at FF, up to 25.6 ps at 16 fF. The flow's tables are
+  measured at each load since commit e5bc466 (passed on that run's
+  layouts); release 1.0.1 waits for the full run of that commit.
+- Hold at the top is +1.11 ps at FF in sign-off of the 073da82 run.
   Its hand-off timing reads the same figure on `idx_data[15]` into its
   input register.
 - Sign-off of the top reads the slices' late views only, so hold at the
