@@ -98,10 +98,11 @@ Checks of the views
 -------------------
 
 ``make signoff`` runs these checks after ``make handoff``, each with a
-self-test that feeds it a broken copy and must see it fail. The results
-are those of the views written on the second build of the release layout,
-where the slices' views carried the input limit and the top's layout was
-that of release 1.0.
+self-test that feeds it a broken copy and must see it fail. The results in
+the table are those of the views written on the second build of the release
+layout, where the slices' views carried the input limit and the top's layout
+was that of release 1.0. The release run of commit 073da82, whose top was
+built on those views, gave the results after the table.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +133,8 @@ that of release 1.0.
    * - ``model-accuracy``
      - Each view in a wrapper against the netlist with its SPEF, the same
        constraints, every port's setup, hold, latest and earliest
-       clock-to-output, within 2% or 3 ps, whichever is larger
+       clock-to-output, within 2% or 3 ps, whichever is larger (at 4 fF on
+       every output; since commit e5bc466 at 0, 4 and 16 fF)
      - Pass, no outlier; worst difference -4.2 ps in the slice and -7.3 ps
        at the top, each within its own port's limit
    * - ``handoff-timing``
@@ -142,6 +144,23 @@ that of release 1.0.
      - Fails on slew: 57 slice inputs over 320 ps at SS, worst 417.9 ps at
        ``u_slice3/pos_data[66]``. No unconstrained endpoint in either mode;
        setup met; hold +9.34 ps at SS and +5.23 ps at FF
+
+In the release run of commit 073da82 (``runs/release_run_073da82.rst``) the
+read-back, GDS, view arcs and hand-off timing passed: no pin over 320 ps
+(worst 297.5 ps at SS), no unconstrained endpoint, hold +6.04 ps at SS and
++1.11 ps at FF. Model accuracy failed on the top's ``surv_data[26]``, whose
+early view read 8.47 ps early at FF against a limit of 8.34 ps. The error
+grew with the chip's load (no outlier at 0 fF, up to 25.6 ps at 16 fF),
+because write_timing_model's tables leave out the resistance of the block's
+wire in front of the chip's load.
+
+Since commit e5bc466 the flow writes every clock-to-output table itself
+from arrivals measured at each load (section "Timing model"), and the model
+accuracy check compares at 0, 4 and 16 fF. Views written that way on the
+073da82 run's layouts passed it at every load, level and corner with no
+outlier; every clock-to-output figure was within 2.4 to 3.0 ps of the
+netlist's at all three loads (``runs/view_tables_073da82.rst``). The views
+of a release come from its own run.
 
 Timing model
 ------------
@@ -154,15 +173,24 @@ output load, because write_timing_model would count both into every arc.
 Each view also limits the slew at every input to the kit's 320 ps, which
 write_timing_model leaves out.
 
-The clock-to-output tables of a view come from the latest arrival at each
-output, so each corner has an early view beside it whose tables give the
-earliest. A chip reads both at each corner, for example at SS::
+The clock-to-output tables are not write_timing_model's: the view's session
+sets 0, 2, 4, 8, 16, 32 and 64 fF on every output in turn, reads the
+parasitics again, and takes each port's latest and earliest arrival of each
+edge and its slew there. A timer reads an output's table at the chip's load
+plus the pin's capacitance (the block's wire to the port), so each table is
+indexed at that capacitance plus each load, and a chip reads, at its own
+load, what the netlist and its parasitics give, with linear interpolation
+between the points and extrapolation above 64 fF. The late view carries the
+latest arrivals and the early view beside it the earliest. A chip reads
+both at each corner, for example at SS::
 
     read_liberty -corner ss -max cull_unit_slow.lib
     read_liberty -corner ss -min cull_unit_slow_early.lib
 
 Read alone, the late view times hold at the outputs 15 to 27 ps optimistic
-at SS and 8 to 14 ps at FF. Check arcs, pin capacitances and clock tree path
+at SS and 8 to 14 ps at FF (release run of 073da82; at 4 fF the early
+tables of its layouts lie 2.2 to 27.8 ps below write_timing_model's late
+tables). Check arcs, pin capacitances and clock tree path
 arcs are the same in both views.
 
 The AXI4-Lite port runs on the block's own ``ctl_clk``, which write_timing_model

@@ -57,3 +57,7 @@ ci_040ed2f,both,ci,040ed2f,,,,,,,"CI (.ci/run) in a clean clone with an empty HO
 ci_fe6b29b,both,ci,fe6b29b,,,,,,,"CI in a clean clone with an empty HOME: 6 of 7 steps passed in 26 min; the top's early sign-off failed sdc, since the provisional slice view (one typical library) was derated 5%"
 signoff_views_release,cull_unit,signoff,fe6b29b,0,0,,,,,"signoff run --only timing on the be10e7c layout with the slices' new views: electrical fails with 57 slice inputs over 320 ps at SS (14 at TT, 8 at FF), slack, clocks, sdc, constrained, exceptions, corners and parasitics pass"
 ci_33228ec,both,ci,33228ec,,,,,,,"CI (.ci/run) in a clean clone with an empty HOME, on the slower host: 7 of 7 steps passed in 20 min 41 s"
+ci_366848e,both,ci,366848e,,,,,,,"CI (.ci/run) in a clean clone with an empty HOME, beside a release run: 8 of 8 steps passed in 30 min 11 s"
+model_accuracy_loads,both,views,073da82,,,,,,,"model accuracy on the release run's hand-off views at other chip loads: 0 fF no outlier (worst -2.8 ps), 4 fF 1 outlier (-8.47 ps, surv_data[26] at FF), 16 fF 232 outliers at the top's FF (worst -25.55 ps) and 2 at the slice's FF (-5.51 ps)"
+release_run_073da82,both,signoff,073da82,0,0,1.11,,,6100,"make signoff from a clean worktree, slower host: 18 of 19 steps passed in 6 h 40 min; SIGNOFF PASS at both levels (27 and 28 checks); hand-off timing passes (worst slew 297.5 ps at SS, hold +1.11 ps at FF); model_accuracy fails on surv_data[26] at FF (-8.47 ps, limit 8.34)"
+view_tables_073da82,both,views,e5bc466,,,,,,,"clock-to-output tables measured at 0 to 64 fF, written on the 073da82 run's layouts: model accuracy at 0, 4 and 16 fF passes at every level and corner, no outlier, clock-to-output within 2.4 to 3.0 ps at every load; self-test catches a table off by 1 ps/fF at 16 fF alone"

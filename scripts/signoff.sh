@@ -107,7 +107,6 @@ unit_signoff_and_timing() {
             FLAT_SLICE_NETLIST=build/signoff/cull_slice/layout/final.v \
             FLAT_SLICE_SPEF=build/signoff/cull_slice/parasitics/${corner%%:*}.spef
     done
-    wait
 }
 
 if step slice_build slice_build; then

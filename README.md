@@ -52,22 +52,49 @@ sign-off's `lock` check has no lock to compare and reports N/A; `signoff
 lock` in the project's checkout passes (0 of 2 locked files missing or
 changed). `signoff/pending` is empty.
 
-**Release 1.0.1, the hand-off views, is not made yet.** The views'
-defects are fixed and checked in commits 040ed2f and 5e79a56 (run record
-`runs/handoff_views.rst`): clock tree path arcs that carry the measured
-insertion delay, AXI4-Lite arcs, clock-to-output tables without the
-double-counted load, early views for hold, supply pins at the bumps, an
-obstruction inside the outline, and hand-off constraints that OpenSTA times
-fully in shift mode. Those checks, run on a second build of the release
-layout, found a defect of the layout itself: 57 of the slices' position and
-index inputs see up to 417.9 ps of slew at SS, over the 320 ps limit,
-which neither sign-off run judged, because the slice's timing view carried
-no limit on its inputs. The views now carry it, so the top's repair and its
-sign-off see these pins, and the top that the flow at the head builds
-differs from release 1.0's. The slices are derated by the cells' 5% now
-that their views are written at each corner (10% before). That top has not
-yet been built to sign-off: a trial of its build on the same slice, with
-the constraints of be10e7c, is listed in `runs/runs.csv`.
+**Release 1.0.1, the hand-off views, is not made.** Its release run, one
+`make signoff` of commit 073da82 from a clean worktree with no `build/`
+folder, took 6 h 40 min on the slower host (09:33 to 16:14, 19.7 GB at
+most), and 18 of its 19 steps passed (`runs/release_run_073da82.rst`):
+
+- `cull_slice`: **SIGNOFF PASS**, 27 checks, with release 1.0's figures.
+- `cull_unit`: **SIGNOFF PASS**, 28 checks. The top was built again on the
+  slices' corrected views, so its layout differs from release 1.0's: hold
+  +1.11 ps at FF (+5.23 before), 215.26 mW.
+- The hand-off checks: read-back, GDS, view arcs and the hand-off timing
+  passed. The slices' inputs now meet the slew limit (worst pin 297.5 ps at
+  SS, against 417.9 ps on release 1.0's layout), no endpoint is
+  unconstrained in either mode, and hold is +6.04 ps at SS and +1.11 ps at
+  FF.
+- `model_accuracy` failed on one port: the early view gives `surv_data[26]`
+  at FF 408.61 ps against the netlist's 417.08, 8.47 ps early against a
+  limit of 8.34 ps.
+
+The views' earlier defects are fixed in commits 040ed2f, 5e79a56 and
+33228ec (`runs/handoff_views.rst`): clock tree path arcs that carry the
+measured insertion delay, AXI4-Lite arcs against `clk`, clock-to-output
+tables without the double-counted load, early views for hold, the input
+slew limit, supply pins at the bumps, an obstruction inside the outline,
+and hand-off constraints that OpenSTA times fully in shift mode. The
+hand-off SPEF is sign-off's extraction, and the ECO round's -7.6 ps of hold
+at FF on release 1.0's layout was the flow constraints' deliberate 13 ps
+port hold margin.
+
+The failed step was a defect of the views, not of the margin. The error
+grew with the chip's load: no outlier at 0 fF, one at the check's 4 fF, and
+232 at FF with 16 fF (up to 25.6 ps, the slice up to 5.5 ps), because
+write_timing_model's tables leave out the resistance of the block's wire in
+front of the chip's load. Since commit e5bc466 (this branch, `release-1.0.1`:
+073da82 with this change alone) the flow writes every clock-to-output table
+of both levels' late and early views from the arrivals and slews that the
+view session measures at 0, 2, 4, 8, 16, 32 and 64 fF, reading the
+parasitics again at each load, and the model accuracy check compares at 0,
+4 and 16 fF; its self-test also catches a table that is right at 0 fF and
+wrong at 16 fF. Views written that way on the 073da82 run's layouts passed
+at every load, level and corner, every clock-to-output figure within 2.4 to
+3.0 ps of the netlist's at all three loads (`runs/view_tables_073da82.rst`).
+The release needs one more `make signoff` of that branch from a clean
+checkout: the slice's views change, so the top is built again on them.
 
 ## Targets and results
 
@@ -137,25 +164,26 @@ test, and its commit message says which.
 
 ## Open items
 
-Nothing fails in sign-off of release 1.0, and `signoff/pending` is empty.
-The project's hand-off timing check fails on that layout (the first item).
+Nothing fails in sign-off of release 1.0 or of the 073da82 run, and
+`signoff/pending` is empty. The project's model accuracy check failed on the
+views of the 073da82 run (the second item), and passes on views of the same
+layouts written by commit e5bc466.
 What else remains are thin margins and weaknesses that the runs, or
 reasoning about them, showed:
 
-- Margins are small: hold +5.07 ps at FF inside the slice (one scan hop)
+- Margins are small (release 1.0): hold +5.07 ps at FF inside the slice (one scan hop)
   and +5.23 ps at the top; the slice's setup +15.78 ps; the slice's worst
   signal slew 314.8 ps against 320, on a clock buffer's input, which the
   ECO round does not touch. Flat timing reads hold inside a slice as the
   slice alone does (+5.07 ps).
-- The signed-off top has 57 slice inputs over the 320 ps slew limit at SS
-  (up to 417.9 ps at `u_slice3/pos_data[66]`), driven across the die from
-  the west edge by BUFx2 and BUFx3 buffers. A BUFx12 on each of the 39 nets
-  would still leave four over, so they need repeaters. This is the miss that
-  keeps release 1.0.1 open. The ECO round's reading of up to 417.9 ps was
-  these pins; sign-off read no slew there, because the slice's view had no
-  limit on its inputs (`runs/handoff_views.rst`). Its extraction is sign-off's
-  (the same SPEF but for cell names), and its -7.6 ps of hold at FF is the
-  flow constraints' deliberate 13 ps port hold margin.
+- The views of the 073da82 run read clock-to-output early by about the
+  output wire's resistance times the chip's load: 8.47 ps at 4 fF on
+  `surv_data[26]` at FF, up to 25.6 ps at 16 fF. The flow's tables are
+  measured at each load since commit e5bc466 (passed on that run's
+  layouts); release 1.0.1 waits for the full run of that commit.
+- Hold at the top is +1.11 ps at FF in sign-off of the 073da82 run.
+  Its hand-off timing reads the same figure on `idx_data[15]` into its
+  input register.
 - Sign-off of the top reads the slices' late views only, so hold at the
   slices' outputs is read up to 23 ps optimistic at SS. Flat timing and the
   hand-off timing, which reads the early views, cover it. The top's
