@@ -210,6 +210,10 @@ TOP_ECO_BASE ?= $(TOP_SCAN_RESULTS)/6_final.odb
 TOP_ECO_BASE_SDC ?= $(TOP_SCAN_RESULTS)/6_final.sdc
 TOP_ECO_CELL ?= OAI22x1_ASAP7_75t_R
 TOP_FUNCTIONAL_ECO_ROUTE_END_ITERATION ?= 2
+# The stage runs alone in make signoff, so its router takes nearly every core.
+# Its result depends on the count, which is pinned here apart from THREADS:
+# the base layout keeps the thread count of release 1.0.1.
+TOP_ECO_THREADS ?= 14
 TOP_ECO_LATE = $(TOP_FLOW) FLOW_VARIANT=eco \
     TOP_FLOW_SDC=$(CURDIR)/constraints/cull_unit_flow.sdc \
     LAYER_PARASITICS_FILE=$(CURDIR)/flow/scripts/slice_rc.tcl
@@ -224,7 +228,7 @@ cull_unit-functional-eco: platform
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
 	test -s $(TOP_ECO_BASE) -a -s $(TOP_ECO_BASE_SDC)
 	cp $(TOP_ECO_BASE_SDC) $(TOP_ECO_RESULTS)/5_route.sdc
-	$(TOP_ECO_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco \
+	$(TOP_ECO_LATE) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco \
 	    ECO_BASE=$(abspath $(TOP_ECO_BASE)) ECO_CELL=$(TOP_ECO_CELL) \
 	    ECO_REPORT=$(abspath $(TOP_ECO_REPORTS))/functional_eco.txt \
 	    ECO_ROUTE_END_ITERATION=$(TOP_FUNCTIONAL_ECO_ROUTE_END_ITERATION)
