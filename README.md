@@ -96,6 +96,14 @@ at every load, level and corner, every clock-to-output figure within 2.4 to
 The release needs one more `make signoff` of that branch from a clean
 checkout: the slice's views change, so the top is built again on them.
 
+A rehearsal of that commit with the 073da82 slice reused
+(`runs/rehearsal_e5bc466.rst`) passed model accuracy at every load, but
+the top rebuilt on the new slice views failed sign-off's `slack` group,
+hand-off timing (SS setup -2.21 ps, FF shift hold -0.09 ps) and flat
+timing, and `view_arcs` failed because it still requires the early views'
+transition tables to equal the late ones. These must be closed before the
+release run.
+
 **Release 1.1, the control clock known from reset, is prepared but not
 made.** The control clock gate's enable register now also loads 1 in the
 cycle after a `ctl_phase` pulse (commit 9f5d796, the specification's
