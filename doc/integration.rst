@@ -127,8 +127,9 @@ built on those views, gave the results after the table.
    * - ``view-arcs``
      - Every port's arcs at every corner, ports without arcs only by a listed
        reason, AXI4-Lite arcs against ``clk``, clock tree path arcs equal to
-       the session's measured latency within 1 ps, early views no later than
-       the late ones and otherwise equal
+       the session's measured latency within 1 ps, early views' clock-to-output
+       delays no later than the late ones', output slews in both positive and
+       growing with the load, every other arc equal
      - Pass at both levels and corners
    * - ``model-accuracy``
      - Each view in a wrapper against the netlist with its SPEF, the same
@@ -190,8 +191,9 @@ both at each corner, for example at SS::
 Read alone, the late view times hold at the outputs 15 to 27 ps optimistic
 at SS and 8 to 14 ps at FF (release run of 073da82; at 4 fF the early
 tables of its layouts lie 2.2 to 27.8 ps below write_timing_model's late
-tables). Check arcs, pin capacitances and clock tree path
-arcs are the same in both views.
+tables). The early tables' output slews are those of the earliest paths,
+so they may lie on either side of the late ones. Check arcs, pin
+capacitances and clock tree path arcs are the same in both views.
 
 The AXI4-Lite port runs on the block's own ``ctl_clk``, which write_timing_model
 cannot name, so its arcs are written against ``clk`` at the control clock's

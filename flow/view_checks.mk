@@ -11,8 +11,9 @@ view-arcs:
 
 # A copy of the top's views with one AXI4-Lite input's arcs deleted, the fast
 # view's latest rising sink set 50 ps before its earliest, one output's arc
-# deleted from the typical early view and another's slow early table set 50 ps
-# after the late one, which the check must fail
+# deleted from the typical early view, another's slow early table set 50 ps
+# after the late one and a third's slow early output slew made to fall with
+# the load, which the check must fail
 view-arcs-selftest:
 	rm -rf $(VIEW_ARCS_DIR)/bad && mkdir -p $(VIEW_ARCS_DIR)/bad
 	cp $(TOP_VIEWS)/cull_unit_*.lib $(TOP_VIEWS)/cull_unit_*_clock_tree.txt $(VIEW_ARCS_DIR)/bad/
@@ -27,5 +28,7 @@ view-arcs-selftest:
 	grep -q '^FAIL cull_unit typical views, early: surv_valid\[0\] has 0 arcs in the early view, 1 in the late$$' $(VIEW_ARCS_DIR)/bad.log
 	grep -q '^FAIL cull_unit slow views, early: surv_data\[40\] cell_rise [0-9.]* ps in the early view, after the late view.s [0-9.]*$$' \
 	    $(VIEW_ARCS_DIR)/bad.log
+	grep -q '^FAIL cull_unit slow views, early: surv_data\[41\] rise_transition in the early view falls from [0-9.]* to [0-9.]* ps as the load grows$$' \
+	    $(VIEW_ARCS_DIR)/bad.log
 	tail -1 $(VIEW_ARCS_DIR)/bad.log | grep -q '^view arcs: FAIL$$'
-	@echo "view-arcs-selftest: the deleted AXI4-Lite arcs, the inverted clock tree path, the missing early arc and the late early table were caught"
+	@echo "view-arcs-selftest: the deleted AXI4-Lite arcs, the inverted clock tree path, the missing early arc, the late early table and the falling early slew were caught"

@@ -87,6 +87,10 @@ def parse_liberty(text):
     return root
 
 
+# A slew table may dip by rounding between two loads (ps)
+SLEW_NOISE = 0.01
+
+
 def table_values(group):
     values = re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", group.attributes.get("values", ""))
     if not values:
@@ -329,7 +333,8 @@ class Check:
         return cells[0]
 
     def early(self, label, late_cell, cell):
-        """The early view's clock-to-output tables at or below the late view's, every other arc equal."""
+        """The early view's clock-to-output delays at or below the late view's, its output slews
+        positive and growing with the load in both views, every other arc equal."""
         late_pins = {name: pin for name, _, pin in ports_of(late_cell)}
         pins = {name: pin for name, _, pin in ports_of(cell)}
         if set(pins) != set(late_pins):
@@ -338,6 +343,7 @@ class Check:
         findings = 0
         arcs = 0
         shifts = []
+        slews = []
         for name, late_pin in late_pins.items():
             late_timings = late_pin.groups("timing")
             timings = pins[name].groups("timing")
@@ -371,13 +377,27 @@ class Check:
                                       f"after the late view's {later[0][1]:.3f}")
                             findings += 1
                         shifts += [value - late for value, late in zip(values, late_values)]
+                    elif kind == "rising_edge" and late_table.kind in ("rise_transition", "fall_transition"):
+                        # The early view carries the earliest paths' own slews, which
+                        # may lie on either side of the latest paths'; each view's
+                        # table must be positive and grow with the load.
+                        for view, table in (("early", values), ("late", late_values)):
+                            falls = [(a, b) for a, b in zip(table, table[1:]) if b < a - SLEW_NOISE]
+                            if min(table) <= 0 or falls:
+                                first, second = falls[0] if falls else (min(table), min(table))
+                                self.fail(f"{label}: {name} {late_table.kind} in the {view} view "
+                                          + (f"falls from {first:.3f} to {second:.3f} ps as the load grows" if falls
+                                             else f"has a value of {first:.3f} ps"))
+                                findings += 1
+                        slews += [value - late for value, late in zip(values, late_values)]
                     elif values != late_values:
                         self.fail(f"{label}: {name} {kind} {late_table.kind} differs from the late view")
                         findings += 1
                 if kind == "rising_edge":
                     arcs += 1
         text = (f"{label}: {arcs} clock-to-output arcs, early less late {min(shifts, default=0):.2f} to "
-                f"{max(shifts, default=0):.2f} ps, the other arcs compared with the late view")
+                f"{max(shifts, default=0):.2f} ps, output slews early less late {min(slews, default=0):.2f} to "
+                f"{max(slews, default=0):.2f} ps, the other arcs compared with the late view")
         if findings or not arcs:
             self.fail(text)
         else:

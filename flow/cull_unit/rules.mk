@@ -162,11 +162,13 @@ cull_unit-eco: platform
 	cp $(TOP_SCAN_RESULTS)/5_4_eco.odb $(TOP_SCAN_RESULTS)/5_route.odb
 	cp $(TOP_SCAN_RESULTS)/5_4_eco.sdc $(TOP_SCAN_RESULTS)/5_route.sdc
 
-# Hold ECO after the flavour swaps, outside the build (cull_unit-late does not
-# call it): delay cells in front of every core-clock endpoint under
-# TOP_HOLD_ECO_TARGET ps at either corner, legalised alone and routed
-# incrementally (flow/scripts/top_eco.tcl, trial in runs/cull_unit_hold.rst).
-# Its router passes still walk the whole die, about 20 minutes each.
+# Hold ECO after the flavour swaps: delay cells in front of every core-clock
+# endpoint under TOP_HOLD_ECO_TARGET ps at either corner in the functional
+# constraints, legalised alone and routed incrementally (flow/scripts/
+# top_eco.tcl, trial in runs/cull_unit_hold.rst). The flavour swaps cannot
+# slow a path whose cells are already of the slowest flavour, such as a port
+# buffer in front of its capture register. With no endpoint under the target,
+# the database is passed on unchanged.
 TOP_HOLD_ECO_TARGET ?= 5
 TOP_HOLD_ECO_SETUP_GUARD ?= 40
 TOP_HOLD_ECO_CELL ?= BUFx2_ASAP7_75t_R
@@ -202,6 +204,7 @@ cull_unit-late:
 	$(MAKE) cull_unit-grt
 	$(MAKE) cull_unit-route
 	$(MAKE) cull_unit-eco
+	$(MAKE) cull_unit-hold-eco
 	$(MAKE) cull_unit-final
 
 # Picture of the top's GDS for the records (the slices are empty cells there)

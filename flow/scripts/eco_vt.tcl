@@ -16,6 +16,8 @@
 #      either corner, and the scan flop that launches it, goes one flavour
 #      slower, where its own setup slack at the slow corner keeps
 #      ECO_HOLD_SETUP_GUARD ps;
+#   5. setup again: cells that the hold step slowed, on a path that now
+#      misses ECO_SETUP_MARGIN ps at the slow corner, go back one flavour;
 # then checks that no cell was added, removed, moved or changed in footprint.
 # Latches, clock gates and other cells on clock nets are left alone, and
 # flip-flops but for the hold step's launching scan flops.
@@ -320,6 +322,7 @@ if {[info exists ::env(ECO_PORT_EARLY)]} {
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set guard $::env(ECO_HOLD_SETUP_GUARD)
 set slower 0
+set hold_slowed [dict create]
 for {set pass 1} {$pass <= 4} {incr pass} {
   # Cells on the missing paths first: a timing query while the paths are
   # read would invalidate them
@@ -359,6 +362,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   dict for {name item} $swaps {
     lassign $item inst master
+    if {![dict exists $hold_slowed $name]} {
+      dict set hold_slowed $name [[$inst getMaster] getName]
+    }
     replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
   }
   incr slower [dict size $swaps]
@@ -369,6 +375,50 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 read_parasitics_again
 corner_report "after the hold swaps ($slower)"
+
+# 5. Setup after the hold swaps
+# The hold step judges each cell by its own setup slack but slows all of a
+# pass's cells at once, so several cells on one path can together take more
+# than the guard. In the release run of commit 80858bb the setup swaps left
+# no path under the margin, and the hold swaps then left
+# u_event_counters.count_low[3][15] at -2.2 ps at the slow corner (sign-off
+# read -2.21 ps). Each pass finds the paths under ECO_SETUP_MARGIN at the
+# slow corner and takes every cell on them that the hold step slowed one
+# flavour faster again, back to its flavour before the hold step at most.
+# Hold that this gives back is left to the hold ECO with delay cells.
+set restored 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  set swaps {}
+  foreach path $paths {
+    foreach inst [path_insts $path] {
+      set name [$inst getName]
+      if {[dict exists $hold_slowed $name] && [[$inst getMaster] getName] ne [dict get $hold_slowed $name]
+          && ![dict exists $swaps $name]} {
+        set master [flavour_step $inst 1]
+        if {$master ne ""} {
+          dict set swaps $name [list $inst $master]
+        }
+      }
+    }
+  }
+  set count [llength $paths]
+  unset paths
+  dict for {name item} $swaps {
+    lassign $item inst master
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  }
+  incr restored [dict size $swaps]
+  utl::info FLW 982 "ECO setup after hold, pass $pass: $count endpoints under $setup_margin ps, [dict size $swaps] hold-slowed cells one flavour faster again"
+  if {![dict size $swaps]} {
+    break
+  }
+  read_parasitics_again
+}
+if {$restored} {
+  corner_report "after the setup check of the hold swaps ($restored restored)"
+}
 
 # No cell may have been added, removed, moved or changed in footprint
 set changed 0
@@ -391,7 +441,7 @@ foreach inst [$block getInsts] {
 if {$count != [dict size $before]} {
   utl::error FLW 987 "ECO removed [expr {[dict size $before] - $count}] cells"
 }
-utl::info FLW 988 "ECO: $changed cells changed flavour ($faster faster, $slower slower), none added, moved or resized"
+utl::info FLW 988 "ECO: $changed cells changed flavour ($faster faster, $slower slower, $restored of the slower steps taken back), none added, moved or resized"
 
 write_sdc -no_timestamp $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -138,6 +138,14 @@ for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
     break
   }
 }
+# Nothing under the target: the routed database is passed on as it is
+if {![llength $new_cells]} {
+  utl::info FLW 996 "ECO: no endpoint under $target ps, the database is passed on unchanged"
+  file copy -force $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)].sdc \
+    $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  exit
+}
 corner_report "after the delay cells, new nets without wires"
 
 # Legalise the new cells alone

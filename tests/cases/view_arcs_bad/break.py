@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A copy of the top's views with four faults that the view check must find."""
+"""A copy of the top's views with five faults that the view check must find."""
 
 import pathlib
 import re
@@ -37,6 +37,19 @@ if not late or not found:
     sys.exit("break: no rising clock-to-output table of surv_data[40] in the slow views")
 values = ",".join(f"{float(value) + 50:.5f}" for value in late.group(2).split(","))
 early.write_text(text[:found.start(2)] + values + text[found.end(2):])
+
+# The slow early view's rising output slew of surv_data[41] at the largest
+# load set to half of its value at the smallest
+pattern = r'(pin\("surv_data\[41\]"\) \{.*?timing_type : rising_edge;.*?rise_transition\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)'
+text = early.read_text()
+found = re.search(pattern, text, flags=re.S)
+if not found:
+    sys.exit("break: no rising output slew table of surv_data[41] in the slow early view")
+values = [float(value) for value in found.group(2).split(",")]
+if len(values) < 2 or values[0] <= 0:
+    sys.exit("break: the rising output slew table of surv_data[41] has fewer than two loads or a first value at or below 0")
+values[-1] = values[0] / 2
+early.write_text(text[:found.start(2)] + ",".join(f"{value:.5f}" for value in values) + text[found.end(2):])
 
 # The latest rising sink of the fast view's clock tree put 50 ps before the earliest
 fast = folder / "cull_unit_fast.lib"
