@@ -147,6 +147,9 @@ TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_HOLD_SETUP_GUARD ?= 40
 TOP_ECO_ROUTE_END_ITERATION ?= 1
+# Hold at the input ports' capture registers that the round aims for, in
+# sign-off's reading (ps); see flow/scripts/eco_vt.tcl, step 4b
+TOP_ECO_PORT_HOLD_TARGET ?= 5
 .PHONY: cull_unit-eco
 cull_unit-eco: platform
 	rm -f $(TOP_SCAN_RESULTS)/5_4_eco.odb $(TOP_SCAN_RESULTS)/5_4_eco.sdc $(TOP_SCAN_RESULTS)/5_4_eco.spef
@@ -157,18 +160,22 @@ cull_unit-eco: platform
 	    ECO_INPUT=5_route_routed.odb ECO_OUTPUT=5_4_eco.odb ECO_SPEF=$(abspath $(TOP_SCAN_RESULTS))/5_4_eco.spef \
 	    ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	    ECO_HOLD_SETUP_GUARD=$(TOP_ECO_HOLD_SETUP_GUARD) ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET)
+	    ECO_HOLD_SETUP_GUARD=$(TOP_ECO_HOLD_SETUP_GUARD) ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) \
+	    ECO_PORT_HOLD_TARGET=$(TOP_ECO_PORT_HOLD_TARGET)
 	test -s $(TOP_SCAN_RESULTS)/5_4_eco.odb -a -s $(TOP_SCAN_RESULTS)/5_4_eco.sdc
 	cp $(TOP_SCAN_RESULTS)/5_4_eco.odb $(TOP_SCAN_RESULTS)/5_route.odb
 	cp $(TOP_SCAN_RESULTS)/5_4_eco.sdc $(TOP_SCAN_RESULTS)/5_route.sdc
 
-# Hold ECO after the flavour swaps: delay cells in front of every core-clock
-# endpoint under TOP_HOLD_ECO_TARGET ps at either corner in the functional
-# constraints, legalised alone and routed incrementally (flow/scripts/
-# top_eco.tcl, trial in runs/cull_unit_hold.rst). The flavour swaps cannot
-# slow a path whose cells are already of the slowest flavour, such as a port
-# buffer in front of its capture register. With no endpoint under the target,
-# the database is passed on unchanged.
+# Hold ECO after the flavour swaps, outside the build (cull_unit-late does not
+# call it): delay cells in front of every core-clock endpoint under
+# TOP_HOLD_ECO_TARGET ps at either corner in the functional constraints, each
+# in a run of fill cells near its endpoint, routed incrementally (flow/
+# scripts/top_eco.tcl, trial in runs/cull_unit_hold.rst). With no endpoint
+# under the target, the database is passed on unchanged. On the routed top of
+# the run at commit 80858bb its router stopped (DRT-1231, a register's scan
+# enable pin far from the new cells without an access point), so the build
+# closes the input ports' hold by their capture registers' clock leaves in the
+# flavour-swap round instead (TOP_ECO_PORT_HOLD_TARGET).
 TOP_HOLD_ECO_TARGET ?= 5
 TOP_HOLD_ECO_SETUP_GUARD ?= 40
 TOP_HOLD_ECO_CELL ?= BUFx2_ASAP7_75t_R
@@ -204,7 +211,6 @@ cull_unit-late:
 	$(MAKE) cull_unit-grt
 	$(MAKE) cull_unit-route
 	$(MAKE) cull_unit-eco
-	$(MAKE) cull_unit-hold-eco
 	$(MAKE) cull_unit-final
 
 # Picture of the top's GDS for the records (the slices are empty cells there)

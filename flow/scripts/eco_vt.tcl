@@ -16,6 +16,9 @@
 #      either corner, and the scan flop that launches it, goes one flavour
 #      slower, where its own setup slack at the slow corner keeps
 #      ECO_HOLD_SETUP_GUARD ps;
+#   4b. input ports (ECO_PORT_HOLD_TARGET): the clock leaf driver of an
+#      input port's capture register that misses hold goes one flavour
+#      faster;
 #   5. setup again: cells that the hold step slowed, on a path that now
 #      misses ECO_SETUP_MARGIN ps at the slow corner, go back one flavour;
 # then checks that no cell was added, removed, moved or changed in footprint.
@@ -376,6 +379,127 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 read_parasitics_again
 corner_report "after the hold swaps ($slower)"
 
+# 4b. Input ports' capture registers (ECO_PORT_HOLD_TARGET, the top)
+# A port's data reaches its capture register through the port buffer alone,
+# which is of the slowest flavour already, so the hold step above cannot
+# lengthen it; and the hold ECO with delay cells could not be routed on the
+# top of the run at commit 80858bb (the router stopped with DRT-1231 on a
+# pin far from the new cells). There sign-off missed hold by 0.09 ps in shift
+# at FF from idx_data[25], whose register is clocked 49 ps after the mean
+# arrival that the port's budget counts from, behind leaf clkbuf_leaf_41
+# (34.0 ps). The capture side is therefore moved instead: the driver of the
+# clock leaf of each input port's capture register that misses
+# ECO_PORT_HOLD_TARGET ps goes one flavour faster, so that the register is
+# clocked earlier, where every register on the leaf keeps
+# ECO_HOLD_SETUP_GUARD ps of setup at its data pins and ECO_HOLD_MARGIN ps
+# of hold on the paths that it launches, both read after the swap. The flow's
+# constraints see these inputs TOP_PORT_HOLD_MARGIN ps earlier than
+# sign-off does, so the target is read that much lower here.
+set port_faster 0
+# The worst setup slack at the data pins of the registers that a leaf driver
+# clocks, and the worst hold slack of the paths that they launch
+proc leaf_register_slacks {inst} {
+  set setup_slack 1e9
+  set hold_slack 1e9
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set cell [get_cells [[$iterm getInst] getName]]
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $setup_slack} {
+        set setup_slack $slack
+      }
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $hold_slack} {
+        set hold_slack $slack
+      }
+    }
+  }
+  return [list $setup_slack $hold_slack]
+}
+if {[info exists ::env(ECO_PORT_HOLD_TARGET)]} {
+  source [file join [file dirname [info script]] port_leaf_balance.tcl]
+  set port_target [expr {$::env(ECO_PORT_HOLD_TARGET) - $::env(TOP_PORT_HOLD_MARGIN)}]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set leaves [dict create]
+    set count 0
+    foreach corner {fast slow} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max $port_target] {
+        set start [get_property $path startpoint]
+        if {![$start is_top_level_port]} {
+          continue
+        }
+        set end [get_property $path endpoint]
+        if {[$end is_top_level_port]} {
+          continue
+        }
+        incr count
+        set register [sta::sta_to_db_inst [$end instance]]
+        set clock_pin [$register findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+          continue
+        }
+        set driver [plb_driver [$clock_pin getNet]]
+        if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          dict set leaves [[$driver getInst] getName] [$driver getInst]
+        }
+      }
+    }
+    # Every candidate with the setup guard goes faster at once; after the
+    # parasitics are read again, a leaf whose registers now launch a path
+    # under ECO_HOLD_MARGIN goes back.
+    set stepped {}
+    dict for {name inst} $leaves {
+      set master [flavour_step $inst 1]
+      if {$master eq ""} {
+        utl::info FLW 979 "ECO port hold: leaf driver $name ([[$inst getMaster] getName]) has no faster flavour"
+        continue
+      }
+      lassign [leaf_register_slacks $inst] setup_slack hold_slack
+      if {$setup_slack > $guard} {
+        dict set stepped $name [list $inst [[$inst getMaster] getName] $master]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      } else {
+        utl::info FLW 981 [format "ECO port hold: leaf driver %s kept (setup %.1f ps at its registers)" $name $setup_slack]
+      }
+    }
+    read_parasitics_again
+    set back 0
+    dict for {name item} $stepped {
+      lassign $item inst old_master master
+      lassign [leaf_register_slacks $inst] setup_slack hold_slack
+      if {$hold_slack < $hold_margin || $setup_slack < $guard} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$old_master] 0]
+        dict unset stepped $name
+        incr back
+        utl::info FLW 981 [format "ECO port hold: leaf driver %s back to %s (setup %.1f ps, launched hold %.1f ps at its registers as %s)" \
+          $name $old_master $setup_slack $hold_slack $master]
+      } else {
+        utl::info FLW 980 [format "ECO port hold: leaf driver %s %s to %s (setup %.1f ps, launched hold %.1f ps at its registers)" \
+          $name $old_master $master $setup_slack $hold_slack]
+      }
+    }
+    if {$back} {
+      read_parasitics_again
+    }
+    set stepped [dict size $stepped]
+    utl::info FLW 978 "ECO port hold pass $pass: $count input port endpoints under $port_target ps in the flow's constraints, [dict size $leaves] leaf drivers, $stepped one flavour faster"
+    incr port_faster $stepped
+    if {!$stepped} {
+      break
+    }
+  }
+  corner_report "after the input ports' leaves ($port_faster)"
+}
+
 # 5. Setup after the hold swaps
 # The hold step judges each cell by its own setup slack but slows all of a
 # pass's cells at once, so several cells on one path can together take more
@@ -441,7 +565,7 @@ foreach inst [$block getInsts] {
 if {$count != [dict size $before]} {
   utl::error FLW 987 "ECO removed [expr {[dict size $before] - $count}] cells"
 }
-utl::info FLW 988 "ECO: $changed cells changed flavour ($faster faster, $slower slower, $restored of the slower steps taken back), none added, moved or resized"
+utl::info FLW 988 "ECO: $changed cells changed flavour ($faster faster, $slower slower, $restored of the slower steps taken back, $port_faster clock leaf drivers faster), none added, moved or resized"
 
 write_sdc -no_timestamp $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -148,34 +148,112 @@ if {![llength $new_cells]} {
 }
 corner_report "after the delay cells, new nets without wires"
 
-# Legalise the new cells alone
-# Every other cell is locked, and the row fill is taken out and put back, so
-# only the delay cells move, into the free sites nearest their endpoint.
-set fill_count 0
-foreach inst [$block getInsts] {
-  if {[string match FILL_* [$inst getName]]} {
+# Sites for the new cells
+# Each delay cell takes the place of a run of adjacent fill cells in the rows
+# near its endpoint, wide enough and leaving no one-site gap, nearest first;
+# the rest of the run is filled again, and every other fill cell stays, so
+# that the rows away from the new cells are drawn as they were routed.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill_removed 0
+# Fill of ECO_FILL_PAD sites (2, the narrowest fill cell) is left on either
+# side of each delay cell, so that it abuts no cell whose pins the router
+# must reach. On the routed top of the run at commit 80858bb the router still
+# stopped, with these sites as with a legalisation of the whole fill
+# (DRT-1231: a scan enable pin of u_survivor_merge, some 75 um from the
+# nearest new cell, without an access point); the cause was not found.
+set pad 2
+if {[info exists ::env(ECO_FILL_PAD)]} {
+  set pad $::env(ECO_FILL_PAD)
+}
+# The search widens from 20 rows (5.4 um) either way to 40 and 80 where the
+# rows near the endpoint are full, as at the position registers.
+proc place_in_fill {cell target_x target_y} {
+  global row_height
+  foreach rows {20 40 80} {
+    set distance [place_in_fill_within $cell $target_x $target_y [expr {$rows * $row_height}]]
+    if {$distance ne ""} {
+      return $distance
+    }
+  }
+  utl::error FLW 997 "ECO: no run of fill cells for [$cell getName] within [expr {80 * $row_height / 1000.0}] um of its endpoint"
+}
+proc place_in_fill_within {cell target_x target_y window} {
+  global block site_width fill_removed pad
+  set width [expr {[[$cell getMaster] getWidth] / $site_width}]
+  set fills_by_row [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match FILL_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {abs([$box yMin] - $target_y) > $window || abs([$box xMin] - $target_x) > $window} {
+      continue
+    }
+    dict lappend fills_by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set best {}
+  set best_distance {}
+  dict for {y items} $fills_by_row {
+    set items [lsort -integer -index 0 $items]
+    set count [llength $items]
+    for {set first 0} {$first < $count} {incr first} {
+      set run {}
+      set start [lindex $items $first 0]
+      set end $start
+      for {set index $first} {$index < $count} {incr index} {
+        lassign [lindex $items $index] x_min x_max inst
+        if {$x_min != $end} {
+          break
+        }
+        lappend run $inst
+        set end $x_max
+        set spare [expr {($end - $start) / $site_width - $width}]
+        if {$spare >= 2 * $pad} {
+          set distance [expr {abs($start - $target_x) + abs($y - $target_y)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best [list $start $y $run]
+            set best_distance $distance
+          }
+          break
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best x y run
+  set orient [[lindex $run 0] getOrient]
+  foreach inst $run {
     odb::dbInst_destroy $inst
-    incr fill_count
+    incr fill_removed
   }
+  $cell setOrient $orient
+  $cell setLocation [expr {$x + $pad * $site_width}] $y
+  $cell setPlacementStatus PLACED
+  return $best_distance
 }
-set new_names [dict create]
+set farthest 0
 foreach inst $new_cells {
-  dict set new_names [$inst getName] 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set location [$inst getLocation]
+  set distance [place_in_fill $inst [lindex $location 0] [lindex $location 1]]
+  if {$distance > $farthest} {
+    set farthest $distance
   }
+  set load {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend load [$iterm getName /]
+    }
+  }
+  utl::info FLW 998 [format "ECO: %s (%s) at (%.3f, %.3f) %s, %.2f um from its endpoint, drives %s" [$inst getName] \
+    [[$inst getMaster] getName] [expr {[lindex [$inst getLocation] 0] / 1000.0}] [expr {[lindex [$inst getLocation] 1] / 1000.0}] \
+    [$inst getOrient] [expr {$distance / 1000.0}] [join $load]]
 }
-set_placement_padding -global -left 0 -right 0
-detailed_placement -disallow_one_site_gaps
 source [file dirname [info script]]/fill_rows.tcl
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-utl::info FLW 992 "ECO: $fill_count fill cells taken out and the rows filled again"
+utl::info FLW 992 [format "ECO: %d fill cells gave way to %d delay cells, at most %.2f um from their endpoints; the rest of their runs filled again" \
+  $fill_removed [llength $new_cells] [expr {$farthest / 1000.0}]]
 
 # Nothing but the delay cells may have moved
 set moved 0
