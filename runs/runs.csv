@@ -61,3 +61,6 @@ ci_366848e,both,ci,366848e,,,,,,,"CI (.ci/run) in a clean clone with an empty HO
 model_accuracy_loads,both,views,073da82,,,,,,,"model accuracy on the release run's hand-off views at other chip loads: 0 fF no outlier (worst -2.8 ps), 4 fF 1 outlier (-8.47 ps, surv_data[26] at FF), 16 fF 232 outliers at the top's FF (worst -25.55 ps) and 2 at the slice's FF (-5.51 ps)"
 release_run_073da82,both,signoff,073da82,0,0,1.11,,,6100,"make signoff from a clean worktree, slower host: 18 of 19 steps passed in 6 h 40 min; SIGNOFF PASS at both levels (27 and 28 checks); hand-off timing passes (worst slew 297.5 ps at SS, hold +1.11 ps at FF); model_accuracy fails on surv_data[26] at FF (-8.47 ps, limit 8.34)"
 view_tables_073da82,both,views,e5bc466,,,,,,,"clock-to-output tables measured at 0 to 64 fF, written on the 073da82 run's layouts: model accuracy at 0, 4 and 16 fF passes at every level and corner, no outlier, clock-to-output within 2.4 to 3.0 ps at every load; self-test catches a table off by 1 ps/fF at 16 fF alone"
+rehearsal_e5bc466,both,signoff,e5bc466,-2.21,,-0.09,,,,"make signoff with the 073da82 slice reused: 14 of 19 steps; top SIGNOFF FAIL on slack; model accuracy passes at 0, 4, 16 fF; view_arcs fails on early transition tables (check rule); handoff timing func SS setup -2.21 ps, shift FF hold -0.09 ps"
+release_run_80858bb,both,signoff,80858bb,-2.21,-2.21,-0.09,,,6082,"make signoff from a clean worktree, 2 h 47 min 38 s on a 15-core AMD EPYC host: 14 of 19 steps passed, the rehearsal of e5bc466 reproduced figure for figure; slice SIGNOFF PASS (27); top SIGNOFF FAIL on slack alone (setup -2.21 ps at SS on count_low[3][15], hold -0.09 ps in shift at FF on idx_data[25]); view_arcs fails on the early output slews (check rule); model accuracy passes"
+cull_unit_eco_80858bb,cull_unit,eco,ee2aa8a,0,0,3.20,,,6082,"flavour-swap round of ee2aa8a on the 80858bb run's routed top: 2 hold swaps taken back for setup, 8 input-port clock leaf drivers to SL; SIGNOFF PASS (29 checks), hand-off timing and view arcs pass (hold +3.48 ps func FF, +3.20 ps shift FF); the hold ECO with delay cells stopped in the router three times (DRT-1231); not a release run"

@@ -96,6 +96,34 @@ at every load, level and corner, every clock-to-output figure within 2.4 to
 The release needs one more `make signoff` of that branch from a clean
 checkout: the slice's views change, so the top is built again on them.
 
+A rehearsal of that commit with the 073da82 slice reused
+(`runs/rehearsal_e5bc466.rst`) passed model accuracy at every load, but
+the top rebuilt on the new slice views failed sign-off's `slack` group,
+hand-off timing (SS setup -2.21 ps, FF shift hold -0.09 ps) and flat
+timing, and `view_arcs` failed because it still requires the early views'
+transition tables to equal the late ones.
+
+One `make signoff` of the branch's head then (commit 80858bb) from a clean
+worktree took 2 h 47 min 38 s on a host with 15 cores (AMD EPYC) and 47 GB
+and reproduced those figures exactly: 14 of 19 steps passed, and the top
+missed sign-off by two endpoints (`runs/release_run_80858bb.rst`). Their
+causes were read from that run's logs: the flavour-swap round's hold step
+slowed two cells of the event counter's path after its setup step had met
+the margin, and `idx_data[25]` reaches its register through a port buffer
+of the slowest flavour, which the round cannot slow. Commits 6ff7fc9 and
+ee2aa8a change the round: hold swaps that break setup are taken back, and
+the clock leaf driver of an input port's capture register that misses hold
+goes one flavour faster where its registers keep their setup and launched
+hold. `view_arcs` now requires the early views' output slews to be positive
+and to grow with the load, not to equal the late ones. On a copy of that
+run's routed top the changed round gave **SIGNOFF PASS** (29 checks, hold
++3.20 ps at FF, setup met), and the hand-off timing and view arcs passed
+(`runs/cull_unit_eco_80858bb.rst`). The hold ECO with delay cells, tried
+there first, could not be routed (DRT-1231 at a pin far from its cells) and
+stays outside the build. That result is not a release: release 1.0.1 needs
+one `make signoff` of commit ee2aa8a from a clean worktree, and none had
+finished when this was written.
+
 ## Targets and results
 
 Every figure is from the release run (commit f04bc6a) unless the row names
@@ -183,7 +211,8 @@ reasoning about them, showed:
   layouts); release 1.0.1 waits for the full run of that commit.
 - Hold at the top is +1.11 ps at FF in sign-off of the 073da82 run.
   Its hand-off timing reads the same figure on `idx_data[15]` into its
-  input register.
+  input register. On the 80858bb top after the changed flavour-swap round
+  it is +3.20 ps (shift, FF, `idx_data[25]`).
 - Sign-off of the top reads the slices' late views only, so hold at the
   slices' outputs is read up to 23 ps optimistic at SS. Flat timing and the
   hand-off timing, which reads the early views, cover it. The top's
@@ -201,7 +230,15 @@ reasoning about them, showed:
   commit f04bc6a; `make signoff` always passes the routed slice's views,
   and CI takes the top only to its floorplan on the provisional ones.
 - `make cull_unit-hold-eco` adds delay cells on the routed top but is not
-  in the build (`runs/cull_unit_hold.rst`).
+  in the build (`runs/cull_unit_hold.rst`). On the routed top of the run at
+  80858bb its router stopped three times with DRT-1231, a scan enable pin
+  of `u_survivor_merge` about 75 um from the nearest new cell without an
+  access point, whatever the new cells' placement; the cause was not found
+  (`runs/cull_unit_eco_80858bb.rst`).
+- The input ports' hold at the top is closed by clocking their capture
+  registers earlier (eight leaf drivers to SLVT on the 80858bb top), which
+  leaves the paths that those registers launch 6.3 ps of hold in the flow's
+  reading at the least.
 - In the run at commit 34ac6df the top's global route read a leaf clock
   buffer at 193 ps, on a net of five pins within 4 x 23 um with a short
   guide, and hold repair added 978 buffers for it; the cause was not found,
