@@ -140,7 +140,12 @@ one cell, two fill cells and the routing of exactly the six touched nets,
 and passed sign-off's equiv, rtl, drc, lvs and timing (frozen: one cell
 added, none moved, six nets rerouted)
 (`runs/functional_eco_trial.rst`). The stage has not yet run on release
-1.0.1's top, and no `make signoff` of the change has run. The control clock
+1.0.1's top, and no `make signoff` of the change has run. Tried on the ECO
+result of the 80858bb run's top (the expected release 1.0.1 layout), its
+router stopped with DRT-1231 at a scan enable pin that it did not touch;
+the router stops there on that layout with no change at all, and a second
+router call in the same session after the stop left 19,568 violations
+(`runs/cull_unit_eco_80858bb.rst`). Release 1.1 needs that solved first. The control clock
 runs (the specification's "Control clock runs") fail on release 1.0.1's
 RTL and pass on the change, with two known misses.
 
@@ -253,8 +258,10 @@ reasoning about them, showed:
   in the build (`runs/cull_unit_hold.rst`). On the routed top of the run at
   80858bb its router stopped three times with DRT-1231, a scan enable pin
   of `u_survivor_merge` about 75 um from the nearest new cell without an
-  access point, whatever the new cells' placement; the cause was not found
-  (`runs/cull_unit_eco_80858bb.rst`).
+  access point, whatever the new cells' placement. The router stops there
+  on that layout with no change at all, and goes past once that net is
+  routed again in a fresh session; the cause was not found
+  (`runs/cull_unit_eco_80858bb.rst`). The functional ECO stops the same way.
 - The input ports' hold at the top is closed by clocking their capture
   registers earlier (eight leaf drivers to SLVT on the 80858bb top), which
   leaves the paths that those registers launch 6.3 ps of hold in the flow's
