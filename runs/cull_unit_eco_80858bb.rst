@@ -103,7 +103,40 @@ view-arcs``, model accuracy and flat timing, all in that work tree:
 - view_arcs: PASS at both levels with the rule of commit 6ff7fc9 (early
   output slews positive and growing with the load; on this run they lie
   -1.30 to +1.72 ps from the late ones at SS).
+- Model accuracy: PASS at 0, 4 and 16 fF at both levels and every corner,
+  no outlier (worst -3.00 ps in the slice, -2.90 ps at the top).
+- Flat timing of both final netlists with sign-off's parasitics, both
+  modes: PASS, hold +20.68 ps at SS and +3.20 ps at FF, setup 0 ps (the
+  latch pair).
 
 This is not a release run: the top was restarted from the router's
 database of another commit's run. The release needs one ``make signoff``
 of commit ee2aa8a from a clean worktree.
+
+The router's stop on the unchanged layout
+-----------------------------------------
+
+Three probes on the same routed top (six threads each, beside other runs),
+to find whether the stop of section 2 comes from the ECO:
+
+- ``global_route -start_incremental``, ``-end_incremental`` and
+  ``detailed_route -droute_end_iter 1`` on the router's own database
+  (``5_route_routed.odb``), with nothing changed: the same DRT-1231 at the
+  same pin, in the first pass at 10 to 20%. The stop is in the layout, not
+  in the ECO.
+- The same with every pin's stored preferred access point cleared first
+  (``clearPrefAccessPoints`` on 154,226 pins): the same stop.
+- The same with the wires of that pin's net (``scan_enable_leaf_195``, 34
+  pins) destroyed before global routing: the first pass went past the pin
+  and reached 80% (24 violations) before the probe was stopped.
+
+The functional ECO of the next release (a control clock gate change,
+``flow/scripts/functional_eco.tcl`` on the ``main`` branch) was then tried on
+the ECO result of section 3, with six threads instead of the stage's
+pinned fourteen: its router stopped at the same pin. A change that caught
+the stop, destroyed that net's wires, routed it globally again and called
+the router a second time in the same session got past the pin, but that
+pass read 19,568 violations across the die, against 24 in the probe's
+fresh session, so the router's second call in a session does not start
+from the routed state. The trial was stopped and the change not kept; the
+functional ECO cannot yet run on this layout.

@@ -233,7 +233,9 @@ reasoning about them, showed:
   in the build (`runs/cull_unit_hold.rst`). On the routed top of the run at
   80858bb its router stopped three times with DRT-1231, a scan enable pin
   of `u_survivor_merge` about 75 um from the nearest new cell without an
-  access point, whatever the new cells' placement; the cause was not found
+  access point, whatever the new cells' placement. The router stops there
+  on that layout with no change at all, and goes past once that net is
+  routed again in a fresh session; the cause was not found
   (`runs/cull_unit_eco_80858bb.rst`).
 - The input ports' hold at the top is closed by clocking their capture
   registers earlier (eight leaf drivers to SLVT on the 80858bb top), which
