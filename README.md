@@ -52,7 +52,27 @@ sign-off's `lock` check has no lock to compare and reports N/A; `signoff
 lock` in the project's checkout passes (0 of 2 locked files missing or
 changed). `signoff/pending` is empty.
 
-**Release 1.0.1, the hand-off views, is not made.** Its release run, one
+**Release 1.0.1, the hand-off views, is commit ee2aa8a.** One `make
+signoff` from a clean worktree of that commit, with no `build/` folder,
+built both levels and ran every check in 2 h 38 min 37 s on a host with 15
+cores (AMD EPYC) and 47 GB, and every one of its 19 steps passed
+(`runs/release_run_ee2aa8a.rst`, check lines in
+`runs/release_run_ee2aa8a_signoff.txt`):
+
+- `cull_slice`: **SIGNOFF PASS**, 27 checks, with release 1.0's figures.
+- `cull_unit`: **SIGNOFF PASS**, 28 checks: hold +3.20 ps at FF, setup met
+  (the scan lockup latch pair at 0 ps, which borrows), 215.27 mW, cell
+  area 6,081.9 um2.
+- The hand-off checks: read-back, GDS, view arcs, model accuracy at 0, 4
+  and 16 fF (no outlier) and the hand-off timing (no unconstrained
+  endpoint, setup and hold met in both modes at every corner, worst slew
+  291.2 ps at SS) passed, with scan flush, four-state reset and flat timing
+  (hold +20.68 ps at SS, +3.20 ps at FF).
+
+The later commits on the branch `release-1.0.1` add that run's records. The paragraphs
+below tell how the release got there.
+
+An earlier release run, one
 `make signoff` of commit 073da82 from a clean worktree with no `build/`
 folder, took 6 h 40 min on the slower host (09:33 to 16:14, 19.7 GB at
 most), and 18 of its 19 steps passed (`runs/release_run_073da82.rst`):
@@ -120,9 +140,8 @@ run's routed top the changed round gave **SIGNOFF PASS** (29 checks, hold
 +3.20 ps at FF, setup met), and the hand-off timing and view arcs passed
 (`runs/cull_unit_eco_80858bb.rst`). The hold ECO with delay cells, tried
 there first, could not be routed (DRT-1231 at a pin far from its cells) and
-stays outside the build. That result is not a release: release 1.0.1 needs
-one `make signoff` of commit ee2aa8a from a clean worktree, and none had
-finished when this was written.
+stays outside the build. The release run of ee2aa8a above then gave the
+same layout and figures.
 
 **Release 1.1, the control clock known from reset, is prepared but not
 made.** The control clock gate's enable register now also loads 1 in the
@@ -141,7 +160,7 @@ and passed sign-off's equiv, rtl, drc, lvs and timing (frozen: one cell
 added, none moved, six nets rerouted)
 (`runs/functional_eco_trial.rst`). The stage has not yet run on release
 1.0.1's top, and no `make signoff` of the change has run. Tried on the ECO
-result of the 80858bb run's top (the expected release 1.0.1 layout), its
+result of the 80858bb run's top (the same layout as release 1.0.1's), its
 router stopped with DRT-1231 at a scan enable pin that it did not touch;
 the router stops there on that layout with no change at all, and a second
 router call in the same session after the stop left 19,568 violations
@@ -176,7 +195,7 @@ flow's own session and are estimates.
 | Routing, DRC and LVS | slice: router 27,854 to 0 violations in 13 passes (37 min), DRC clean (258 rules), LVS clean; top: 19,121 to 0 in six passes (37 min), DRC clean with the slices merged, LVS clean | f04bc6a |
 | Equivalence and the rtl check | every output, register, clock, reset and macro input proved equal from RTL to layout at both levels (slice 7,238 registers' next states, top 6,788) | f04bc6a |
 | Testbench | 12 runs pass on RTL and on the synthesized and final netlists at both levels (gatesim); coverage 100% lines and 100% branches in the slice, 100% and 99.66% at the top; mutants 100% (30 of 30) at both levels, control mutants 18 of 20 | f04bc6a |
-| `make signoff` wall time and memory | 2 h 47 min on eight threads (sign-off at four jobs) on the release run's host, largest process 19.6 GB resident; 15 of 15 steps passed. Other work shared the machine during it (the record lists it). The time varies by host: one `make signoff` of be10e7c, whose build inputs are the release run's, took 5 h 58 min on a slower host of the same kind (slice build 2 h 01 min against 58 min, top build 2 h 26 min against 64 min, top sign-off 1 h 21 min against 41 min, largest process 19.8 GB), with every step passed and every router pass count and sign-off figure the same (`runs/handoff_views.rst`) | f04bc6a, be10e7c |
+| `make signoff` wall time and memory | 2 h 47 min on eight threads (sign-off at four jobs) on the release run's host, largest process 19.6 GB resident; 15 of 15 steps passed. Other work shared the machine during it (the record lists it). The time varies by host: one `make signoff` of be10e7c, whose build inputs are the release run's, took 5 h 58 min on a slower host of the same kind (slice build 2 h 01 min against 58 min, top build 2 h 26 min against 64 min, top sign-off 1 h 21 min against 41 min, largest process 19.8 GB), with every step passed and every router pass count and sign-off figure the same (`runs/handoff_views.rst`). Release 1.0.1's run (ee2aa8a) took 2 h 38 min 37 s on a 15-core AMD EPYC host, 19.7 GB at most, with other work beside it (`runs/release_run_ee2aa8a.rst`) | f04bc6a, be10e7c, ee2aa8a |
 | Hand-off views | read-back of both levels' LEF and Liberty, GDS against LEF and database, view arcs and model accuracy (worst -7.3 ps, no outlier) pass; hand-off timing in OpenSTA with the slices' early views: no unconstrained endpoint in either mode, setup and hold met (+9.34 ps at SS, +5.23 ps at FF), 57 slice inputs over 320 ps at SS | be10e7c layout, views of 040ed2f |
 | CI (`.ci/run`), aim 20 minutes | 10 min 30 s in a clean clone with an empty HOME, 7 of 7 steps passed (on f04bc6a: 11 min 25 s, at low priority beside the release run's top build); on the slower host, 20 min 41 s at 33228ec, 7 of 7 passed | ae3bb23, 33228ec |
 
