@@ -23,15 +23,15 @@ cull_unit,bench_nocull_tested_per_cycle,2.169
 cull_unit,bench_random_tested_per_cycle,3.877
 cull_unit,bench_tested_per_cycle,4
 cull_unit,bench_workload_updates_per_cycle,1
-cull_unit,cell_area_um2,6100.11
+cull_unit,cell_area_um2,6081.94
 cull_unit,core_area_um2,69604.2
 cull_unit,die_area_um2,69604.2
 cull_unit,excepted_endpoints,0
 cull_unit,exceptions,6
-cull_unit,hold_slack_ns,0.001105
+cull_unit,hold_slack_ns,0.003204
 cull_unit,period_ns,0.952
-cull_unit,power_mw,215.261
+cull_unit,power_mw,215.265
 cull_unit,setup_slack_ns,0
 cull_unit,synth_cells,38498
 cull_unit,timed_endpoints,31346
-cull_unit,wire_length_um,508992
+cull_unit,wire_length_um,505732

@@ -52,7 +52,27 @@ sign-off's `lock` check has no lock to compare and reports N/A; `signoff
 lock` in the project's checkout passes (0 of 2 locked files missing or
 changed). `signoff/pending` is empty.
 
-**Release 1.0.1, the hand-off views, is not made.** Its release run, one
+**Release 1.0.1, the hand-off views, is commit ee2aa8a.** One `make
+signoff` from a clean worktree of that commit, with no `build/` folder,
+built both levels and ran every check in 2 h 38 min 37 s on a host with 15
+cores (AMD EPYC) and 47 GB, and every one of its 19 steps passed
+(`runs/release_run_ee2aa8a.rst`, check lines in
+`runs/release_run_ee2aa8a_signoff.txt`):
+
+- `cull_slice`: **SIGNOFF PASS**, 27 checks, with release 1.0's figures.
+- `cull_unit`: **SIGNOFF PASS**, 28 checks: hold +3.20 ps at FF, setup met
+  (the scan lockup latch pair at 0 ps, which borrows), 215.27 mW, cell
+  area 6,081.9 um2.
+- The hand-off checks: read-back, GDS, view arcs, model accuracy at 0, 4
+  and 16 fF (no outlier) and the hand-off timing (no unconstrained
+  endpoint, setup and hold met in both modes at every corner, worst slew
+  291.2 ps at SS) passed, with scan flush, four-state reset and flat timing
+  (hold +20.68 ps at SS, +3.20 ps at FF).
+
+The later commits on the branch add that run's records. The paragraphs
+below tell how the release got there.
+
+An earlier release run, one
 `make signoff` of commit 073da82 from a clean worktree with no `build/`
 folder, took 6 h 40 min on the slower host (09:33 to 16:14, 19.7 GB at
 most), and 18 of its 19 steps passed (`runs/release_run_073da82.rst`):
@@ -120,9 +140,8 @@ run's routed top the changed round gave **SIGNOFF PASS** (29 checks, hold
 +3.20 ps at FF, setup met), and the hand-off timing and view arcs passed
 (`runs/cull_unit_eco_80858bb.rst`). The hold ECO with delay cells, tried
 there first, could not be routed (DRT-1231 at a pin far from its cells) and
-stays outside the build. That result is not a release: release 1.0.1 needs
-one `make signoff` of commit ee2aa8a from a clean worktree, and none had
-finished when this was written.
+stays outside the build. The release run of ee2aa8a above then gave the
+same layout and figures.
 
 ## Targets and results
 
