@@ -170,7 +170,7 @@ flow's own session and are estimates.
 | Routing, DRC and LVS | slice: router 27,854 to 0 violations in 13 passes (37 min), DRC clean (258 rules), LVS clean; top: 19,121 to 0 in six passes (37 min), DRC clean with the slices merged, LVS clean | f04bc6a |
 | Equivalence and the rtl check | every output, register, clock, reset and macro input proved equal from RTL to layout at both levels (slice 7,238 registers' next states, top 6,788) | f04bc6a |
 | Testbench | 12 runs pass on RTL and on the synthesized and final netlists at both levels (gatesim); coverage 100% lines and 100% branches in the slice, 100% and 99.66% at the top; mutants 100% (30 of 30) at both levels, control mutants 18 of 20 | f04bc6a |
-| `make signoff` wall time and memory | 2 h 47 min on eight threads (sign-off at four jobs) on the release run's host, largest process 19.6 GB resident; 15 of 15 steps passed. Other work shared the machine during it (the record lists it). The time varies by host: one `make signoff` of be10e7c, whose build inputs are the release run's, took 5 h 58 min on a slower host of the same kind (slice build 2 h 01 min against 58 min, top build 2 h 26 min against 64 min, top sign-off 1 h 21 min against 41 min, largest process 19.8 GB), with every step passed and every router pass count and sign-off figure the same (`runs/handoff_views.rst`) | f04bc6a, be10e7c |
+| `make signoff` wall time and memory | 2 h 47 min on eight threads (sign-off at four jobs) on the release run's host, largest process 19.6 GB resident; 15 of 15 steps passed. Other work shared the machine during it (the record lists it). The time varies by host: one `make signoff` of be10e7c, whose build inputs are the release run's, took 5 h 58 min on a slower host of the same kind (slice build 2 h 01 min against 58 min, top build 2 h 26 min against 64 min, top sign-off 1 h 21 min against 41 min, largest process 19.8 GB), with every step passed and every router pass count and sign-off figure the same (`runs/handoff_views.rst`). Release 1.0.1's run (ee2aa8a) took 2 h 38 min 37 s on a 15-core AMD EPYC host, 19.7 GB at most, with other work beside it (`runs/release_run_ee2aa8a.rst`) | f04bc6a, be10e7c, ee2aa8a |
 | Hand-off views | read-back of both levels' LEF and Liberty, GDS against LEF and database, view arcs and model accuracy (worst -7.3 ps, no outlier) pass; hand-off timing in OpenSTA with the slices' early views: no unconstrained endpoint in either mode, setup and hold met (+9.34 ps at SS, +5.23 ps at FF), 57 slice inputs over 320 ps at SS | be10e7c layout, views of 040ed2f |
 | CI (`.ci/run`), aim 20 minutes | 10 min 30 s in a clean clone with an empty HOME, 7 of 7 steps passed (on f04bc6a: 11 min 25 s, at low priority beside the release run's top build); on the slower host, 20 min 41 s at 33228ec, 7 of 7 passed | ae3bb23, 33228ec |
 
