@@ -158,7 +158,7 @@ as in release 1.0.1. A trial of the stage on release 1.0's layout changed
 one cell, two fill cells and the routing of exactly the six touched nets,
 and passed sign-off's equiv, rtl, drc, lvs and timing (frozen: one cell
 added, none moved, six nets rerouted)
-(`runs/functional_eco_trial.rst`). The stage has not yet run on release
+(`runs/functional_eco_trial.rst`). The stage has not yet run in a build of release
 1.0.1's top, and no `make signoff` of the change has run. Tried on the ECO
 result of the 80858bb run's top (the same layout as release 1.0.1's), its
 router stopped with DRT-1231 at a scan enable pin that it did not touch;
