@@ -12,7 +12,7 @@ FLAT_DIR          = $(OWN_CHECKS_DIR)/flat_timing
 four-state-reset:
 	$(PYTHON) scripts/four_state_reset.py --work $(FOUR_STATE_DIR)/rtl
 
-FOUR_STATE_TOP_NETLIST   ?= $(BUILD)/cull_unit/results/asap7/cull_unit/eco/6_final.v
+FOUR_STATE_TOP_NETLIST   ?= $(BUILD)/cull_unit/results/asap7/cull_unit/scan/6_final.v
 FOUR_STATE_SLICE_NETLIST ?= $(BUILD)/cull_slice/results/asap7/cull_slice/scan/6_final.v
 
 FOUR_STATE_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_*))
@@ -82,8 +82,8 @@ control-clock-reset-selftest:
 	@echo "control-clock-reset-selftest: the release's control clock and the three broken gates were caught"
 
 # Flat timing
-FLAT_TOP_NETLIST   ?= $(BUILD)/cull_unit/results/asap7/cull_unit/eco/6_final.v
-FLAT_TOP_SPEF      ?= $(BUILD)/cull_unit/results/asap7/cull_unit/eco/6_final.spef
+FLAT_TOP_NETLIST   ?= $(BUILD)/cull_unit/results/asap7/cull_unit/scan/6_final.v
+FLAT_TOP_SPEF      ?= $(BUILD)/cull_unit/results/asap7/cull_unit/scan/6_final.spef
 FLAT_TOP_DATABASE  ?= $(BUILD)/cull_unit/results/asap7/cull_unit/base/3_place.odb
 FLAT_SLICE_NETLIST ?= $(BUILD)/cull_slice/results/asap7/cull_slice/scan/6_final.v
 FLAT_SLICE_SPEF    ?= $(BUILD)/cull_slice/results/asap7/cull_slice/scan/6_final.spef

@@ -43,11 +43,10 @@ skip() {
 }
 
 SLICE_FINAL=build/cull_slice/results/asap7/cull_slice/scan
-TOP_FINAL=build/cull_unit/results/asap7/cull_unit/eco
-TOP_SCAN=build/cull_unit/results/asap7/cull_unit/scan
+TOP_FINAL=build/cull_unit/results/asap7/cull_unit/scan
 SLICE_VIEWS=build/cull_slice/views
 
-names=(slice_build slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff base_timing
+names=(slice_build slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff
        unit_cell_list floorplan_check handoff handoff_read gds_read view_arcs model_accuracy handoff_timing
        unit_scan_flush four_state_gates control_clock_gates flat_timing_SS flat_timing_FF four_state_rtl control_clock_rtl)
 view_checks=(handoff_read gds_read view_arcs model_accuracy handoff_timing)
@@ -97,12 +96,9 @@ handoff_checks() {
 }
 
 # The top's sign-off reads the slice's report, and flat timing reads the
-# parasitics that both sign-off runs write. The base top's timing is judged
-# too, before the functional ECO, for the comparison, beside flat timing.
+# parasitics that both sign-off runs write.
 unit_signoff_and_timing() {
     step unit_signoff signoff run signoff/cull_unit.toml -j "$UNIT_SIGNOFF_JOBS" --record
-    step base_timing signoff run signoff/cull_unit.toml --only timing -D final_variant=scan -j 2 \
-        --out build/signoff/cull_unit_base &
     for corner in SS:slow FF:fast; do
         step flat_timing_${corner%%:*} make flat-timing FLAT_CORNERS=${corner##*:} \
             OWN_CHECKS_DIR=build/own_checks/${corner%%:*} \
@@ -133,7 +129,7 @@ if step slice_build slice_build; then
             handoff_pid=
         fi
         step unit_scan_flush make cull_unit-scan-flush TOP_SLICE_VIEWS=$SLICE_VIEWS \
-            TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_CHAINS=$TOP_SCAN/scan_chains_tree.txt TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
+            TOP_FLUSH_NETLIST=$TOP_FINAL/6_final.v TOP_FLUSH_CHAINS=$TOP_FINAL/scan_chains_tree.txt TOP_FLUSH_SLICE_NETLIST=$SLICE_VIEWS/cull_slice.v
         step four_state_gates make four-state-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
             FOUR_STATE_SLICE_NETLIST=$SLICE_FINAL/6_final.v
         step control_clock_gates make control-clock-reset-gates FOUR_STATE_TOP_NETLIST=$TOP_FINAL/6_final.v \
@@ -142,12 +138,12 @@ if step slice_build slice_build; then
         wait $unit_pid
     else
         wait $slice_pid
-        for name in unit_signoff base_timing unit_cell_list floorplan_check handoff "${view_checks[@]}" unit_scan_flush four_state_gates control_clock_gates flat_timing_SS flat_timing_FF; do
+        for name in unit_signoff unit_cell_list floorplan_check handoff "${view_checks[@]}" unit_scan_flush four_state_gates control_clock_gates flat_timing_SS flat_timing_FF; do
             skip $name "the top did not build"
         done
     fi
 else
-    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff base_timing unit_cell_list floorplan_check handoff "${view_checks[@]}" unit_scan_flush four_state_gates control_clock_gates flat_timing_SS flat_timing_FF; do
+    for name in slice_signoff slice_cell_list slice_scan_flush unit_build unit_signoff unit_cell_list floorplan_check handoff "${view_checks[@]}" unit_scan_flush four_state_gates control_clock_gates flat_timing_SS flat_timing_FF; do
         skip $name "the slice did not build"
     done
 fi

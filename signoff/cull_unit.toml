@@ -11,23 +11,11 @@ patience = 3
 # the top's provisional ones (budget timing, the partition's floorplan outline).
 [vars]
 slice_views = "build/cull_slice/views"
-# -D final_variant=scan judges the base top, before the functional ECO
-final_variant = "eco"
 
-# The layout is the base top (the RTL of release 1.0.1) after the functional
-# ECO, so synth is the RTL as it stands, synthesised on its own.
 [files]
-synth = "build/cull_unit/results/asap7/cull_unit/rtl/1_2_yosys.v"
-odb = "build/cull_unit/results/asap7/cull_unit/$final_variant/6_final.odb"
-gds = "build/cull_unit/results/asap7/cull_unit/$final_variant/6_final.gds"
-
-# Functional ECO
-# One cell is added beside the control clock gate's enable register and six
-# nets are routed again. Sign-off does not count the row fill that gives way
-# to the cell.
-[frozen]
-start = "build/cull_unit/results/asap7/cull_unit/scan/6_final.odb"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+synth = "build/cull_unit/results/asap7/cull_unit/base/1_2_yosys.v"
+odb = "build/cull_unit/results/asap7/cull_unit/scan/6_final.odb"
+gds = "build/cull_unit/results/asap7/cull_unit/scan/6_final.gds"
 
 # Scan
 # Every top register becomes its SDFH twin under its own name, and each chain

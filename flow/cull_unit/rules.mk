@@ -22,27 +22,6 @@ TOP_THREADS  ?= $(THREADS)
 # build names with TOP_SLICE_VIEWS=$(BUILD)/cull_slice/views.
 TOP_SLICE_VIEWS ?= $(TOP_DIR)/slice_views
 
-# Base RTL
-# The layout is built from the RTL as release 1.0.1 signed it off, which
-# differs from rtl/ in the control clock module alone (flow/cull_unit/base_rtl).
-# The change reaches the routed top by the functional ECO further down. The
-# copy keeps rtl/'s folders, so that synthesis reads the files in the same
-# order, and a file is written only when its content changes.
-TOP_BASE_RTL_DIR = $(abspath $(TOP_DIR))/base_rtl
-TOP_BASE_RTL = $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
-TOP_RTL_MARK = $(TOP_BASE_RTL_DIR)/.exported
-TOP_FLOW += TOP_RTL="$(addprefix $(TOP_BASE_RTL_DIR)/,$(TOP_BASE_RTL))"
-
-.PHONY: $(TOP_RTL_MARK)
-$(TOP_RTL_MARK):
-	mkdir -p $(TOP_BASE_RTL_DIR)/rtl/top $(TOP_BASE_RTL_DIR)/rtl/common
-	for file in $(TOP_BASE_RTL); do \
-	    source=$$file; \
-	    if [ -f flow/cull_unit/base_rtl/$$(basename $$file) ]; then source=flow/cull_unit/base_rtl/$$(basename $$file); fi; \
-	    cmp -s $$source $(TOP_BASE_RTL_DIR)/$$file || cp $$source $(TOP_BASE_RTL_DIR)/$$file; \
-	done
-	touch $@
-
 .PHONY: cull_unit-views cull_unit-synth cull_unit-floorplan cull_unit-place cull_unit-check cull_unit-check-selftest cull_unit-early cull_unit-place-timing cull_unit-place-congestion cull_unit-place-ir cull_unit-place-repair
 
 cull_unit-views: $(TOP_DIR)/slice_views/cull_slice.lef
@@ -58,13 +37,13 @@ $(TOP_DIR)/slice_views/cull_slice.lef: flow/scripts/top_slice_views.tcl flow/scr
 	    echo "cull_slice LEF from $(SLICE_FLOORPLAN)"; \
 	fi
 
-cull_unit-synth: platform cull_unit-views $(TOP_RTL_MARK)
+cull_unit-synth: platform cull_unit-views
 	$(TOP_FLOW) synth
 
-cull_unit-floorplan: platform cull_unit-views $(TOP_RTL_MARK)
+cull_unit-floorplan: platform cull_unit-views
 	$(TOP_FLOW) floorplan
 
-cull_unit-place: platform cull_unit-views $(TOP_RTL_MARK)
+cull_unit-place: platform cull_unit-views
 	$(TOP_FLOW) place
 
 # Floorplan and placement again on the synthesized netlist at hand, for
@@ -110,7 +89,7 @@ cull_unit-place-ir:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_ir.tcl RUN_LOG_NAME_STEM=3_place_ir
 
 # Timing repair on the placed top (the flow's post-placement repair step)
-cull_unit-place-repair: platform $(TOP_RTL_MARK)
+cull_unit-place-repair: platform
 	$(TOP_FLOW) place_repair_timing
 
 # The same check at the floorplan stage, which CI reaches at the top
@@ -208,41 +187,10 @@ cull_unit-hold-eco: platform
 cull_unit-final: platform
 	$(TOP_LATE) do-finish do-gds
 
-# Functional ECO on the routed top (FLOW_VARIANT=eco)
-# The base layout is built from the control clock module as it was signed
-# off (flow/cull_unit/base_rtl), and the RTL's change reaches it as one cell
-# and its wires (flow/scripts/functional_eco.tcl). The final stage and the
-# GDS then run on the variant as on the base.
-TOP_ECO_RESULTS = $(TOP_DIR)/results/asap7/cull_unit/eco
-TOP_ECO_REPORTS = $(TOP_DIR)/reports/asap7/cull_unit/eco
-TOP_ECO_BASE ?= $(TOP_SCAN_RESULTS)/6_final.odb
-TOP_ECO_BASE_SDC ?= $(TOP_SCAN_RESULTS)/6_final.sdc
-TOP_ECO_CELL ?= OAI22x1_ASAP7_75t_R
-TOP_FUNCTIONAL_ECO_ROUTE_END_ITERATION ?= 2
-# The stage runs alone in make signoff, so its router takes nearly every core.
-# Its result depends on the count, which is pinned here apart from THREADS:
-# the base layout keeps the thread count of release 1.0.1.
-TOP_ECO_THREADS ?= 14
-TOP_ECO_LATE = $(TOP_FLOW) FLOW_VARIANT=eco \
-    TOP_FLOW_SDC=$(CURDIR)/constraints/cull_unit_flow.sdc \
-    LAYER_PARASITICS_FILE=$(CURDIR)/flow/scripts/slice_rc.tcl
-
 # The routed top that sign-off, the hand-off views and the project's own
 # checks read
-TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
-TOP_FINAL_LATE = $(TOP_ECO_LATE)
-.PHONY: cull_unit-functional-eco
-cull_unit-functional-eco: platform
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_DIR)/logs/asap7/cull_unit/eco
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
-	test -s $(TOP_ECO_BASE) -a -s $(TOP_ECO_BASE_SDC)
-	cp $(TOP_ECO_BASE_SDC) $(TOP_ECO_RESULTS)/5_route.sdc
-	$(TOP_ECO_LATE) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco \
-	    ECO_BASE=$(abspath $(TOP_ECO_BASE)) ECO_CELL=$(TOP_ECO_CELL) \
-	    ECO_REPORT=$(abspath $(TOP_ECO_REPORTS))/functional_eco.txt \
-	    ECO_ROUTE_END_ITERATION=$(TOP_FUNCTIONAL_ECO_ROUTE_END_ITERATION)
-	test -s $(TOP_ECO_RESULTS)/5_route.odb
-	$(TOP_ECO_LATE) do-finish do-gds
+TOP_FINAL_RESULTS = $(TOP_SCAN_RESULTS)
+TOP_FINAL_LATE = $(TOP_LATE)
 
 # The GDS alone, merged again (the slices' layout goes in by ADDITIONAL_GDS)
 .PHONY: cull_unit-gds
@@ -256,17 +204,6 @@ cull_unit-late:
 	$(MAKE) cull_unit-route
 	$(MAKE) cull_unit-eco
 	$(MAKE) cull_unit-final
-	$(MAKE) cull_unit-functional-eco
-	$(MAKE) cull_unit-rtl-synth
-
-# The RTL as it stands, synthesised alone for sign-off's equivalence check of
-# the layout after the functional ECO (files.synth); nothing is built on it
-TOP_RTL_SYNTH_RESULTS = $(TOP_DIR)/results/asap7/cull_unit/rtl
-.PHONY: cull_unit-rtl-synth
-cull_unit-rtl-synth: platform cull_unit-views
-	rm -rf $(TOP_RTL_SYNTH_RESULTS)
-	$(TOP_FLOW) FLOW_VARIANT=rtl TOP_RTL="$(abspath $(TOP_BASE_RTL))" do-yosys-canonicalize do-yosys
-	test -s $(TOP_RTL_SYNTH_RESULTS)/1_2_yosys.v
 
 # Picture of the top's GDS for the records (the slices are empty cells there)
 .PHONY: cull_unit-image

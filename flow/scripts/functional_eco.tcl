@@ -6,6 +6,10 @@
 # !enable, so one OAI22 gives the new next state from nets that exist:
 # !((phase_qn | ctl_phase) & (a | b)). The register's D pin moves from the
 # enable net to the OAI22, and the clock gate keeps the enable.
+#
+# Outside the build: the top is laid out from rtl/ as it stands. The script
+# runs as `make cull_unit-functional-eco` at commit 2566266, on a top built
+# from flow/cull_unit/base_rtl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
