@@ -166,8 +166,8 @@ of a release come from its own run.
 Timing model
 ------------
 
-Every port goes straight to or from a register, so the Liberty views have
-no combinational arc. Each input has setup and hold arcs and each output a
+Every input ends at a register and every output comes from one, so the
+Liberty views have no combinational arc. Each input has setup and hold arcs and each output a
 clock-to-output arc, all against the rising edge of ``clk``. The views were
 written with the functional constraints less the input driving cell and the
 output load, because write_timing_model would count both into every arc.

@@ -8,8 +8,9 @@ and registers of both levels, `cull_unit` (the top) and `cull_slice` (the
 hardened partition, placed four times). The testbench and the reference model
 are written from it.
 
-Every input port goes straight into a register and every output port comes
-straight from a register, at both levels. All links are valid/ready unless a
+Every input port ends at a register and every output port comes from one, at
+both levels, with no path from an input to an output. The ready inputs of the
+output links enable their output registers. All links are valid/ready unless a
 table says otherwise. A transfer happens at a rising edge of the link's clock
 when valid and ready are both high. A sender never drops valid or changes data
 before the transfer.
@@ -70,7 +71,11 @@ A reset of one domain alone does this:
   defaults. Batches in flight keep the settings they were given at their first
   beat. New settings take effect from the next batch.
 
-While a domain is in reset, every ready output that it drives is low. The
+While a domain is in reset, every ready output that it drives is low. A
+port's ready outputs are low from the third rising edge of its clock at which
+its domain's reset input is low (either reset input for the AXI4-Lite port).
+Transfers taken up to and including that edge, in either direction, belong to
+the traffic that the reset drops. The
 AXI4-Lite port accepts nothing (``axi_awready``, ``axi_wready``,
 ``axi_arready`` low) while either domain is in reset, and an access already
 accepted when a reset begins is dropped without a response. Every port accepts
@@ -166,8 +171,9 @@ A triangle that names a vertex index at or beyond the batch's vertex count is
 dropped (it is neither tested nor a survivor, and references no vertex, but
 keeps its triangle number) and
 sets error bit ``index_range``. Triangles are tested as soon as their three
-vertices have arrived, so the links may run ahead of each other by up to 16
-batches.
+vertices have arrived. The position link may lead by up to 64 batches (16 a
+slice) and the index link by about four full batches (one a slice). A sender
+must never hold one link waiting for the other.
 
 Survivor link
 -------------
@@ -182,7 +188,8 @@ Survivor link
    * - ``surv_valid``
      - 2
      - out
-     - Lane 1 is valid only with lane 0
+     - Lane 1 is valid only with lane 0, and neither lane changes while
+       ``surv_ready`` is low
    * - ``surv_ready``
      - 1
      - in
@@ -263,7 +270,8 @@ Ring link
    * - ``ring_cons_count``
      - 11
      - in
-     - Slots passed by attribute shading, killed or not
+     - Slots passed by attribute shading, killed or not. A count of 0 is
+       legal and passes nothing
    * - ``ring_credit_valid``
      - 1
      - out
@@ -314,7 +322,9 @@ Tile update link
    * - ``zup_ready``
      - 1
      - out
-     - Low during a clear sweep and in reset
+     - Low during a clear sweep, in reset, and for single cycles while an
+       update waits for its bank's write-back. Up to three updates may follow
+       a marker before it falls for the sweep
    * - ``zup_tile``
      - 13
      - in
@@ -350,10 +360,14 @@ Clears. Writing 1 to ``CLEAR.request`` adds a clear request. From that moment
 every lookup returns "not culled". The back end sends the clear marker (tile
 8,191) on the update link after the last update of the old frame. Every
 marker, once every earlier update has been written, sweeps the far value of
-the current depth direction into every word (256 cycles, ``zup_ready`` low),
-and takes back one request if any is pending. Lookups return "not culled"
+the direction in ``CONTROL`` bit 5 when the sweep starts into every word (256
+cycles), and takes back one request if any is pending. ``zup_ready`` falls in
+the third cycle after the marker and rises at most 263 cycles after it,
+longer when a bank's merge register must first be written back. Lookups return "not culled"
 while any request is pending or a sweep is running, and from the core reset
-until the end of the first sweep. So if the marker comes first, the register
+until the end of the first sweep. A request and a marker accepted within two
+core cycles of each other may be taken in either order (the order is free).
+Outside that window, if the marker comes first, the register
 write that follows keeps lookups "not culled" until the next marker and sweep.
 A second request while one is already pending is held: the AXI4-Lite write
 response does not come until the core domain has taken the first.
@@ -374,7 +388,8 @@ Control port (AXI4-Lite)
 
 The port is on ``ctl_clk``, 32-bit data, 8-bit byte address. Every access has
 response OKAY. Reads of unmapped addresses return 0 and writes to them or to
-read-only registers are ignored. Write strobes apply by byte. A write and a
+read-only registers are ignored. Address bits 1:0 are ignored. Write strobes
+apply by byte. A write and a
 read presented together are both served, the order between them is free.
 
 .. list-table::
@@ -412,7 +427,7 @@ read presented together are both served, the order between them is free.
      - ``CLEAR``
      - W: bit 0 requests a clear. R: bit 0 busy (a request pending or a
        sweep running), bit 1 the buffer is valid (swept since the core
-       reset, with no request pending or in flight)
+       reset, with no request pending or in flight and no sweep running)
      -
    * - 0x08
      - ``ERROR``
@@ -465,7 +480,8 @@ read presented together are both served, the order between them is free.
 Counters are 32 bits, wrap, and live in the core domain with the error bits
 and the busy bit; a read returns their value at the read. A triangle culled
 for several reasons counts once, under the first of backface, zero area,
-small primitive, hierarchical Z. A batch takes the control settings at its
+small primitive, hierarchical Z. An error event within four core cycles of
+a write of 1 to its bit may be cleared or kept (the order is free). A batch takes the control settings at its
 first index beat, and keeps them for all its triangles. A ``CONTROL`` write
 applies to every batch whose first index beat is accepted 8 or more core
 cycles after the write response.

@@ -237,8 +237,8 @@ Writing the models fixed these rules, which the scoreboard must follow.
    passed slot is already killed or behind C, and a kill for its next owner
    needs a credit first. The RTL asserts this instead of choosing a winner.
 6. A slot becomes a credit in the write cycle that moves T over it. The
-   credit register adds up passed slots while ``ring_credit_ready`` is low and
-   sends the sum, 1 to 1,024. Credits held by the vertex side, credits in
+   count offered on ``ring_credit_count`` (1 to 1,024) is held until taken,
+   and slots freed meanwhile go into the next transfer. Credits held by the vertex side, credits in
    the register and H - T always add up to 1,024.
 7. A consumption count that would move C beyond H is ignored whole, not
    clipped, and judged against H in the cycle that applies it.
@@ -281,7 +281,8 @@ Testbench cases
        must show H - T between 0 and 1,024.
    * - Credit register (rule 6)
      - ``ring_credit_ready`` low for 100 cycles while slots are freed, then
-       high. One transfer must carry the sum.
+       high. The offered count must not change before its transfer, and the
+       slots freed during the stall must arrive in at most two transfers.
    * - Consumption beyond H (rule 7)
      - A count one beyond H sets ``ring_underflow`` and leaves the ``RING``
        register unchanged, alone and in the cycle a vertex is accepted.

@@ -56,7 +56,10 @@ cull unit*, sections "Position link", "Index link", "Survivor link" and
 Top units
 ---------
 
-Every top-level port is registered right at the pin. The links between the
+Every top-level input ends at a register and every output comes from one,
+with no path from an input to an output. The ready inputs of the output
+links (``surv_ready``, ``ring_credit_ready``, ``axi_bready``, ``axi_rready``)
+enable their output registers. The links between the
 top and a slice are registered at both ends and flow-controlled by credits,
 so no ready signal crosses the partition boundary and each slice can be
 timed on its own.
@@ -288,7 +291,7 @@ stays below four at that depth. At 12 and above both reach 4.000 (run record
 Latency is counted from the rising edge at which the later of two beats
 transfers, the index beat that carries the triangle and the position beat
 that carries its last vertex, to the edge at which its descriptor transfers
-on the survivor link, with ``surv_ready`` high and no other traffic. It must
+on the survivor link, with ``surv_ready`` high and no other triangle in the block. It must
 be at most 24 cycles. The budget is:
 
 .. list-table::
