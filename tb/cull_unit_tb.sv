@@ -158,9 +158,9 @@ module cull_unit_tb;
 
     // Case files
     logic [159:0] pos_mem [0:65535];
-    logic [95:0]  idx_mem [0:16383];
-    logic [63:0]  zup_mem [0:16383];
-    logic [63:0]  exp_mem [0:32767];
+    logic [95:0]  idx_mem [0:32767];
+    logic [63:0]  zup_mem [0:32767];
+    logic [63:0]  exp_mem [0:65535];
     logic [7:0]   vtx_mem [0:131071];
     logic [95:0]  seq_mem [0:8191];
     logic [31:0]  meta [0:7];

@@ -155,6 +155,10 @@ class Case:
     def axi_read(self, address, expect, mask=0xFFFFFFFF, wait=True):
         self.op(OP_AXI_READ, address | ((0 if wait else 1) << 12), expect & mask, mask)
 
+    def ring_read(self):
+        """Reads RING against H, T and C as the bench has moved them at the ports."""
+        self.op(OP_AXI_READ, cm.REG_RING | (1 << 14), 0, 0x07FF07FF)
+
     def axi_poll(self, address, expect, mask):
         self.op(OP_AXI_POLL, address, expect & mask, mask)
 
@@ -312,7 +316,7 @@ class Case:
         dump("vtx.hex", vtx, 2)
         dump("seq.hex", [(op << 88) | ((a & 0xFFFFFF) << 64) | ((b & 0xFFFFFFFF) << 32) | (c & 0xFFFFFFFF)
                          for op, a, b, c in self.seq], 24)
-        limits = {"pos": 65536, "idx": 16384, "zup": 16384, "exp": 32768, "vtx": 131072, "seq": 8192}
+        limits = {"pos": 65536, "idx": 32768, "zup": 32768, "exp": 65536, "vtx": 131072, "seq": 8192}
         for key, count in (("pos", len(self.pos)), ("idx", len(self.idx)), ("zup", len(self.zup)),
                            ("exp", len(exp)), ("vtx", len(vtx)), ("seq", len(self.seq))):
             assert count <= limits[key], (self.name, key, count)
@@ -333,11 +337,13 @@ def quad_origin(index):
     return qx, qy
 
 
-def torus(qx, qy, depth=NEAR, turn=0.0, outer=29.0, inner=9.0):
+def torus(qx, qy, depth=NEAR, turn=0.0, outer=29.0, inner=9.0, front_first=False):
     """A 4 x 8 torus seen along its axis inside quad (qx, qy).
 
-    Vertex 4 i + j is ring i, tube step j. Tube steps 0 and 1 face the viewer
-    (positive area), steps 2 and 3 face away.
+    Vertex 4 i + j is ring i, tube step j, and the cells of tube steps 2 and 3
+    face the viewer (positive area), so each batch ends on front-facing
+    triangles. With front_first the winding is reversed: steps 0 and 1 face
+    the viewer and each batch ends on back-facing triangles.
     """
     centre_x, centre_y = qx * 64 + 32.0, qy * 64 + 32.0
     middle = (outer + inner) / 2
@@ -356,8 +362,12 @@ def torus(qx, qy, depth=NEAR, turn=0.0, outer=29.0, inner=9.0):
             b = 4 * ((i + 1) % 8) + j
             c = 4 * ((i + 1) % 8) + (j + 1) % 4
             d = 4 * i + (j + 1) % 4
-            triangles.append((a, c, b))
-            triangles.append((a, d, c))
+            if front_first:
+                triangles.append((a, b, c))
+                triangles.append((a, c, d))
+            else:
+                triangles.append((a, c, b))
+                triangles.append((a, d, c))
     return points, triangles
 
 
@@ -421,13 +431,13 @@ def near_parallel(rng, area):
 
 # Runs
 
-def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDATE):
+def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDATE, front_first=False):
     """Tori at full rate with tile updates in quad order, one a cycle."""
     tile_quad = first_quad
     pending = []
     for n in range(batches):
         qx, qy = quad_origin(first_quad + n)
-        points, triangles = torus(qx, qy, turn=0.1 * (n % 7))
+        points, triangles = torus(qx, qy, turn=0.1 * (n % 7), front_first=front_first)
         case.batch(points, triangles)
         if updates:
             while len(pending) < 16:
@@ -440,13 +450,13 @@ def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDAT
             pending = pending[16:]
 
 
-def run_workload(case, control, figure, batches=160):
+def run_workload(case, control, figure, batches=160, window=(16, 144)):
     case.set_control(control)
     case.clear()
     case.new_phase()
     start = len(case.idx)
-    stream_tori(case, batches)
-    case.window(start + 16 * 16, start + 16 * 144, figure)
+    stream_tori(case, batches, front_first=True)
+    case.window(start + 16 * window[0], start + 16 * window[1], figure)
     case.drain()
     case.check_registers()
     case.end()
@@ -454,7 +464,9 @@ def run_workload(case, control, figure, batches=160):
 
 def case_workload():
     case = Case("workload", 11)
-    run_workload(case, cm.CONTROL_DEFAULT, FIG_TESTED)
+    # The order queues absorb an output that falls behind for some 6,000
+    # cycles, so the window opens near cycle 12,000 and spans 8,000 cycles.
+    run_workload(case, cm.CONTROL_DEFAULT, FIG_TESTED, batches=1344, window=(768, 1280))
     return case
 
 
