@@ -689,6 +689,38 @@ def case_core_reset():
     return case
 
 
+def held_first_beat(case, points, triangles, control, empty_first=False):
+    """Five batches whose indices come ahead of their positions, so the first
+    four fill the slices' index FIFOs and the fifth batch's first beats wait
+    in the index input stage while CONTROL is written.
+
+    With empty_first the fifth batch opens with a dropped empty beat, and its
+    first kept beat follows the write.
+    """
+    case.settle()
+    case.new_phase()
+    for _ in range(4):
+        case.indices(triangles)
+    if empty_first:
+        case.idx_beat([], False)
+        kept = 0
+    else:
+        case.indices(triangles, 0, 8, last=False)
+        kept = 8
+    case.wait_sent(idx=len(case.idx))
+    case.wait(20)
+    if empty_first:
+        case.set_control(control)
+    else:
+        case.axi_write(cm.REG_CONTROL, control)
+        case.wait(8)
+        case.new_phase()
+    case.indices(triangles, kept)
+    for _ in range(5):
+        case.positions(points)
+    case.settle()
+
+
 def case_ctl_reset():
     case = Case("ctl_reset", 16)
     case.clear()
@@ -774,6 +806,44 @@ def case_ctl_reset():
     case.check_registers()
     case.reset_control(9)
     case.axi_read(cm.REG_CONTROL, cm.CONTROL_DEFAULT)
+
+    # a write answered while a batch's first beat waits in the input stage
+    # leaves that batch alone: backface off, then direction greater
+    back = [(fixed(10), fixed(10), NEAR), (fixed(40), fixed(10), NEAR), (fixed(10), fixed(40), NEAR)]
+    held_first_beat(case, back, [(0, 2, 1)] * 64, cm.CONTROL_DEFAULT & ~cm.CTL_BACKFACE)
+    case.set_control(cm.CONTROL_DEFAULT)
+    tile = 40 * cm.TILES_X + 40
+    case.new_phase()
+    case.update(tile, 0x8000)
+    case.fence()
+    held_first_beat(case, in_tile(tile, 0x400000), [(0, 1, 2)] * 64, cm.CONTROL_DEFAULT | cm.CTL_GREATER)
+    case.set_control(cm.CONTROL_DEFAULT)
+
+    # a dropped empty beat is not the first beat: the write before the first
+    # kept beat applies
+    held_first_beat(case, back, [(0, 2, 1)] * 64, cm.CONTROL_DEFAULT & ~cm.CTL_BACKFACE, empty_first=True)
+    case.set_control(cm.CONTROL_DEFAULT)
+    case.clear_error_bits()
+    case.check_counters()
+
+    # control reset while a slice looks up a batch one triangle a cycle, with
+    # an odd number of clear requests since the last control reset
+    case.clear()
+    tile = 20 * cm.TILES_X + 20
+    case.new_phase()
+    case.update(tile, 0x0100)
+    case.fence()
+    case.new_phase()
+    case.indices([(0, 1, 2)] * 64)
+    case.wait_sent()
+    case.wait(50)
+    case.new_phase()
+    case.positions(in_tile(tile, 0x800000))
+    case.wait_sent()
+    case.wait(12)
+    case.reset_control(8)
+    case.settle()
+    case.check_counters()
     case.end()
     return case
 
