@@ -361,6 +361,9 @@ module cull_unit_tb;
                 end
                 OP_AXI_READ, OP_AXI_POLL: begin
                     if (!rd_busy && !r_op_active) begin
+                        // a read flagged in bit 14 expects RING as the ports have moved H, T and C
+                        if (a[14])
+                            b = longint'({5'd0, 11'(ring_head - ring_consumed), 5'd0, 11'(ring_head - ring_tail)});
                         axi_start_read(a[7:0], b[31:0], c[31:0], op == OP_AXI_POLL);
                         r_op_active = !a[12];
                         poll_count = 0;

@@ -1073,6 +1073,52 @@ def case_clear():
         case.axi_poll(cm.REG_CLEAR, 0x2, 0x3)
         case.model.settle()
 
+    # sixteen requests with no marker between them: busy and "not culled" hold
+    # until the sixteenth sweep. The last write's response may wait for a
+    # marker, so the markers follow it after a fixed time, in which a prompt
+    # response has come.
+    def probe(culled_depth):
+        case.new_phase()
+        frame(0x1000, quads[:4])
+        case.fence()
+        case.new_phase()
+        for qx, qy in quads[:4]:
+            case.batch(quad_triangle(qx, qy, culled_depth), [(0, 1, 2)])
+        case.settle()
+
+    case.settle()
+    for _ in range(15):
+        case.axi_write(cm.REG_CLEAR, 1)
+    case.axi_write(cm.REG_CLEAR, 1, wait=False)
+    case.wait(40)
+    for sweep in range(16):
+        case.new_phase()
+        case.marker()
+        case.wait_sent()
+        case.wait(300)
+        case.model.settle()
+        if sweep < 15:
+            case.axi_read(cm.REG_CLEAR, 0x1, 0x3)
+        if sweep >= 13:
+            probe(0x300000)
+    case.axi_poll(cm.REG_CLEAR, 0x2, 0x3)
+    case.op(OP_AXI_SYNC)
+    probe(0x300000)
+    case.check_counters()
+
+    # updates accepted right behind a marker count from their acceptance,
+    # though they wait for the sweep
+    case.new_phase()
+    case.marker()
+    for qx, qy in quads[:1]:
+        for t in range(3):
+            case.update(cm.tile_number(qx, qy, t), 0x1000)
+    case.wait_sent()
+    case.wait(100)
+    case.axi_read(cm.REG_UPDATES, case.model.counters["updates"])
+    case.axi_poll(cm.REG_CLEAR, 0x2, 0x3)
+    case.model.settle()
+
     case.drain()
     case.check_registers()
     case.end()
@@ -1262,6 +1308,23 @@ def case_ring():
     case.wait(100)
     case.op(OP_NEXT_CREDIT, 6 * 17)
     case.set(P_CREDIT_STALL, 0)
+    case.drain()
+
+    # small batches with the index link held until the position link stalls:
+    # H counts every vertex accepted at the port, those waiting in the input
+    # stage included
+    case.new_phase()
+    held = []
+    for n in range(96):
+        qx, qy = quad_origin(600 + n)
+        count = 1 + n % 4
+        held.append((random_points(case.rng, count, qx, qy), [] if count < 3 else [(0, 1, 2)]))
+        case.positions(held[-1][0])
+    case.op(OP_WAIT_QUIET, 100)
+    case.ring_read()
+    case.new_phase()
+    for points, triangles in held:
+        case.indices(triangles)
     case.drain()
 
     # consumption beyond H, alone and in the cycle a vertex is accepted (beyond
@@ -1978,6 +2041,27 @@ def case_errors():
     case.set(P_CONS_GAP, 0)
     case.drain()
     case.axi_read(cm.REG_ERROR, case.model.errors, 0x3F)
+
+    # an empty beat accepted behind a batch's first beat, both waiting in the
+    # input stage while the slices' index FIFOs are full, is an error from its
+    # acceptance at the port
+    case.clear_error_bits()
+    back = [(fixed(10), fixed(10), NEAR), (fixed(40), fixed(10), NEAR), (fixed(10), fixed(40), NEAR)]
+    triangles = [(0, 2, 1)] * 64
+    case.new_phase()
+    for _ in range(4):
+        case.indices(triangles)
+    case.indices(triangles, 0, 4, last=False)
+    case.idx_beat([], False)
+    case.wait_sent()
+    case.wait(100)
+    case.axi_read(cm.REG_ERROR, case.model.errors, 0x3F)
+    case.new_phase()
+    case.indices(triangles, 4)
+    for _ in range(5):
+        case.positions(back)
+    case.settle()
+    case.clear_error_bits()
 
     # a vertex beyond the last credit overflows the ring
     case.set(P_SURV_STALL, ALWAYS)
