@@ -158,9 +158,9 @@ module cull_unit_tb;
 
     // Case files
     logic [159:0] pos_mem [0:65535];
-    logic [95:0]  idx_mem [0:16383];
-    logic [63:0]  zup_mem [0:16383];
-    logic [63:0]  exp_mem [0:32767];
+    logic [95:0]  idx_mem [0:32767];
+    logic [63:0]  zup_mem [0:32767];
+    logic [63:0]  exp_mem [0:65535];
     logic [7:0]   vtx_mem [0:131071];
     logic [95:0]  seq_mem [0:8191];
     logic [31:0]  meta [0:7];
@@ -361,6 +361,9 @@ module cull_unit_tb;
                 end
                 OP_AXI_READ, OP_AXI_POLL: begin
                     if (!rd_busy && !r_op_active) begin
+                        // a read flagged in bit 14 expects RING as the ports have moved H, T and C
+                        if (a[14])
+                            b = longint'({5'd0, 11'(ring_head - ring_consumed), 5'd0, 11'(ring_head - ring_tail)});
                         axi_start_read(a[7:0], b[31:0], c[31:0], op == OP_AXI_POLL);
                         r_op_active = !a[12];
                         poll_count = 0;

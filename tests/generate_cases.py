@@ -155,6 +155,10 @@ class Case:
     def axi_read(self, address, expect, mask=0xFFFFFFFF, wait=True):
         self.op(OP_AXI_READ, address | ((0 if wait else 1) << 12), expect & mask, mask)
 
+    def ring_read(self):
+        """Reads RING against H, T and C as the bench has moved them at the ports."""
+        self.op(OP_AXI_READ, cm.REG_RING | (1 << 14), 0, 0x07FF07FF)
+
     def axi_poll(self, address, expect, mask):
         self.op(OP_AXI_POLL, address, expect & mask, mask)
 
@@ -312,7 +316,7 @@ class Case:
         dump("vtx.hex", vtx, 2)
         dump("seq.hex", [(op << 88) | ((a & 0xFFFFFF) << 64) | ((b & 0xFFFFFFFF) << 32) | (c & 0xFFFFFFFF)
                          for op, a, b, c in self.seq], 24)
-        limits = {"pos": 65536, "idx": 16384, "zup": 16384, "exp": 32768, "vtx": 131072, "seq": 8192}
+        limits = {"pos": 65536, "idx": 32768, "zup": 32768, "exp": 65536, "vtx": 131072, "seq": 8192}
         for key, count in (("pos", len(self.pos)), ("idx", len(self.idx)), ("zup", len(self.zup)),
                            ("exp", len(exp)), ("vtx", len(vtx)), ("seq", len(self.seq))):
             assert count <= limits[key], (self.name, key, count)
@@ -333,11 +337,13 @@ def quad_origin(index):
     return qx, qy
 
 
-def torus(qx, qy, depth=NEAR, turn=0.0, outer=29.0, inner=9.0):
+def torus(qx, qy, depth=NEAR, turn=0.0, outer=29.0, inner=9.0, front_first=False):
     """A 4 x 8 torus seen along its axis inside quad (qx, qy).
 
-    Vertex 4 i + j is ring i, tube step j. Tube steps 0 and 1 face the viewer
-    (positive area), steps 2 and 3 face away.
+    Vertex 4 i + j is ring i, tube step j, and the cells of tube steps 2 and 3
+    face the viewer (positive area), so each batch ends on front-facing
+    triangles. With front_first the winding is reversed: steps 0 and 1 face
+    the viewer and each batch ends on back-facing triangles.
     """
     centre_x, centre_y = qx * 64 + 32.0, qy * 64 + 32.0
     middle = (outer + inner) / 2
@@ -356,8 +362,12 @@ def torus(qx, qy, depth=NEAR, turn=0.0, outer=29.0, inner=9.0):
             b = 4 * ((i + 1) % 8) + j
             c = 4 * ((i + 1) % 8) + (j + 1) % 4
             d = 4 * i + (j + 1) % 4
-            triangles.append((a, c, b))
-            triangles.append((a, d, c))
+            if front_first:
+                triangles.append((a, b, c))
+                triangles.append((a, c, d))
+            else:
+                triangles.append((a, c, b))
+                triangles.append((a, d, c))
     return points, triangles
 
 
@@ -421,13 +431,13 @@ def near_parallel(rng, area):
 
 # Runs
 
-def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDATE):
+def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDATE, front_first=False):
     """Tori at full rate with tile updates in quad order, one a cycle."""
     tile_quad = first_quad
     pending = []
     for n in range(batches):
         qx, qy = quad_origin(first_quad + n)
-        points, triangles = torus(qx, qy, turn=0.1 * (n % 7))
+        points, triangles = torus(qx, qy, turn=0.1 * (n % 7), front_first=front_first)
         case.batch(points, triangles)
         if updates:
             while len(pending) < 16:
@@ -440,13 +450,13 @@ def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDAT
             pending = pending[16:]
 
 
-def run_workload(case, control, figure, batches=160):
+def run_workload(case, control, figure, batches=160, window=(16, 144)):
     case.set_control(control)
     case.clear()
     case.new_phase()
     start = len(case.idx)
-    stream_tori(case, batches)
-    case.window(start + 16 * 16, start + 16 * 144, figure)
+    stream_tori(case, batches, front_first=True)
+    case.window(start + 16 * window[0], start + 16 * window[1], figure)
     case.drain()
     case.check_registers()
     case.end()
@@ -454,7 +464,9 @@ def run_workload(case, control, figure, batches=160):
 
 def case_workload():
     case = Case("workload", 11)
-    run_workload(case, cm.CONTROL_DEFAULT, FIG_TESTED)
+    # The order queues absorb an output that falls behind for some 6,000
+    # cycles, so the window opens near cycle 12,000 and spans 8,000 cycles.
+    run_workload(case, cm.CONTROL_DEFAULT, FIG_TESTED, batches=1344, window=(768, 1280))
     return case
 
 
@@ -677,6 +689,38 @@ def case_core_reset():
     return case
 
 
+def held_first_beat(case, points, triangles, control, empty_first=False):
+    """Five batches whose indices come ahead of their positions, so the first
+    four fill the slices' index FIFOs and the fifth batch's first beats wait
+    in the index input stage while CONTROL is written.
+
+    With empty_first the fifth batch opens with a dropped empty beat, and its
+    first kept beat follows the write.
+    """
+    case.settle()
+    case.new_phase()
+    for _ in range(4):
+        case.indices(triangles)
+    if empty_first:
+        case.idx_beat([], False)
+        kept = 0
+    else:
+        case.indices(triangles, 0, 8, last=False)
+        kept = 8
+    case.wait_sent(idx=len(case.idx))
+    case.wait(20)
+    if empty_first:
+        case.set_control(control)
+    else:
+        case.axi_write(cm.REG_CONTROL, control)
+        case.wait(8)
+        case.new_phase()
+    case.indices(triangles, kept)
+    for _ in range(5):
+        case.positions(points)
+    case.settle()
+
+
 def case_ctl_reset():
     case = Case("ctl_reset", 16)
     case.clear()
@@ -762,6 +806,44 @@ def case_ctl_reset():
     case.check_registers()
     case.reset_control(9)
     case.axi_read(cm.REG_CONTROL, cm.CONTROL_DEFAULT)
+
+    # a write answered while a batch's first beat waits in the input stage
+    # leaves that batch alone: backface off, then direction greater
+    back = [(fixed(10), fixed(10), NEAR), (fixed(40), fixed(10), NEAR), (fixed(10), fixed(40), NEAR)]
+    held_first_beat(case, back, [(0, 2, 1)] * 64, cm.CONTROL_DEFAULT & ~cm.CTL_BACKFACE)
+    case.set_control(cm.CONTROL_DEFAULT)
+    tile = 40 * cm.TILES_X + 40
+    case.new_phase()
+    case.update(tile, 0x8000)
+    case.fence()
+    held_first_beat(case, in_tile(tile, 0x400000), [(0, 1, 2)] * 64, cm.CONTROL_DEFAULT | cm.CTL_GREATER)
+    case.set_control(cm.CONTROL_DEFAULT)
+
+    # a dropped empty beat is not the first beat: the write before the first
+    # kept beat applies
+    held_first_beat(case, back, [(0, 2, 1)] * 64, cm.CONTROL_DEFAULT & ~cm.CTL_BACKFACE, empty_first=True)
+    case.set_control(cm.CONTROL_DEFAULT)
+    case.clear_error_bits()
+    case.check_counters()
+
+    # control reset while a slice looks up a batch one triangle a cycle, with
+    # an odd number of clear requests since the last control reset
+    case.clear()
+    tile = 20 * cm.TILES_X + 20
+    case.new_phase()
+    case.update(tile, 0x0100)
+    case.fence()
+    case.new_phase()
+    case.indices([(0, 1, 2)] * 64)
+    case.wait_sent()
+    case.wait(50)
+    case.new_phase()
+    case.positions(in_tile(tile, 0x800000))
+    case.wait_sent()
+    case.wait(12)
+    case.reset_control(8)
+    case.settle()
+    case.check_counters()
     case.end()
     return case
 
@@ -991,6 +1073,52 @@ def case_clear():
         case.axi_poll(cm.REG_CLEAR, 0x2, 0x3)
         case.model.settle()
 
+    # sixteen requests with no marker between them: busy and "not culled" hold
+    # until the sixteenth sweep. The last write's response may wait for a
+    # marker, so the markers follow it after a fixed time, in which a prompt
+    # response has come.
+    def probe(culled_depth):
+        case.new_phase()
+        frame(0x1000, quads[:4])
+        case.fence()
+        case.new_phase()
+        for qx, qy in quads[:4]:
+            case.batch(quad_triangle(qx, qy, culled_depth), [(0, 1, 2)])
+        case.settle()
+
+    case.settle()
+    for _ in range(15):
+        case.axi_write(cm.REG_CLEAR, 1)
+    case.axi_write(cm.REG_CLEAR, 1, wait=False)
+    case.wait(40)
+    for sweep in range(16):
+        case.new_phase()
+        case.marker()
+        case.wait_sent()
+        case.wait(300)
+        case.model.settle()
+        if sweep < 15:
+            case.axi_read(cm.REG_CLEAR, 0x1, 0x3)
+        if sweep >= 13:
+            probe(0x300000)
+    case.axi_poll(cm.REG_CLEAR, 0x2, 0x3)
+    case.op(OP_AXI_SYNC)
+    probe(0x300000)
+    case.check_counters()
+
+    # updates accepted right behind a marker count from their acceptance,
+    # though they wait for the sweep
+    case.new_phase()
+    case.marker()
+    for qx, qy in quads[:1]:
+        for t in range(3):
+            case.update(cm.tile_number(qx, qy, t), 0x1000)
+    case.wait_sent()
+    case.wait(100)
+    case.axi_read(cm.REG_UPDATES, case.model.counters["updates"])
+    case.axi_poll(cm.REG_CLEAR, 0x2, 0x3)
+    case.model.settle()
+
     case.drain()
     case.check_registers()
     case.end()
@@ -1180,6 +1308,23 @@ def case_ring():
     case.wait(100)
     case.op(OP_NEXT_CREDIT, 6 * 17)
     case.set(P_CREDIT_STALL, 0)
+    case.drain()
+
+    # small batches with the index link held until the position link stalls:
+    # H counts every vertex accepted at the port, those waiting in the input
+    # stage included
+    case.new_phase()
+    held = []
+    for n in range(96):
+        qx, qy = quad_origin(600 + n)
+        count = 1 + n % 4
+        held.append((random_points(case.rng, count, qx, qy), [] if count < 3 else [(0, 1, 2)]))
+        case.positions(held[-1][0])
+    case.op(OP_WAIT_QUIET, 100)
+    case.ring_read()
+    case.new_phase()
+    for points, triangles in held:
+        case.indices(triangles)
     case.drain()
 
     # consumption beyond H, alone and in the cycle a vertex is accepted (beyond
@@ -1896,6 +2041,27 @@ def case_errors():
     case.set(P_CONS_GAP, 0)
     case.drain()
     case.axi_read(cm.REG_ERROR, case.model.errors, 0x3F)
+
+    # an empty beat accepted behind a batch's first beat, both waiting in the
+    # input stage while the slices' index FIFOs are full, is an error from its
+    # acceptance at the port
+    case.clear_error_bits()
+    back = [(fixed(10), fixed(10), NEAR), (fixed(40), fixed(10), NEAR), (fixed(10), fixed(40), NEAR)]
+    triangles = [(0, 2, 1)] * 64
+    case.new_phase()
+    for _ in range(4):
+        case.indices(triangles)
+    case.indices(triangles, 0, 4, last=False)
+    case.idx_beat([], False)
+    case.wait_sent()
+    case.wait(100)
+    case.axi_read(cm.REG_ERROR, case.model.errors, 0x3F)
+    case.new_phase()
+    case.indices(triangles, 4)
+    for _ in range(5):
+        case.positions(back)
+    case.settle()
+    case.clear_error_bits()
 
     # a vertex beyond the last credit overflows the ring
     case.set(P_SURV_STALL, ALWAYS)
