@@ -150,10 +150,16 @@ since. Two descriptors leave a cycle, and the last record of one batch and
 the first of the next may share a cycle, because they sit in different
 queues.
 
-The batch-end bit goes on the batch's last survivor when the merge already
-knows that it is the last. When it cannot know yet and the output would
-otherwise idle, the survivor leaves without batch end, and the batch is
-closed later by an end-only descriptor (``has_triangle`` 0). A batch with no
+The batch-end bit goes on the batch's last survivor when that is known in
+time. A slice keeps a full word back while its order queue still holds at
+least 12 earlier words, until the next record or the batch end arrives, so a
+batch that ends on culled triangles needs no end-only word while the output
+is busy. The merge reads at most one word of a queue a cycle, and a released
+word reaches the queue's head about five cycles later and credits return about three cycles late, so at least eight
+earlier words still wait and the merge never idles for the held word. When
+the end cannot be known in time and the output would otherwise idle, the
+survivor leaves without batch end, and the batch is closed later by an
+end-only descriptor (``has_triangle`` 0). A batch with no
 survivors always ends with an end-only descriptor. A batch-end descriptor
 waits until the ring scoreboard has recorded that batch's kill mask.
 
@@ -230,7 +236,9 @@ depth, 10. The sweep is in the run record "Triangle queue depth". The lookup
 tag is the queue entry.
 
 Survivors leave the queue in order and are packed two to a word for the
-order queue. ``vertex_reference`` keeps a 32-bit referenced mask per position
+order queue. A lone record waits up to 10 cycles for its partner while the
+slice has other triangles in flight. A survivor that ends its batch behind a
+full word follows it a cycle later, carrying the end. ``vertex_reference`` keeps a 32-bit referenced mask per position
 slot. When the batch's last triangle has retired, it sends the kill mask (the
 written vertices that no survivor named) no later than the word that carries
 the batch end, then returns the slot with ``slot_free``.
@@ -245,7 +253,10 @@ With nothing culled the output's two descriptors a cycle set the rate.
 
 The workload that shows the rate is a stream of batches cut from closed
 meshes in vertex-cache order. Each batch is a 4 x 8 torus of 32 vertices and
-64 triangles. Half the triangles are back-facing, and the front-facing ones
+64 triangles. Half the triangles are back-facing, in any order, batches that
+end on culled triangles included (at the triangle queue depth of 10 this
+holds for whole tube steps culled at a batch's end, and some other orders
+fall short, as listed in the README), and the front-facing ones
 each lie inside one quad and need a lookup. Tile updates stream in quad order
 at one a cycle. Because 32 vertices serve 64 triangles, two positions a cycle
 feed four triangles a cycle, so both input links run at their full rate.
@@ -853,15 +864,16 @@ batch's kill mask is recorded.
      - Stimulus
      - What it checks or prints
    * - workload
-     - 160 torus batches as under "Rates and latency", tile updates in quad
-       order at one a cycle
-     - ``tested_per_cycle`` over batches 16 to 143, from the first index
-       beat of batch 16 to that of batch 144. Each torus's last triangles
-       wrap round to vertex 0, which the next batch's first triangle also
-       uses. Gives the activity for power.
+     - 1,344 torus batches as under "Rates and latency", each ending on its
+       back-facing triangles, tile updates in quad order at one a cycle
+     - ``tested_per_cycle`` over batches 768 to 1279, from the first index
+       beat of batch 768 to that of batch 1280, after the 6,000 or so cycles
+       that the order queues can absorb. Each torus's last triangles wrap
+       round to vertex 0, which the next batch's first triangle also uses.
+       Gives the activity for power.
    * - nocull
-     - The workload's batches with ``CONTROL`` 0x10 (no test enabled)
-     - ``nocull_tested_per_cycle`` over the same window
+     - 160 of the workload's batches with ``CONTROL`` 0x10 (no test enabled)
+     - ``nocull_tested_per_cycle`` over batches 16 to 143
    * - latency
      - Lone triangles (0,1,2) and (29,30,31) of 32-vertex batches, with the
        links together, positions leading and indices leading. A lone
@@ -879,23 +891,34 @@ batch's kill mask is recorded.
        accepted during the reset. A transfer on every port in the first
        cycle after the reset ends.
    * - ctl_reset
-     - Control reset alone in mid-traffic, ``ctl_phase`` held low during it
+     - Control reset alone in mid-traffic, ``ctl_phase`` held low during it.
+       A ``CONTROL`` write (backface off, and depth direction reversed)
+       answered while a batch's first index beat waits in the index input
+       stage behind full slice FIFOs, and after a dropped empty beat. A
+       control reset during lookups after an odd number of clear requests.
      - Defaults restored and taking effect from the next batch, batches in
        flight unchanged, an AXI4-Lite access in the first control cycle
-       after the reset
+       after the reset. The waiting batch culled with the setting at its
+       first kept beat's acceptance. No lookup answers "not culled" because
+       of the control reset
    * - clear
      - Clear requests against a streaming back end, at 32 cycle offsets.
        Marker before and after the register write. Two requests outstanding.
-       An old-frame update held past the clear write.
+       Sixteen requests, then sixteen markers. An old-frame update held past
+       the clear write. Three updates right behind a marker.
      - No lookup culls against an old frame's depth. Busy and valid bits,
        ``zup_ready`` low for the 256 sweep cycles, the second write response
-       held until the first request is taken.
+       held until the first request is taken. Busy until the sixteenth
+       sweep. ``UPDATES`` counts updates at their acceptance, also while
+       they wait through a sweep
    * - ring
      - Ring full of fully culled batches with ``surv_ready`` low for 70
        batches. Three-vertex one-triangle batches with ``surv_ready`` low
        until batch 64 reuses batch 0's position slot. A case for each
        counterexample of the protocol models.
-     - Ring slots in every descriptor, credits once per allocation
+     - Ring slots in every descriptor, credits once per allocation.
+       ``RING`` against H, T and C as moved at the ports, with vertices
+       waiting in the position input stage
    * - batches
      - Empty batches first after reset, between full batches, four in a row
        and at the end. One-vertex batches, full 32-vertex 64-triangle
@@ -916,8 +939,8 @@ batch's kill mask is recorded.
    * - errors
      - Each error case (``index_range``, ``empty_beat``, ``ring_overflow``,
        ``ring_underflow``, ``batch_too_long``, ``tile_range``), each on both
-       phases of ``ctl_phase``. Reads of every register, unmapped addresses
-       and write strobes.
+       phases of ``ctl_phase``. An empty beat that waits in the index input
+       stage. Reads of every register, unmapped addresses and write strobes.
      - Sticky bits set and cleared by writing 1, the stream correct around
        each error, ``ID`` 0x43554C31. The ``ring_overflow`` case ends with a
        core reset, since the ring is undefined after it.
