@@ -3,7 +3,8 @@
 // independently, each with its own batch count, and each may start a batch on
 // a slice only while that slice has freed the slot it needs. A beat moves every
 // cycle while the slice it addresses holds buffer credits, so batch and slice
-// changes cost nothing.
+// changes cost nothing. Ring allocation and the beat errors are counted from
+// the input stages' capture registers, as the ports accept the beats.
 module batch_dealer (
     input  wire         clk,
     input  wire         reset,
@@ -20,9 +21,16 @@ module batch_dealer (
     input  wire [59:0]  idx_data,
     input  wire [3:0]   idx_mask,
     input  wire         idx_last,
+    input  wire [5:0]   idx_control,
     output wire         idx_take,
 
-    input  wire [5:0]   control,
+    // beats as the ports accept them
+    input  wire         pos_port_valid,
+    input  wire         pos_port_count,
+    input  wire         pos_port_last,
+    input  wire         idx_port_valid,
+    input  wire [3:0]   idx_port_mask,
+    input  wire         idx_port_last,
 
     // to the slices
     output reg  [3:0]   slice_pos_valid,
@@ -272,12 +280,14 @@ module batch_dealer (
         end
     end
 
-    // A batch's settings are taken at its first beat that is sent.
+    // Every beat carries CONTROL as it stood at the beat's acceptance, and a
+    // batch keeps the settings of its first beat that is sent, so an empty
+    // beat that is dropped does not choose them.
     reg [5:0] idx_control_batch;
 
     always @(posedge clk) begin
         if (idx_sent && !idx_started) begin
-            idx_control_batch <= control;
+            idx_control_batch <= idx_control;
         end
     end
 
@@ -287,7 +297,36 @@ module batch_dealer (
         slice_idx_mask <= idx_kept;
         slice_idx_last <= idx_last;
         slice_idx_first <= idx_triangles[5:0];
-        slice_idx_control <= idx_started ? idx_control_batch : control;
+        slice_idx_control <= idx_started ? idx_control_batch : idx_control;
+    end
+
+    // batches at the ports
+    // The batch state above runs behind the input stages, so the vertices
+    // and triangle room of the ports' own batches are counted again from the
+    // capture registers.
+    reg [5:0] port_vertices;
+    reg [6:0] port_room;
+
+    wire       port_full = port_vertices[5];
+    wire       port_clip = port_vertices == 6'd31 && pos_port_count;
+    wire [1:0] port_allocated = port_full ? 2'd0 : port_clip ? 2'd1 : {pos_port_count, !pos_port_count};
+    wire [2:0] port_present = {2'd0, idx_port_mask[0]} + {2'd0, idx_port_mask[1]}
+                              + {2'd0, idx_port_mask[2]} + {2'd0, idx_port_mask[3]};
+    wire       port_beyond = {4'd0, port_present} > port_room;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            port_vertices <= 6'd0;
+            port_room <= 7'd64;
+        end else begin
+            if (pos_port_valid) begin
+                port_vertices <= pos_port_last ? 6'd0 : port_vertices + {4'd0, port_allocated};
+            end
+            if (idx_port_valid) begin
+                port_room <= idx_port_last ? 7'd64
+                             : port_beyond ? 7'd0 : port_room - {4'd0, port_present};
+            end
+        end
     end
 
     // allocation and errors
@@ -297,10 +336,9 @@ module batch_dealer (
             error_empty_beat <= 1'b0;
             error_too_long <= 1'b0;
         end else begin
-            allocate_count <= pos_move ? pos_accepted : 2'd0;
-            error_empty_beat <= idx_move && idx_mask == 4'd0 && !idx_last;
-            error_too_long <= (pos_move && pos_accepted != {pos_count, !pos_count})
-                              || (idx_move && idx_kept != idx_mask);
+            allocate_count <= pos_port_valid ? port_allocated : 2'd0;
+            error_empty_beat <= idx_port_valid && idx_port_mask == 4'd0 && !idx_port_last;
+            error_too_long <= (pos_port_valid && (port_full || port_clip)) || (idx_port_valid && port_beyond);
         end
     end
 

@@ -30,6 +30,7 @@ module control_regs (
     output reg         clear_toggle,
     input  wire        clear_taken,
     input  wire        clear_busy,
+    input  wire        clear_full,
     input  wire        hiz_valid,
     output reg         error_clear_toggle,
     output reg  [5:0]  error_clear_mask,
@@ -57,52 +58,63 @@ module control_regs (
     wire        write_go;
     wire        read_go;
 
+    // Nothing here is counted at acceptance.
+    /* verilator lint_off PINCONNECTEMPTY */
     input_buffer #(.WIDTH(6)) u_write_address (
-        .clk       (ctl_clk),
-        .reset     (port_reset),
-        .in_valid  (axi_awvalid),
-        .in_ready  (axi_awready),
-        .in_data   (axi_awaddr[7:2]),
-        .hold      (1'b0),
-        .out_valid (write_address_valid),
-        .out_data  (write_address),
-        .out_take  (write_go)
+        .clk           (ctl_clk),
+        .reset         (port_reset),
+        .in_valid      (axi_awvalid),
+        .in_ready      (axi_awready),
+        .in_data       (axi_awaddr[7:2]),
+        .hold          (1'b0),
+        .out_valid     (write_address_valid),
+        .out_data      (write_address),
+        .out_take      (write_go),
+        .accepted      (),
+        .accepted_data ()
     );
 
     input_buffer #(.WIDTH(7)) u_write_data (
-        .clk       (ctl_clk),
-        .reset     (port_reset),
-        .in_valid  (axi_wvalid),
-        .in_ready  (axi_wready),
-        .in_data   ({axi_wstrb[0], axi_wdata[5:0]}),
-        .hold      (1'b0),
-        .out_valid (write_data_valid),
-        .out_data  (write_beat),
-        .out_take  (write_go)
+        .clk           (ctl_clk),
+        .reset         (port_reset),
+        .in_valid      (axi_wvalid),
+        .in_ready      (axi_wready),
+        .in_data       ({axi_wstrb[0], axi_wdata[5:0]}),
+        .hold          (1'b0),
+        .out_valid     (write_data_valid),
+        .out_data      (write_beat),
+        .out_take      (write_go),
+        .accepted      (),
+        .accepted_data ()
     );
 
     input_buffer #(.WIDTH(6)) u_read_address (
-        .clk       (ctl_clk),
-        .reset     (port_reset),
-        .in_valid  (axi_arvalid),
-        .in_ready  (axi_arready),
-        .in_data   (axi_araddr[7:2]),
-        .hold      (1'b0),
-        .out_valid (read_address_valid),
-        .out_data  (read_address),
-        .out_take  (read_go)
+        .clk           (ctl_clk),
+        .reset         (port_reset),
+        .in_valid      (axi_arvalid),
+        .in_ready      (axi_arready),
+        .in_data       (axi_araddr[7:2]),
+        .hold          (1'b0),
+        .out_valid     (read_address_valid),
+        .out_data      (read_address),
+        .out_take      (read_go),
+        .accepted      (),
+        .accepted_data ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     wire [5:0] write_data = write_beat[5:0];
     wire       write_strobe = write_beat[6];
 
-    // A clear request waits until the core domain has taken the previous one.
+    // A clear request waits until the core domain has taken the previous one,
+    // and while 15 requests are pending it waits for a marker to take one
+    // back, since the core count holds no more.
     wire clear_in_flight = clear_toggle != clear_taken;
     wire write_clear = write_address == 6'h01 && write_strobe && write_data[0];
     wire write_error = write_address == 6'h02 && write_strobe;
 
     assign write_go = write_address_valid && write_data_valid && !axi_bvalid
-                      && !(write_clear && clear_in_flight);
+                      && !(write_clear && (clear_in_flight || clear_full));
     assign read_go = read_address_valid && !axi_rvalid;
 
     // registers

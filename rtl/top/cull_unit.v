@@ -94,43 +94,12 @@ module cull_unit (
         .ctl_clk   (ctl_clk)
     );
 
-    // input links
-    wire         pos_head_valid;
-    wire [129:0] pos_head;
-    wire         pos_take;
-    wire         idx_head_valid;
-    wire [64:0]  idx_head;
-    wire         idx_take;
-
-    input_buffer #(.WIDTH(130)) u_pos_input (
-        .clk       (clk),
-        .reset     (core_reset),
-        .in_valid  (pos_valid),
-        .in_ready  (pos_ready),
-        .in_data   ({pos_last, pos_count, pos_data}),
-        .hold      (1'b0),
-        .out_valid (pos_head_valid),
-        .out_data  (pos_head),
-        .out_take  (pos_take)
-    );
-
-    input_buffer #(.WIDTH(65)) u_idx_input (
-        .clk       (clk),
-        .reset     (core_reset),
-        .in_valid  (idx_valid),
-        .in_ready  (idx_ready),
-        .in_data   ({idx_last, idx_mask, idx_data}),
-        .hold      (1'b0),
-        .out_valid (idx_head_valid),
-        .out_data  (idx_head),
-        .out_take  (idx_take)
-    );
-
     // control registers
     wire [5:0]   control;
     wire         clear_toggle;
     wire         clear_taken;
     wire         clear_busy;
+    wire         clear_full;
     wire         hiz_valid;
     wire         error_clear_toggle;
     wire [5:0]   error_clear_mask;
@@ -164,6 +133,7 @@ module cull_unit (
         .clear_toggle       (clear_toggle),
         .clear_taken        (clear_taken),
         .clear_busy         (clear_busy),
+        .clear_full         (clear_full),
         .hiz_valid          (hiz_valid),
         .error_clear_toggle (error_clear_toggle),
         .error_clear_mask   (error_clear_mask),
@@ -171,6 +141,52 @@ module cull_unit (
         .ring_credits_held  (ring_credits_held),
         .ring_unconsumed    (ring_unconsumed),
         .counters           (counters)
+    );
+
+    // input links
+    // Each index beat carries CONTROL bits 5:0 from its capture, which is
+    // where its batch takes its settings.
+    wire         pos_head_valid;
+    wire [129:0] pos_head;
+    wire         pos_take;
+    wire         pos_port_valid;
+    wire         idx_head_valid;
+    wire [70:0]  idx_head;
+    wire         idx_take;
+    wire         idx_port_valid;
+
+    // Only the count, last and mask bits of a capture are counted.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [129:0] pos_port;
+    wire [70:0]  idx_port;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    input_buffer #(.WIDTH(130)) u_pos_input (
+        .clk           (clk),
+        .reset         (core_reset),
+        .in_valid      (pos_valid),
+        .in_ready      (pos_ready),
+        .in_data       ({pos_last, pos_count, pos_data}),
+        .hold          (1'b0),
+        .out_valid     (pos_head_valid),
+        .out_data      (pos_head),
+        .out_take      (pos_take),
+        .accepted      (pos_port_valid),
+        .accepted_data (pos_port)
+    );
+
+    input_buffer #(.WIDTH(71)) u_idx_input (
+        .clk           (clk),
+        .reset         (core_reset),
+        .in_valid      (idx_valid),
+        .in_ready      (idx_ready),
+        .in_data       ({control, idx_last, idx_mask, idx_data}),
+        .hold          (1'b0),
+        .out_valid     (idx_head_valid),
+        .out_data      (idx_head),
+        .out_take      (idx_take),
+        .accepted      (idx_port_valid),
+        .accepted_data (idx_port)
     );
 
     // slice links
@@ -233,8 +249,14 @@ module cull_unit (
         .idx_data          (idx_head[59:0]),
         .idx_mask          (idx_head[63:60]),
         .idx_last          (idx_head[64]),
+        .idx_control       (idx_head[70:65]),
         .idx_take          (idx_take),
-        .control           (control),
+        .pos_port_valid    (pos_port_valid),
+        .pos_port_count    (pos_port[128]),
+        .pos_port_last     (pos_port[129]),
+        .idx_port_valid    (idx_port_valid),
+        .idx_port_mask     (idx_port[63:60]),
+        .idx_port_last     (idx_port[64]),
         .slice_pos_valid   (slice_pos_valid),
         .slice_pos_slot    (slice_pos_slot),
         .slice_pos_vertex  (slice_pos_vertex),
@@ -469,49 +491,59 @@ module cull_unit (
     wire [28:0] update_head;
     wire        update_take;
     wire        update_hold;
+    wire        update_port_valid;
     wire        event_update;
     wire        error_tile_range;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [28:0] update_port;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     input_buffer #(.WIDTH(29)) u_zup_input (
-        .clk       (clk),
-        .reset     (core_reset),
-        .in_valid  (zup_valid),
-        .in_ready  (zup_ready),
-        .in_data   ({zup_depth, zup_tile}),
-        .hold      (update_hold),
-        .out_valid (update_head_valid),
-        .out_data  (update_head),
-        .out_take  (update_take)
+        .clk           (clk),
+        .reset         (core_reset),
+        .in_valid      (zup_valid),
+        .in_ready      (zup_ready),
+        .in_data       ({zup_depth, zup_tile}),
+        .hold          (update_hold),
+        .out_valid     (update_head_valid),
+        .out_data      (update_head),
+        .out_take      (update_take),
+        .accepted      (update_port_valid),
+        .accepted_data (update_port)
     );
 
     hiz_buffer u_hiz_buffer (
-        .clk              (clk),
-        .reset            (core_reset),
-        .checking         (checking),
-        .update_valid     (update_head_valid),
-        .update_tile      (update_head[12:0]),
-        .update_depth     (update_head[28:13]),
-        .update_take      (update_take),
-        .update_hold      (update_hold),
-        .depth_greater    (control[5]),
-        .clear_toggle     (clear_toggle),
-        .ctl_reset        (ctl_reset),
-        .clear_taken      (clear_taken),
-        .busy             (clear_busy),
-        .valid            (hiz_valid),
-        .request_valid    (zreq_valid),
-        .request_tag      (zreq_tag),
-        .request_qx       (zreq_qx),
-        .request_qy       (zreq_qy),
-        .request_tiles    (zreq_tiles),
-        .request_depth    (zreq_depth),
-        .request_greater  (zreq_greater),
-        .request_credit   (zreq_credit),
-        .response_valid   (zrsp_valid),
-        .response_tag     (zrsp_tag),
-        .response_cull    (zrsp_cull),
-        .event_update     (event_update),
-        .error_tile_range (error_tile_range)
+        .clk               (clk),
+        .reset             (core_reset),
+        .checking          (checking),
+        .update_valid      (update_head_valid),
+        .update_tile       (update_head[12:0]),
+        .update_depth      (update_head[28:13]),
+        .update_take       (update_take),
+        .update_hold       (update_hold),
+        .update_port_valid (update_port_valid),
+        .update_port_tile  (update_port[12:0]),
+        .depth_greater     (control[5]),
+        .clear_toggle      (clear_toggle),
+        .ctl_reset         (ctl_reset),
+        .clear_taken       (clear_taken),
+        .busy              (clear_busy),
+        .full              (clear_full),
+        .valid             (hiz_valid),
+        .request_valid     (zreq_valid),
+        .request_tag       (zreq_tag),
+        .request_qx        (zreq_qx),
+        .request_qy        (zreq_qy),
+        .request_tiles     (zreq_tiles),
+        .request_depth     (zreq_depth),
+        .request_greater   (zreq_greater),
+        .request_credit    (zreq_credit),
+        .response_valid    (zrsp_valid),
+        .response_tag      (zrsp_tag),
+        .response_cull     (zrsp_cull),
+        .event_update      (event_update),
+        .error_tile_range  (error_tile_range)
     );
 
     // order queues and merge
@@ -566,17 +598,23 @@ module cull_unit (
     wire        error_ring_overflow;
     wire        error_ring_underflow;
 
+    // The scoreboard takes every consumption beat in the cycle after its
+    // acceptance, so the head is the port's own count.
+    /* verilator lint_off PINCONNECTEMPTY */
     input_buffer #(.WIDTH(11)) u_ring_input (
-        .clk       (clk),
-        .reset     (core_reset),
-        .in_valid  (ring_cons_valid),
-        .in_ready  (ring_cons_ready),
-        .in_data   (ring_cons_count),
-        .hold      (1'b0),
-        .out_valid (consume_head_valid),
-        .out_data  (consume_head),
-        .out_take  (consume_take)
+        .clk           (clk),
+        .reset         (core_reset),
+        .in_valid      (ring_cons_valid),
+        .in_ready      (ring_cons_ready),
+        .in_data       (ring_cons_count),
+        .hold          (1'b0),
+        .out_valid     (consume_head_valid),
+        .out_data      (consume_head),
+        .out_take      (consume_take),
+        .accepted      (),
+        .accepted_data ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     ring_scoreboard u_ring_scoreboard (
         .clk             (clk),

@@ -111,13 +111,18 @@ module event_counters (
     endgenerate
 
     // error bits
+    // A move of the toggle at an edge where the control reset was in force is
+    // the reset returning it to 0, not a write, so the reset is sampled
+    // beside the toggle and masks the compare.
     reg       clear_seen;
-    wire      clear_now = clear_seen != error_clear_toggle && !ctl_reset;
+    reg       clear_reset_seen;
+    wire      clear_now = clear_seen != error_clear_toggle && !clear_reset_seen;
     wire [5:0] raised = {error_tile_range, error_too_long, error_ring_underflow,
                          error_ring_overflow, error_empty_beat, |index_range_q};
 
     always @(posedge clk) begin
         clear_seen <= error_clear_toggle;
+        clear_reset_seen <= ctl_reset;
     end
 
     always @(posedge clk) begin

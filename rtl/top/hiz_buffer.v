@@ -15,6 +15,8 @@ module hiz_buffer (
     input  wire [15:0]  update_depth,
     output wire         update_take,
     output wire         update_hold,
+    input  wire         update_port_valid,
+    input  wire [12:0]  update_port_tile,
 
     // clears
     input  wire         depth_greater,
@@ -22,6 +24,7 @@ module hiz_buffer (
     input  wire         ctl_reset,
     output reg          clear_taken,
     output wire         busy,
+    output wire         full,
     output wire         valid,
 
     // slice lookups
@@ -53,13 +56,18 @@ module hiz_buffer (
     reg       swept;
     reg [3:0] pending;
 
-    wire clear_new = clear_taken != clear_toggle && !ctl_reset;
+    // A control reset returns the toggle to 0, which is no request. The reset
+    // is sampled beside the toggle, so a move made while it was in force is
+    // masked and a write just before it still counts.
+    reg  clear_reset_seen;
+    wire clear_new = clear_taken != clear_toggle && !clear_reset_seen;
 
     assign busy = pending != 4'd0 || sweeping;
+    assign full = pending == 4'd15;
     assign valid = swept && pending == 4'd0 && !sweeping;
 
     // Lookups return "not culled" from the moment a request is written.
-    wire lookup_invalid = !valid || clear_taken != clear_toggle;
+    wire lookup_invalid = !valid || clear_new;
 
     // update pipeline, tile row
     reg        row_valid;
@@ -109,13 +117,17 @@ module hiz_buffer (
         end
     end
 
+    // Updates are counted as the port accepts them, since the head may wait
+    // out a whole sweep.
+    wire port_marker = update_port_tile == 13'h1FFF;
+
     always @(posedge clk) begin
         if (reset) begin
             event_update <= 1'b0;
             error_tile_range <= 1'b0;
         end else begin
-            event_update <= update_take && !update_marker;
-            error_tile_range <= update_take && update_range;
+            event_update <= update_port_valid && !port_marker;
+            error_tile_range <= update_port_valid && update_port_tile >= 13'd8160 && !port_marker;
         end
     end
 
@@ -294,15 +306,24 @@ module hiz_buffer (
     // clear requests and sweep
     always @(posedge clk) begin
         clear_taken <= clear_toggle;
+        clear_reset_seen <= ctl_reset;
     end
 
+    // The control registers hold a request while the count is full.
     always @(posedge clk) begin
         if (reset) begin
             pending <= 4'd0;
         end else if (sweep_start && pending != 4'd0) begin
             pending <= clear_new ? pending : pending - 4'd1;
-        end else if (clear_new && pending != 4'd15) begin
+        end else if (clear_new) begin
             pending <= pending + 4'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checking && clear_new && !(sweep_start && pending != 4'd0)) begin
+            assert (pending != 4'd15)
+                else $error("clear request arrived with 15 pending");
         end
     end
 

@@ -4,7 +4,9 @@
 // queued otherwise, so ready must drop early enough to leave a queue entry
 // free for the beat that may still arrive under the old ready. The queue is a
 // two-entry ring that every captured beat is written into, so the take
-// decision moves only the pointers and never the data.
+// decision moves only the pointers and never the data. The capture register
+// is also shown on its own, so that events are counted at the port's
+// acceptance however long the beat then waits.
 module input_buffer #(
     parameter WIDTH = 8
 ) (
@@ -16,7 +18,9 @@ module input_buffer #(
     input  wire             hold,
     output wire             out_valid,
     output wire [WIDTH-1:0] out_data,
-    input  wire             out_take
+    input  wire             out_take,
+    output wire             accepted,
+    output wire [WIDTH-1:0] accepted_data
 );
 
     reg             ready_q;
@@ -37,6 +41,9 @@ module input_buffer #(
     end
 
     wire capture_valid = capture_valid_raw && ready_d && !reset;
+
+    assign accepted = capture_valid;
+    assign accepted_data = capture_data;
 
     // head of the link
     wire queued = stored != 2'd0;
