@@ -69,7 +69,8 @@ A reset of one domain alone does this:
   The control registers keep their values.
 * Control reset (``ctl_rst_n`` low). The control registers return to their
   defaults. Batches in flight keep the settings they were given at their first
-  beat. New settings take effect from the next batch.
+  kept index beat. New settings take effect from the next batch. A control
+  reset does not change the clear state or any lookup result.
 
 While a domain is in reset, every ready output that it drives is low. A
 port's ready outputs are low from the third rising edge of its clock at which
@@ -369,8 +370,10 @@ until the end of the first sweep. A request and a marker accepted within two
 core cycles of each other may be taken in either order (the order is free).
 Outside that window, if the marker comes first, the register
 write that follows keeps lookups "not culled" until the next marker and sweep.
-A second request while one is already pending is held: the AXI4-Lite write
-response does not come until the core domain has taken the first.
+Up to 15 requests are counted. A further request's write response is held
+until a marker takes one back, and later writes wait behind it. A request
+written while the previous one is still crossing to the core domain is held
+for that crossing.
 
 Ordering at one resource:
 
@@ -478,13 +481,18 @@ read presented together are both served, the order between them is free.
      - 0x43554C31
 
 Counters are 32 bits, wrap, and live in the core domain with the error bits
-and the busy bit; a read returns their value at the read. A triangle culled
+and the busy bit; a read returns their value at the read. Tile updates,
+``tile_range``, ``empty_beat``, ``batch_too_long`` and the allocation pointer
+H count a beat as the port accepts it, however long the beat then waits in an
+input stage. A triangle culled
 for several reasons counts once, under the first of backface, zero area,
 small primitive, hierarchical Z. An error event within four core cycles of
-a write of 1 to its bit may be cleared or kept (the order is free). A batch takes the control settings at its
-first index beat, and keeps them for all its triangles. A ``CONTROL`` write
-applies to every batch whose first index beat is accepted 8 or more core
-cycles after the write response.
+a write of 1 to its bit may be cleared or kept (the order is free). A batch takes the control settings at the
+acceptance of its first index beat that is kept, and keeps them for all its
+triangles. A dropped empty beat (mask 0000 without ``idx_last``) is not that
+beat. A ``CONTROL`` write applies to every batch whose first kept index beat
+is accepted 8 or more core cycles after the write response, and to none whose
+first kept beat was accepted before the response.
 
 Culling tests
 -------------

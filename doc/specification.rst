@@ -74,11 +74,17 @@ link runs ahead. Batch m of a slice gets position slot m mod 16, and its base
 ring slot is the allocation pointer H at the batch's first vertex. The dealer
 numbers vertices and present triangles within the batch, drops vertices
 beyond 32 and triangles beyond 64, and drops an empty index beat that lacks
-``idx_last``, raising the matching error events.
+``idx_last``, raising the matching error events. The allocation pointer H and
+these error events are counted from the input stages' capture registers, the
+cycle after the port accepts a beat, while the dealer's batch state runs
+behind the input stages. The dealer therefore keeps its own vertex count and
+triangle room for the batch that the ports are in.
 
-At a batch's first index beat the dealer takes a snapshot of ``CONTROL`` bits
-5:0 and sends it with every index beat of that batch, so a batch is culled
-under one setting from start to end.
+The index input stage captures ``CONTROL`` bits 5:0 with each beat as the
+port accepts it. The dealer keeps the value of a batch's first kept beat (a
+dropped empty beat does not count) and sends it with every index beat of that
+batch, so a batch is culled under the setting of its first beat's acceptance
+from start to end, however long that beat waits for a full index FIFO.
 
 The dealer holds one credit counter per slice for each of position beats (4),
 triangle entries (64) and position slots (16). A link's ready drops while the
@@ -114,14 +120,17 @@ update to another quad first writes the register back by a read-modify-write
 of its word. Lookups and later updates read through the merge register, so
 an update is seen by every lookup that reaches the bank after it.
 
-Clear requests are counted in the core domain. A write of ``CLEAR.request``
-adds one pending request. Every clear marker (tile 8,191) on the update link,
+Clear requests are counted in the core domain, up to 15. A write of
+``CLEAR.request`` adds one pending request, and a write while 15 are pending
+waits, with its response held, until a marker takes one back. A control reset
+returns the request toggle to 0, so the core domain samples the control reset
+beside the toggle and ignores a toggle that the reset moved. Every clear marker (tile 8,191) on the update link,
 once the merge registers have been written back, sweeps the far value of the
-current depth direction into all 256 addresses of every bank in 256 cycles
+depth direction in ``CONTROL`` bit 5 into all 256 addresses of every bank in 256 cycles
 with ``zup_ready`` low, and takes back one pending request if there is one.
 Lookups return "not culled" while a request is pending or a sweep is running.
-A second write waits, with its AXI4-Lite write response held, until the core
-domain has taken the first. For example, if the back end's marker for frame 2
+A write made while the previous request is still crossing to the core domain
+waits for that crossing. For example, if the back end's marker for frame 2
 arrives before the register write for frame 2, the marker sweeps, the write
 then adds a request, and lookups stay "not culled" until the marker of
 frame 3 has swept, so no triangle of frame 2 is ever compared with depths of
