@@ -431,14 +431,20 @@ def near_parallel(rng, area):
 
 # Runs
 
-def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDATE, front_first=False):
-    """Tori at full rate with tile updates in quad order, one a cycle."""
+def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDATE, front_first=False,
+                rotation=0, rotation_step=0):
+    """Tori at full rate with tile updates in quad order, one a cycle.
+
+    Batch n sends its triangles from number rotation + n rotation_step of
+    the torus onwards, wrapping round.
+    """
     tile_quad = first_quad
     pending = []
     for n in range(batches):
         qx, qy = quad_origin(first_quad + n)
         points, triangles = torus(qx, qy, turn=0.1 * (n % 7), front_first=front_first)
-        case.batch(points, triangles)
+        shift = (rotation + n * rotation_step) % len(triangles)
+        case.batch(points, triangles[shift:] + triangles[:shift])
         if updates:
             while len(pending) < 16:
                 uqx, uqy = quad_origin(tile_quad)
@@ -450,12 +456,12 @@ def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDAT
             pending = pending[16:]
 
 
-def run_workload(case, control, figure, batches=160, window=(16, 144)):
+def run_workload(case, control, figure, batches=160, window=(16, 144), rotation=0, rotation_step=0):
     case.set_control(control)
     case.clear()
     case.new_phase()
     start = len(case.idx)
-    stream_tori(case, batches, front_first=True)
+    stream_tori(case, batches, front_first=True, rotation=rotation, rotation_step=rotation_step)
     case.window(start + 16 * window[0], start + 16 * window[1], figure)
     case.drain()
     case.check_registers()
@@ -467,6 +473,23 @@ def case_workload():
     # The order queues absorb an output that falls behind for some 6,000
     # cycles, so the window opens near cycle 12,000 and spans 8,000 cycles.
     run_workload(case, cm.CONTROL_DEFAULT, FIG_TESTED, batches=1344, window=(768, 1280))
+    return case
+
+
+# The workload with other orders of culled and surviving triangles in a batch.
+# They are not sign-off runs. make rate-orders runs them beside the workload.
+
+def case_workload_shift2():
+    # each batch's last two triangles go first, so it ends on two back faces
+    case = Case("workload_shift2", 11)
+    run_workload(case, cm.CONTROL_DEFAULT, FIG_TESTED, batches=1344, window=(768, 1280), rotation=-2)
+    return case
+
+
+def case_workload_shift5n():
+    # batch n starts at its triangle 5 n
+    case = Case("workload_shift5n", 11)
+    run_workload(case, cm.CONTROL_DEFAULT, FIG_TESTED, batches=1344, window=(768, 1280), rotation_step=5)
     return case
 
 
@@ -2107,6 +2130,8 @@ CASES = {
     "hiz": case_hiz,
     "backpressure": case_backpressure,
     "errors": case_errors,
+    "workload_shift2": case_workload_shift2,
+    "workload_shift5n": case_workload_shift5n,
 }
 
 

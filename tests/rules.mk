@@ -7,3 +7,15 @@ cases:
 
 model-test:
 	$(PYTHON) model/test_cull_model.py
+
+# Tested rate of the workload with other orders of culled and surviving
+# triangles in a batch, beside the sign-off runs. RATE_ORDERS_RTL names another
+# copy of rtl/ to run, for example one with another queue depth.
+RATE_ORDERS_DIR     ?= $(BUILD)/rate_orders
+RATE_ORDERS_RTL     ?= .
+RATE_ORDERS_THREADS ?= 3
+RATE_ORDERS         ?= workload workload_shift2 workload_shift5n
+
+.PHONY: rate-orders
+rate-orders:
+	THREADS=$(RATE_ORDERS_THREADS) tests/rate_orders.sh $(RATE_ORDERS_DIR) $(RATE_ORDERS_RTL) $(RATE_ORDERS)
