@@ -65,8 +65,9 @@ so that it ends on two front faces, gave 4.000 at depth 10 in a scratch case
 that was not committed.
 
 The figures were made at commit b18cc37, whose RTL is that of main at
-011d40b, with Verilator 5.046. The target took 18 s of wall time from an empty
-build folder, mostly the Verilator build on three threads. It was also seen to
+011d40b, with Verilator 5.046. The RTL of main at e4c6a0b, run the same way,
+gave the same figures at depths 10 and 16. The target took 18 s of wall time
+from an empty build folder, mostly the Verilator build on three threads. It was also seen to
 fail on a case folder that does not exist, on a run that prints no rate figure
 (``latency``), on an RTL folder that does not exist, and on a scratch RTL
 whose queue depth of 1 left the workload run stuck until the bench's stall
