@@ -7,10 +7,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift held on
-# scan_en high selects every scan input and test_mode high opens every clock
-# gate, which is what the tester holds for the whole of a shift.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode held
+# test_mode high opens every clock gate for the whole test. scan_en is left
+# free and timed at the port like every other input, so the scan flops' enable
+# pins get setup and hold checks for the switch between shift and capture.
 set_case_analysis 1 [get_ports test_mode]
 
 # Variation

@@ -5,8 +5,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift with test mode held
-set_case_analysis 1 [get_ports scan_en]
+# Test mode held
+# Every clock gate stays open for the whole test. The scan enable is timed as
+# a clocked input instead, so its setup and hold are checked at every scan
+# flop where it switches between shift and capture.
 set_case_analysis 1 [get_ports test_mode]
 
 # Each slice ties zreq_tag[4] to 0: its depth wait queue numbers ten entries,
@@ -40,6 +42,10 @@ set_input_delay {*}$core_outside -max 2000 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Scan enable
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Every other port, held by the tester
 set other_inputs [get_ports -filter "direction == input" {ctl_phase rst_n ctl_rst_n pos_* idx_* surv_* ring_* zup_* axi_*}]
