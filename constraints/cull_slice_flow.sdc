@@ -8,5 +8,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # Both inputs change only between shift cycles of 10 ns, so the flow gives them
-# the whole cycle and spends no repair on the enable trees at 952 ps.
+# the whole cycle and spends no repair on the enable trees at 952 ps. Their
+# hold counts from the mean clock arrival, as in sign-off's shift mode.
 set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

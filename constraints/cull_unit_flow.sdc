@@ -1,9 +1,9 @@
 # cull_unit, constraints for timing repair in the flow (ps, fF)
 
 # The functional constraints with both scan inputs left free, so that repair
-# also sees the shift paths between scan flops and mends their hold. Sign-off
-# holds them in each of its two modes. Every line that names the control clock
-# is left out (see the control clock below).
+# also sees the shift paths between scan flops and the scan enable tree, and
+# mends their hold. Every line that names the control clock is left out (see
+# the control clock below).
 set func_file [open [file join [file dirname [info script]] cull_unit_func.sdc]]
 set func_lines [split [read $func_file] "\n"]
 close $func_file
@@ -11,12 +11,18 @@ eval [join [lsearch -all -inline -not -regexp $func_lines {ctl_clk|control_outsi
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# Both inputs change only between shift cycles of 10 ns, and sign-off times
-# their paths in its shift mode at that period. The flow leaves out their
-# setup at 952 ps, where the early-clocked gates' test pins read 305 ps short
-# and repair would spend itself on the enable trees. Hold is still repaired.
+# Scan enable and test mode
+# Both change only between cycles of the 10 ns shift clock. At one 952 ps
+# cycle the early-clocked gates' test pins read 305 ps short, and repair would
+# spend itself on the enable trees, so their setup gets eight cycles. That is
+# 7,616 ps from a delay of 0, less than the 8,000 ps that sign-off's shift
+# mode leaves scan_en after its 2 ns outside, so the flow's check stays the
+# stricter one. test_mode is held in both sign-off modes. Hold stays on the
+# launching edge with a minimum delay of 0, as in shift mode.
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 7 -from [get_ports {scan_en test_mode}]
 
 # Control clock
 # With ctl_clk defined at the control clock gate's output, the tree builder
