@@ -35,8 +35,9 @@ proc link_ports {pattern direction} {
 }
 
 # Reset and scan
-# The reset has no register at the boundary and fans out through a buffer tree
-# inside the same half cycle, which makes it the slice's longest input path.
+# The reset is registered at the boundary like the links, and fans out from
+# that register. scan_en is held above, but the flow and the timing views for
+# the top leave it free, and then it takes the same budget.
 set_input_delay {*}$outside -max $link_budget [get_ports {rst_n scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max $link_budget [get_ports scan_out*]
