@@ -24,7 +24,6 @@ WITHOUT_ARCS = {
            for channel in ("b", "r") for bit in range(2)},
     },
     "cull_slice": {
-        "scan_en": HELD,
         "test_mode": HELD,
         **{f"idx_first[{bit}]": "not read, since the slice numbers triangles at its issue stage" for bit in range(6)},
         **{f"rec_data[{bit}]": "tied to 0, the unused top of the order queue word" for bit in range(53, 64)},

@@ -26,6 +26,12 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
+# Scan enable set free
+# The functional constraints hold scan_en at 0, which would leave its pin
+# without an arc. The top's shift mode times the enable into the slice, so the
+# view gets its setup and hold against clk from the port budget of the links.
+unset_case_analysis [get_ports scan_en]
+
 report_wns
 report_worst_slack -min
 set derated [clock_tree_latencies clk]
