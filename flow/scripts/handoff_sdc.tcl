@@ -58,8 +58,9 @@ file mkdir [file dirname $::env(HANDOFF_SDC)]
 # A mode that holds gates open by case analysis on ports leaves their
 # registers untimed in those tools. The case analysis is moved from the ports
 # to the pins that they reach outside the fan-in of the gates' test enables,
-# such as the flops' scan enables. The ports then drive only the test enables,
-# and they get the mode's widest input delay so that those checks are timed.
+# such as the slices' test_mode pins at the top. The ports then drive only
+# the test enables, and they get the mode's widest input delay so that those
+# checks are timed.
 if {[llength $open_gates]} {
   set cone [dict create]
   set open_enables [dict create]
