@@ -225,8 +225,11 @@ master clock made from the chip's core clock, these lines left no AXI4-Lite
 endpoint unconstrained and added exactly one core cycle to every setup
 check. Static timing cannot check ``ctl_phase`` itself.
 
-``scan_en`` and ``test_mode`` have no arc, since the functional mode holds
-them at 0, and shift mode has no Liberty view.
+In the top's views ``scan_en`` and ``test_mode`` have no arc, since the
+functional mode holds them at 0, and shift mode has no Liberty view. The
+slice's views carry setup and hold arcs for ``scan_en`` against ``clk``,
+since they are written with it free, so the top's shift mode checks the path
+from its ``scan_en`` port into every slice.
 
 The clock tree path arcs on ``clk`` carry the insertion delay that each
 view's own session measured, from the earliest to the latest sink, the
@@ -415,8 +418,10 @@ Port budgets
 ------------
 
 The delay outside the block is counted from the mean clock arrival at the
-block's registers. The minimum delay outside is 0 on every port, and the
-block holds its hold checks at that value.
+block's registers. The minimum delay outside is 0 on every port that a mode
+times, and the block holds its hold checks at that value. ``test_mode`` is
+held in both modes, and ``scan_en`` is held at 0 in functional mode and timed
+like every other port in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -525,8 +530,10 @@ The block has 16 scan chains. Chain ``c`` enters at ``scan_in[c]`` on the
 west edge, runs through chain ``c mod 4`` of slice ``c / 4`` (1,802 flops),
 then through 423 or 424 of the top's own flops, and leaves at
 ``scan_out[c]`` on the east edge. Every chain holds 2,225 or 2,226 flops.
-Shift runs with ``scan_en`` and ``test_mode`` high, which opens every clock
-gate, and ``clk`` at 100 MHz.
+Shift runs with ``test_mode`` high, which opens every clock gate, and
+``clk`` at 100 MHz. ``scan_en`` is high while the chains shift and low for
+the capture cycle, and shift mode times it as a clocked input with 0 to 2 ns
+outside.
 
 A lockup latch follows each slice's scan output, because the slice's clock
 tree is not the top's, and another stands wherever a chain passes between

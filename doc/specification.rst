@@ -424,7 +424,10 @@ reset, and that the control domain reads the core domain's synchronised reset
 directly, since both clocks come from one tree, to hold the AXI4-Lite port.
 
 The block has two modes, ``func`` and ``shift``. In shift mode ``clk`` runs at
-100 MHz, ``scan_en`` and ``test_mode`` are high and every clock gate is open.
+100 MHz, ``test_mode`` is high and every clock gate is open. ``scan_en`` is
+high while the chains shift and low for capture, and it is timed as a clocked
+input with 0 to 2 ns outside, so every scan flop's enable pin has setup and
+hold checks.
 There are 16 scan chains. Chains 4k to 4k + 3 run through slice k, enter from
 ``scan_in`` on the west and leave at ``scan_out`` on the east, and the top's
 own flops close each chain. Clock gates are ``clock_gate`` wrappers on ICGx1,
