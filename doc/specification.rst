@@ -263,9 +263,9 @@ With nothing culled the output's two descriptors a cycle set the rate.
 The workload that shows the rate is a stream of batches cut from closed
 meshes in vertex-cache order. Each batch is a 4 x 8 torus of 32 vertices and
 64 triangles. Half the triangles are back-facing, in any order, batches that
-end on culled triangles included (at the triangle queue depth of 10 this
-holds for whole tube steps culled at a batch's end, and some other orders
-fall short, as listed in the README), and the front-facing ones
+end on culled triangles included (at the triangle queue depth of 10 the
+workload's order holds four, and two other orders fall short, run record
+"Rate over triangle orders"), and the front-facing ones
 each lie inside one quad and need a lookup. Tile updates stream in quad order
 at one a cycle. Because 32 vertices serve 64 triangles, two positions a cycle
 feed four triangles a cycle, so both input links run at their full rate.

@@ -49,12 +49,20 @@ copies of ``rtl/`` outside the repository, with only the default of
      - 4.000
      - 4.000
 
-At the committed depth the target fails, as it should::
+At the committed depth the two short orders are listed as known misses in
+``tests/rate_orders.sh``. The target passes only when exactly those orders
+miss, so that the workload's own order must hold 4.0, any other miss fails,
+and a listed order that starts to hold the rate fails too until the list is
+corrected. At commit fdd59c5::
 
     workload           tested_per_cycle 4.000  meets 4.0  (32768 triangles over 8192 cycles)
-    workload_shift2    tested_per_cycle 3.742  BELOW 4.0  (32768 triangles over 8756 cycles)
-    workload_shift5n   tested_per_cycle 3.756  BELOW 4.0  (32768 triangles over 8724 cycles)
-    rate orders: 1 of 3 hold 4.0 triangles a cycle
+    workload_shift2    tested_per_cycle 3.742  BELOW 4.0, known miss  (32768 triangles over 8756 cycles)
+    workload_shift5n   tested_per_cycle 3.756  BELOW 4.0, known miss  (32768 triangles over 8724 cycles)
+    rate orders: 1 of 3 hold 4.0 triangles a cycle, 2 known misses, 0 failed
+
+With the list emptied (``RATE_ORDERS_KNOWN_MISS=""``) the same runs fail with
+two misses, and with ``workload`` added to the list they fail because it
+holds the rate. CI runs the target.
 
 Every run checked all 43,008 descriptors against the reference model, so the
 shortfall is rate alone. The two short orders are a listed miss against the
@@ -64,7 +72,7 @@ all three orders reach 4.000. A batch rotated the other way by two triangles,
 so that it ends on two front faces, gave 4.000 at depth 10 in a scratch case
 that was not committed.
 
-The figures were made at commit b18cc37, whose RTL is that of main at
+The figures in the table were made at commit b18cc37, whose RTL is that of main at
 011d40b, with Verilator 5.046. The RTL of main at e4c6a0b, run the same way,
 gave the same figures at depths 10 and 16. The target took 18 s of wall time
 from an empty build folder, mostly the Verilator build on three threads. It was also seen to
