@@ -302,9 +302,11 @@ stated as measured, with no bound.
      - none
      - 3.336
 
-The measured figures come from ``signoff run --only design,bench`` at
-commit 1551325 and the commits after it, all at a triangle queue depth of
-10. With every triangle looking up, and with random index triples, the rate
+The measured figures come from ``signoff run --only design,bench`` on the
+RTL of commit fdd59c5 (release 1.1), at a triangle queue depth of 10. The
+workload's figure is taken after the order queues have filled; the 160-batch
+workload of earlier commits also read 4.000 on RTL that falls to 3.767 once
+they fill. With every triangle looking up, and with random index triples, the rate
 stays below four at that depth. At 12 and above both reach 4.000 (run record
 "Triangle queue depth").
 

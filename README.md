@@ -370,13 +370,11 @@ the router's result depends on them. CI needs 10 to 12 minutes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, the control clock runs' self-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
-| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, the top's functional ECO on its routed base, `signoff run --record` at each level (the slice's beside the top's build) and sign-off's timing group on the base top before the ECO, the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their five checks with self-tests, and the project's own checks (scan flushes, four-state reset and control clock runs on RTL and netlists, flat timing at SS and FF), 22 steps in all. Without the ECO it took 2 h 47 min on eight threads in release 1.0's run (commit f04bc6a) and 6 h 40 min in the run of commit 073da82 on a slower host; the time varies by host, and the ECO stage adds about 2 hours on four threads there. The last line counts the steps that failed |
+| `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, the control clock runs' self-test, the rate over triangle orders with its listed misses, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
+| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their five checks with self-tests, and the project's own checks (scan flushes, four-state reset and control clock runs on RTL and netlists, flat timing at SS and FF), 21 steps in all. The last line counts the steps that failed |
 | `make slice-place`, `make slice-late`, `make slice-views` | The slice through placement, from scan insertion to GDS (with the ECO round), and its views for the top (one corner a session) |
 | `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS (with the ECO round between routing and the final stage); `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
 | `make slice-eco`, `make cull_unit-eco` | The ECO round on a level's routed database: parasitics extracted in a session of their own, then threshold-flavour swaps that keep every wire (`flow/scripts/eco_vt.tcl`): faster for setup and for the drivers of nets over 256 ps of slew, slower for the slice's early port-register leaves and for hold; it always starts from the router's database |
-| `make cull_unit-functional-eco` | The functional ECO on the routed base top (`flow/scripts/functional_eco.tcl`): one OAI22 beside the control clock gate's enable register, its fill run drawn again, the six touched nets routed incrementally, then the final stage and GDS as the variant `eco`; its report lists every cell and net it changed |
-| `make cull_unit-rtl-synth` | The RTL as it stands, synthesised alone for sign-off's equivalence check of the layout after the ECO |
 | `make cull_unit-hold-eco` | A hold round on the routed top after the ECO round, outside the build: delay cells at every core-clock endpoint under 5 ps, legalised alone and routed incrementally (`flow/scripts/top_eco.tcl`, trial in `runs/cull_unit_hold.rst`) |
 | `make picture-slice-congestion`, `make picture-unit-congestion` | The congestion map of a level's global route under `runs/` (a second global route on the stage's database, drawn from the routing heat map) |
 | `make cull_unit-gds`, `make cull_unit-image`, `make picture-unit-final` | The top's GDS merged again with the slices' layout, and the pictures of the routed top under `runs/` |
@@ -390,6 +388,7 @@ the router's result depends on them. CI needs 10 to 12 minutes.
 | `make control-clock-reset`, `make control-clock-reset-gates` | The control clock gate's 24 four-state runs through every reset ordering, on the RTL and on the netlists (the specification's "Control clock runs"); `control-clock-reset-selftest` runs them on release 1.0's control clock and on three broken gates |
 | `make flat-timing` | Flat timing of both netlists in OpenSTA with each slice's parasitics on its instance; `flat-timing-selftest` feeds it broken inputs |
 | `python3 scripts/pending_rows.py --report build/signoff/LEVEL/report.json --reasons signoff/pending_reasons.toml --level LEVEL --pending signoff/pending --write` | A level's rows of `signoff/pending` written afresh from its last full sign-off run, each with the run's own text and the reason from `signoff/pending_reasons.toml`; it stops on an item without a reason |
+| `make rate-orders` | The workload stream in two other orders of culled and surviving triangles beside the workload's own, in Verilator (`tests/rate_orders.sh`); passes only when the listed misses miss and every other order holds four triangles a cycle |
 | `make model` | The Murphi models (outside CI, about four minutes) |
 | `make cases` | Regenerate the testbench cases from the reference model |
 
