@@ -891,9 +891,12 @@ batch's kill mask is recorded.
    * - latency
      - Lone triangles (0,1,2) and (29,30,31) of 32-vertex batches, with the
        links together, positions leading and indices leading. A lone
-       survivor whose batch end is not yet known.
+       survivor whose batch end is not yet known. A lone survivor ahead of
+       63 back faces of its batch, with and without a lookup.
      - ``idle_latency_cycles``, the largest latency seen. The survivor leaves
-       without waiting, and an end-only descriptor closes its batch.
+       without waiting, and an end-only descriptor closes its batch. Ahead
+       of the back faces, the survivor leaves within the latency bound plus
+       its hold for a partner (34 cycles).
    * - random
      - Random index triples. A batch whose triangles all use one bank.
      - ``random_tested_per_cycle``, without a bound

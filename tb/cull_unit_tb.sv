@@ -43,6 +43,7 @@ module cull_unit_tb;
     localparam int RING_SLOTS = 1024;
     localparam int RESET_RELEASE = 12;
     localparam int LATENCY_LIMIT = 24;
+    localparam int HOLD_LIMIT = 10;
     localparam int WORKLOAD_RATE = 4;
     localparam int NOCULL_RATE = 2;
     localparam int STALL_LIMIT = 60000;
@@ -207,6 +208,9 @@ module cull_unit_tb;
     bit latency_on = 0;
     int latency_worst = -1;
     int latency_count = 0;
+    bit held_on = 0, held_used = 0;
+    int held_worst = -1;
+    int held_count = 0;
 
     // throughput window
     int window_start = -1, window_end = -1, window_figure = -1;
@@ -433,7 +437,9 @@ module cull_unit_tb;
                 OP_AXI_SYNC:
                     done = !wr_busy && wr_responses == 0 && !rd_busy;
                 OP_LATENCY: begin
-                    latency_on = a != 0;
+                    latency_on = a == 1;
+                    held_on = a == 2;
+                    held_used |= held_on;
                     done = 1;
                 end
                 OP_CHECK_CREDITS: begin
@@ -753,6 +759,20 @@ module cull_unit_tb;
                 if (int'(cycle + 1 - arrival) > latency_worst)
                     latency_worst = int'(cycle + 1 - arrival);
             end
+
+            // A lone survivor with culled triangles behind it in its slice may be held for its
+            // partner, which adds the hold to the idle budget but never the length of the run.
+            if (held_on) begin
+                if (trace)
+                    $display("%0d held latency %0d: batch %0d triangle %0d", cycle, cycle + 1 - arrival,
+                             batch_index, triangle);
+                held_count++;
+                if (int'(cycle + 1 - arrival) > held_worst)
+                    held_worst = int'(cycle + 1 - arrival);
+                if (int'(cycle + 1 - arrival) > LATENCY_LIMIT + HOLD_LIMIT)
+                    fail($sformatf("lone survivor out %0d cycles after its beats, above %0d",
+                                   cycle + 1 - arrival, LATENCY_LIMIT + HOLD_LIMIT));
+            end
         end
         exp_ptr++;
         if (e[41]) begin
@@ -967,6 +987,12 @@ module cull_unit_tb;
             $display("FIGURE idle_latency_cycles %0d", latency_worst);
             if (latency_worst > LATENCY_LIMIT)
                 fail($sformatf("idle latency %0d cycles, above %0d", latency_worst, LATENCY_LIMIT));
+        end
+        if (held_used) begin
+            if (held_count == 0)
+                fail("no lone survivor seen behind culled triangles");
+            $display("lone survivor latency behind culled triangles %0d cycles, at most %0d",
+                     held_worst, LATENCY_LIMIT + HOLD_LIMIT);
         end
         $display("%s: %0d descriptors checked, %0d cycles", test_name, exp_ptr, cycle);
         if (!failed)

@@ -637,6 +637,21 @@ def case_latency():
             case.idx_beat([hidden], True)
             case.settle(40)
 
+    # a visible triangle ahead of 63 back faces of its batch, so the slice has
+    # triangles in flight until the batch ends: it may wait out the hold for a
+    # partner but not the whole run
+    case.op(OP_LATENCY, 2)
+    for left in (8, 50):
+        qx, qy = quad_origin(quad)
+        quad += 1
+        points = random_points(case.rng, 3, qx, qy)
+        points[0:3] = front_triangle(qx * 64 + left, qy * 64 + 4, 30, NEAR)
+        case.new_phase()
+        case.positions(points)
+        case.indices([(0, 1, 2)] + [(0, 2, 1)] * 63)
+        case.settle(40)
+    case.op(OP_LATENCY, 0)
+
     case.drain()
     case.check_registers()
     case.end()
