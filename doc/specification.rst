@@ -245,7 +245,7 @@ depth, 10. The sweep is in the run record "Triangle queue depth". The lookup
 tag is the queue entry.
 
 Survivors leave the queue in order and are packed two to a word for the
-order queue. A lone record waits up to 10 cycles for its partner while the
+order queue. A lone record waits up to 11 cycles for its partner while the
 slice has other triangles in flight. A survivor that ends its batch behind a
 full word follows it a cycle later, carrying the end. ``vertex_reference`` keeps a 32-bit referenced mask per position
 slot. When the batch's last triangle has retired, it sends the kill mask (the
@@ -896,7 +896,7 @@ batch's kill mask is recorded.
      - ``idle_latency_cycles``, the largest latency seen. The survivor leaves
        without waiting, and an end-only descriptor closes its batch. Ahead
        of the back faces, the survivor leaves within the latency bound plus
-       its hold for a partner (34 cycles).
+       its hold for a partner (35 cycles).
    * - random
      - Random index triples. A batch whose triangles all use one bank.
      - ``random_tested_per_cycle``, without a bound

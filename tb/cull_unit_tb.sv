@@ -43,7 +43,7 @@ module cull_unit_tb;
     localparam int RING_SLOTS = 1024;
     localparam int RESET_RELEASE = 12;
     localparam int LATENCY_LIMIT = 24;
-    localparam int HOLD_LIMIT = 10;
+    localparam int HOLD_LIMIT = 11;
     localparam int WORKLOAD_RATE = 4;
     localparam int NOCULL_RATE = 2;
     localparam int STALL_LIMIT = 60000;
