@@ -13,7 +13,8 @@ view-arcs:
 # view's latest rising sink set 50 ps before its earliest, one output's arc
 # deleted from the typical early view, another's slow early table set 50 ps
 # after the late one and a third's slow early output slew made to fall with
-# the load, which the check must fail
+# the load, which the check must fail; and the real views against a copy of
+# the clock insertion table whose FF earliest sinks are 5 ps later
 view-arcs-selftest:
 	rm -rf $(VIEW_ARCS_DIR)/bad && mkdir -p $(VIEW_ARCS_DIR)/bad
 	cp $(TOP_VIEWS)/cull_unit_*.lib $(TOP_VIEWS)/cull_unit_*_clock_tree.txt $(VIEW_ARCS_DIR)/bad/
@@ -31,4 +32,10 @@ view-arcs-selftest:
 	grep -q '^FAIL cull_unit slow views, early: surv_data\[41\] rise_transition in the early view falls from [0-9.]* to [0-9.]* ps as the load grows$$' \
 	    $(VIEW_ARCS_DIR)/bad.log
 	tail -1 $(VIEW_ARCS_DIR)/bad.log | grep -q '^view arcs: FAIL$$'
-	@echo "view-arcs-selftest: the deleted AXI4-Lite arcs, the inverted clock tree path, the missing early arc, the late early table and the falling early slew were caught"
+	$(PYTHON) tests/cases/view_arcs_bad/break_insertion.py $(HANDOFF_DIR)/cull_unit/cull_unit_clock_insertion.rst \
+	    $(VIEW_ARCS_DIR)/bad_insertion.rst
+	if $(VIEW_ARCS) --views cull_unit=$(TOP_VIEWS) --insertion $(VIEW_ARCS_DIR)/bad_insertion.rst \
+	    > $(VIEW_ARCS_DIR)/bad_insertion.log 2>&1; then \
+	    echo "view_arcs passed a clock insertion table 5 ps late at FF"; exit 1; fi
+	grep -q '^FAIL cull_unit fast: derated clk latency of the view session ' $(VIEW_ARCS_DIR)/bad_insertion.log
+	@echo "view-arcs-selftest: the deleted AXI4-Lite arcs, the inverted clock tree path, the missing early arc, the late early table, the falling early slew and the late insertion table were caught"

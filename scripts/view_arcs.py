@@ -155,17 +155,25 @@ def read_table(path):
 
 
 def read_insertion(path):
-    """{corner: (earliest, latest)} of clk from the clock insertion table."""
+    """{corner: (earliest, latest)} over the sinks of clk and ctl_clk from the clock insertion table.
+
+    The views time the control domain against clk, so their sessions count
+    its sinks as clk's, while the table gives ctl_clk a row of its own, with
+    its latency counted from the clk port as well.
+    """
     cells = re.findall(r"^\s+(?:\* )?- (.*)$", path.read_text(), flags=re.M)
     rows = {}
     names = {short: corner for corner, short in CORNERS.items()}
     for index in range(0, len(cells) - 4, 5):
         corner, clock, earliest, latest = cells[index:index + 4]
-        if corner in names and clock == f"``{CLOCK}``":
-            rows[names[corner]] = (float(earliest), float(latest))
-    if set(rows) != set(CORNERS):
-        raise ValueError(f"rows of {CLOCK} for {sorted(set(CORNERS) - set(rows))} missing")
-    return rows
+        if corner in names and clock in (f"``{CLOCK}``", "``ctl_clk``"):
+            rows.setdefault(names[corner], {})[clock.strip("`")] = (float(earliest), float(latest))
+    missing = [f"{clock} at {corner}" for corner in CORNERS for clock in (CLOCK, "ctl_clk")
+               if clock not in rows.get(corner, {})]
+    if missing:
+        raise ValueError(f"rows missing: {', '.join(missing)}")
+    return {corner: (min(row[0] for row in clocks.values()), max(row[1] for row in clocks.values()))
+            for corner, clocks in rows.items()}
 
 
 class Check:
@@ -447,7 +455,8 @@ def main():
                            pathlib.Path(args.handoff) / level / f"{level}_{corner}.lib", tables[(level, corner)])
 
     # The derated latencies of the top's view sessions against the separate
-    # clock insertion sessions, which keep ctl_clk as a clock of its own
+    # clock insertion sessions, which keep ctl_clk as a clock of its own, so
+    # the sessions' span is compared with that of both clocks' sinks
     if args.insertion:
         try:
             insertion = read_insertion(pathlib.Path(args.insertion))
@@ -461,7 +470,7 @@ def main():
                 continue
             session = table[("derated", "rise", "rise")]
             text = (f"cull_unit {corner}: derated {CLOCK} latency of the view session {session[0]:.1f} to "
-                    f"{session[1]:.1f} ps, clock insertion table {measured[0]:.1f} to {measured[1]:.1f} ps")
+                    f"{session[1]:.1f} ps, clock insertion table (clk and ctl_clk) {measured[0]:.1f} to {measured[1]:.1f} ps")
             if all(abs(a - b) <= TOLERANCE for a, b in zip(session, measured)):
                 check.passed(text)
             else:
