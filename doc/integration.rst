@@ -9,11 +9,13 @@ clock. Inside it are four hardened ``cull_slice`` partitions and the top's
 own logic. The ports and registers are specified in *Interface of the cull
 unit*, and the design in *Specification of the cull unit*.
 
-The block is signed off at both levels: its release run (``make signoff``
-at commit f04bc6a, run record "Release run: make signoff at commit
-f04bc6a") ended with SIGNOFF PASS at ``cull_slice`` and at ``cull_unit``,
-and the project's own checks passed. The figures below come from that
-run's databases unless they name another run.
+The block is signed off at both levels: the release run of release 1.1
+(``make signoff`` at commit fdd59c5, run record "Release run of commit
+fdd59c5 (release 1.1)") ended with SIGNOFF PASS at ``cull_slice`` and at
+``cull_unit``, and the project's own checks passed, the view arcs after a
+correction of that check alone. Figures below that name another run come
+from the earlier layouts of release 1.0 (f04bc6a) and 1.0.1, and are kept
+where the new run did not measure them again.
 
 The views described here are those that the flow now writes. They were
 written and checked on a second build of the release layout, whose routers
@@ -501,35 +503,36 @@ feed points, so every point must be connected.
      - Share
      - Run
    * - ``cull_slice``
-     - 30.05 mW
+     - 30.94 mW
      - 0.40%
      - 0.41%
      - 0.5%
-     - f04bc6a
+     - fdd59c5
    * - ``cull_unit``
-     - 215.0 mW
-     - 1.32%
-     - 1.45%
+     - 219.58 mW
+     - 1.33%
+     - 1.49%
      - 1.5%
-     - f04bc6a
+     - fdd59c5
    * - Sum
      -
-     - 1.72%
-     - 1.86%
+     - 1.73%
+     - 1.90%
      - 2%
      -
 
 The figures are from the release run's sign-off. The top's power counts
-each slice at the 30.05 mW of its own run (120.2 mW for the four). Memory
+each slice at the 30.94 mW of its own run (123.8 mW for the four). Memory
 power rests on the typical views and is an estimate.
 
 Scan
 ----
 
 The block has 16 scan chains. Chain ``c`` enters at ``scan_in[c]`` on the
-west edge, runs through chain ``c mod 4`` of slice ``c / 4`` (1,802 flops),
-then through 423 or 424 of the top's own flops, and leaves at
-``scan_out[c]`` on the east edge. Every chain holds 2,225 or 2,226 flops.
+west edge, runs through chain ``c mod 4`` of slice ``c / 4`` (1,809 or
+1,810 flops), then through the top's own flops, and leaves at
+``scan_out[c]`` on the east edge. Every chain holds 2,234 to 2,236 flops
+(release run at fdd59c5).
 Shift runs with ``test_mode`` high, which opens every clock gate, and
 ``clk`` at 100 MHz. ``scan_en`` is high while the chains shift and low for
 the capture cycle, and shift mode times it as a clocked input with 0 to 2 ns
@@ -537,9 +540,9 @@ outside.
 
 A lockup latch follows each slice's scan output, because the slice's clock
 tree is not the top's, and another stands wherever a chain passes between
-the core clock's flops and the control clock's. Chains 3 and 7 cross
-twice and hold three latches, the others one, 20 in all (release run at
-f04bc6a). Each latch is open
+the core clock's flops and the control clock's. Chains 2, 3, 6 and 7 cross
+twice and hold three latches, the others one, 24 in all (release run at
+fdd59c5). Each latch is open
 while its clock is low and takes the clock of the stage before it. In the
 top's part of a chain each flop's inverted output feeds the next flop, so
 every stage inverts. The tree step stitches the chains again in the order of the built clock
