@@ -244,7 +244,9 @@ First review
        again against these views.
      - ``make handoff-timing`` on the release layout fails with the 57 pins
        (run record "Hand-off views: causes and fixes on the layout of
-       release 1.0"); the top built on the new views is not yet signed off.
+       release 1.0"); the top built on the new views passes sign-off and
+       the hand-off timing with no input over 320 ps (releases 1.0.1 and
+       1.1, run record "Release run of commit fdd59c5 (release 1.1)").
 
 The review also noted four smaller points, each fixed in the plan. The
 ``ctl_phase`` enable never opens the gate two cycles running, and the gate

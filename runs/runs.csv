@@ -66,3 +66,4 @@ rehearsal_e5bc466,both,signoff,e5bc466,-2.21,,-0.09,,,,"make signoff with the 07
 release_run_80858bb,both,signoff,80858bb,-2.21,-2.21,-0.09,,,6082,"make signoff from a clean worktree, 2 h 47 min 38 s on a 15-core AMD EPYC host: 14 of 19 steps passed, the rehearsal of e5bc466 reproduced figure for figure; slice SIGNOFF PASS (27); top SIGNOFF FAIL on slack alone (setup -2.21 ps at SS on count_low[3][15], hold -0.09 ps in shift at FF on idx_data[25]); view_arcs fails on the early output slews (check rule); model accuracy passes"
 cull_unit_eco_80858bb,cull_unit,eco,ee2aa8a,0,0,3.20,,,6082,"flavour-swap round of ee2aa8a on the 80858bb run's routed top: 2 hold swaps taken back for setup, 8 input-port clock leaf drivers to SL; SIGNOFF PASS (29 checks), hand-off timing and view arcs pass (hold +3.48 ps func FF, +3.20 ps shift FF); the hold ECO with delay cells stopped in the router three times (DRT-1231); not a release run"
 release_run_ee2aa8a,both,signoff,ee2aa8a,0,0,3.20,,,6082,"release 1.0.1: make signoff from a clean worktree, 2 h 38 min 37 s on a 15-core AMD EPYC host, 19 of 19 steps passed; SIGNOFF PASS at both levels (27 and 28 checks); hand-off timing, view arcs, model accuracy (0, 4, 16 fF) and flat timing pass; top hold +3.20 ps at FF"
+release_run_fdd59c5,both,signoff,fdd59c5,11.96,0,5.01,,,6086,"release 1.1: make signoff from a clean worktree, 2 h 45 min 3 s on a 15-core AMD EPYC host, 20 of 21 steps passed; SIGNOFF PASS at both levels (27 and 28 checks; slice setup +18.52 ps, hold +5.18 ps; top setup +11.96 ps, hold +5.01 ps at FF); view_arcs failed on its own sink-set comparison, corrected in 6851f28 and passed on the same build; scan_en timed in shift mode, every SE pin checked"
