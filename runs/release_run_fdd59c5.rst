@@ -90,6 +90,22 @@ Commit 6851f28 changes no build input (``git diff fdd59c5 6851f28`` touches
 the testbench, documents, ``scripts/view_arcs.py`` and
 ``flow/view_checks.mk`` alone).
 
+Sign-off at 6851f28
+-------------------
+
+With the worktree at 6851f28 on the same build, ``signoff run
+signoff/cull_slice.toml -j 8`` and then ``signoff run signoff/cull_unit.toml
+-j 12`` (22:02 to 22:34) gave::
+
+    SIGNOFF PASS cull_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cull_unit: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``record`` compared their figures with those that this run wrote and found
+them equal. The testbench of 6851f28 adds the lone-survivor check of the
+latency run (commit 4ac4fb5), which catches the slice's control mutant of
+the packing's hold limit; the slice's one control survivor is then the
+depth wait queue's ``zreq_qx`` load, and the top keeps two.
+
 Scan enable
 -----------
 

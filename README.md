@@ -50,7 +50,12 @@ cores (AMD EPYC) and 47 GB, and 20 of its 21 steps passed
   then passed. 6851f28 changes no build input, only the testbench, this
   check and documents.
 
-@SIGNOFF_6851F28@
+`signoff run` of both levels with the worktree at 6851f28, on the same
+build, then gave **SIGNOFF PASS** at `cull_slice` (28 checks) and
+`cull_unit` (29 checks), the `record` comparison with the release run's
+figures among them, and the same figures (22:02 to 22:34, eight and twelve
+jobs). Its mutants check leaves one control survivor in the slice and two at
+the top (below).
 
 The run took place in a worktree outside the project's home, where
 sign-off's `lock` check has no lock to compare and reports N/A; `signoff
@@ -218,10 +223,17 @@ weaknesses that the runs, or reasoning about them, showed:
   is low, and the other removed the packing's 11-cycle limit on a lone
   record's wait; commit 4ac4fb5 adds a test that catches it (a lone
   survivor ahead of 63 culled triangles must leave within 35 cycles; 30
-  measured, 77 with the mutant). At the top, one guards the merge's wait
-  for a batch's kill, a race that the runs never produce (an RTL assertion
-  watches it), and the other changes a slice's position store in a way the
-  runs did not show.
+  measured, 77 with the mutant). At the top, one removes the merge's wait
+  for a batch's kill before its batch end. The race then happens in the
+  batches, clear and hiz runs, and the project's assertion runs catch it,
+  but its effect cannot reach the ports: attribute shading's consumption of
+  the batch's slots is applied no earlier than two cycles after the batch
+  end, by when the kill bits are set. The other delays by one cycle a
+  position store's bypass of a beat for the next batch, which changes only
+  timing that the interface leaves free (on the mutant all twelve runs give
+  the same descriptors and figures, and seven transfers of the random run
+  come a cycle later). Neither got a test, since one would pin timing the
+  interface leaves free.
 - A clear request written at the edge where a control reset begins is
   counted, and its write response comes only if `axi_bready` is high at
   the next control edge; the interface drops an access in flight at a
