@@ -303,7 +303,7 @@ stated as measured, with no bound.
      - 3.336
 
 The measured figures come from ``signoff run --only design,bench`` on the
-RTL of commit fdd59c5 (release 1.1), at a triangle queue depth of 10. The
+RTL of release 1.1 (commit 6851f28, whose RTL is that of fdd59c5), at a triangle queue depth of 10. The
 workload's figure is taken after the order queues have filled; the 160-batch
 workload of earlier commits also read 4.000 on RTL that falls to 3.767 once
 they fill. With every triangle looking up, and with random index triples, the rate
