@@ -15,12 +15,6 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Each slice ties zreq_tag[4] to 0: its depth wait queue numbers ten entries,
-# so the fifth bit of the five-bit link is zero, and the slice's timing view
-# has no arc to that pin. The hierarchical-Z buffer's tag registers that store
-# the bit therefore capture a constant.
-set_case_analysis 0 [get_pins {u_slice0/zreq_tag[4] u_slice1/zreq_tag[4] u_slice2/zreq_tag[4] u_slice3/zreq_tag[4]}]
-
 # Derates
 # The memory macros have a typical view only. The routed slice's views are
 # written at each corner and take the cells' 5%, as its cells do in flat

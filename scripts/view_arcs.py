@@ -27,7 +27,6 @@ WITHOUT_ARCS = {
         "test_mode": HELD,
         **{f"idx_first[{bit}]": "not read, since the slice numbers triangles at its issue stage" for bit in range(6)},
         **{f"rec_data[{bit}]": "tied to 0, the unused top of the order queue word" for bit in range(53, 64)},
-        "zreq_tag[4]": "tied to 0, since the depth wait queue numbers ten entries",
     },
 }
 SUPPLIES = {"VDD", "VSS"}

@@ -36,7 +36,10 @@ corner = "SS"
 macro_mw.fakeram7_128x64 = 2.5
 
 # Outline: the slice starts at 52% utilization of its core, with four rows
-# of margin all round (12,653 um2 at the synthesized area of the frozen RTL)
+# of margin all round. The bound leaves room for the deepest triangle queue
+# that the requirements accept (24 entries: 6,661 um2 synthesized, about
+# 13,600 um2 of die at 52%; depth 10 gave 6,197 um2 and 12,653 um2). The
+# floorplan is still sized by the 52% start utilization.
 [[goal]]
 figure = "die_area_um2"
-max = 12900
+max = 13900

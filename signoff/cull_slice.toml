@@ -71,8 +71,8 @@ load_ff = 4
 [[allow]]
 what = "constant_output"
 names = ["rec_data[53]", "rec_data[54]", "rec_data[55]", "rec_data[56]", "rec_data[57]", "rec_data[58]",
-         "rec_data[59]", "rec_data[60]", "rec_data[61]", "rec_data[62]", "rec_data[63]", "zreq_tag[4]"]
-reason = "order queue word bits 63:53 are zero by the interface; zreq_tag numbers the depth wait queue's 10 entries, so its bit 4 is zero at this depth, while the link keeps five bits"
+         "rec_data[59]", "rec_data[60]", "rec_data[61]", "rec_data[62]", "rec_data[63]"]
+reason = "order queue word bits 63:53 are zero by the interface"
 
 [[allow]]
 what = "unread_input"

@@ -86,7 +86,9 @@ max = 24
 
 # Outline: four slices at 52% start utilization, channels of at most 12 um,
 # and a spine that holds the 12 top memories and the top's logic at about
-# 50% start utilization, in a rectangle near 1.6:1
+# 50% start utilization, in a rectangle near 1.6:1. The bound leaves room
+# for slices with the deepest triangle queue that the requirements accept
+# (24 entries, about 74,100 um2; 69,604 um2 with slices at depth 10).
 [[goal]]
 figure = "die_area_um2"
-max = 72000
+max = 76600

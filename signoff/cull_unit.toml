@@ -60,16 +60,6 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
          "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "word addresses, registers of at most six bits written whole: address bits 1:0, data bits 31:6 and byte strobes 3:1 are not read"
 
-# The slices' constant tag bit
-# Each slice ties zreq_tag[4] to 0 (its depth wait queue numbers ten entries
-# in the link's five-bit tag; listed under the slice's [[allow]]). The
-# slice's timing view has no arc for a constant output, so the top's search
-# takes the pin as asynchronous.
-[[crossing]]
-scheme = "static"
-from = ["u_slice0.zreq_tag[4]", "u_slice1.zreq_tag[4]", "u_slice2.zreq_tag[4]", "u_slice3.zreq_tag[4]"]
-reason = "constant 0 from each slice (bit 4 of a tag that counts ten entries); no arc in the slice's view"
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macro_models/fakeram_256x64.v"]

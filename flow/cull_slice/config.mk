@@ -40,11 +40,11 @@ export CLOCK_GATE_MIN       = 8
 export TEST_ENABLE_PORT     = test_mode
 
 # Floorplan
-# Synthesis gives about 6,320 um2 with the banks, so the core is 12,170 um2 for 52%
-# utilization, 119.88 x 101.52 um in the planned proportions (2,220 sites by
-# 376 rows). The die adds four rows all round.
-export DIE_AREA            = 0 0 122.04 103.68
-export CORE_AREA           = 1.08 1.08 120.96 102.6
+# Synthesis gives 6,498 um2 with the banks, so the core is 12,499 um2 for 52%
+# utilization, 121.824 x 102.6 um in the planned proportions (2,256 sites by
+# 380 rows). The die adds four rows all round.
+export DIE_AREA            = 0 0 123.984 104.76
+export CORE_AREA           = 1.08 1.08 122.904 103.68
 export FOOTPRINT_TCL       = $(HOOKS)/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS)/slice_macros.tcl
 export SLICE_BANK_GAP      = 0.144

@@ -57,11 +57,11 @@ export CLOCK_GATE_MIN = 8
 export TEST_ENABLE_PORT = test_mode
 
 # Floorplan
-# Two slice columns (122.04 x 103.68 um each) either side of an 88.128 um
-# spine, with 2.16 um between the north and south slices: 332.208 x 209.52 um,
-# 6,152 sites by 776 rows, aspect 1.59.
-export DIE_AREA = 0 0 332.208 209.52
-export CORE_AREA = 0 0 332.208 209.52
+# Two slice columns (123.984 x 104.76 um each) either side of an 88.128 um
+# spine, with 2.16 um between the north and south slices: 336.096 x 211.68 um,
+# 6,224 sites by 784 rows, aspect 1.59.
+export DIE_AREA = 0 0 336.096 211.68
+export CORE_AREA = 0 0 336.096 211.68
 export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
 export MACRO_ROWS_HALO_X = 1.08

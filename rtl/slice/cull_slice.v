@@ -1,6 +1,6 @@
 // Cull slice, which stores positions, tests one triangle a cycle and sends survivors, lookups and kills
 module cull_slice #(
-    parameter TRIANGLE_QUEUE_DEPTH = 10
+    parameter TRIANGLE_QUEUE_DEPTH = 20
 ) (
     input  wire         clk,
     input  wire         rst_n,
