@@ -362,9 +362,22 @@ every lookup returns "not culled". The back end sends the clear marker (tile
 8,191) on the update link after the last update of the old frame. Every
 marker, once every earlier update has been written, sweeps the far value of
 the direction in ``CONTROL`` bit 5 when the sweep starts into every word (256
-cycles), and takes back one request if any is pending. ``zup_ready`` falls in
-the third cycle after the marker and rises at most 263 cycles after it,
-longer when a bank's merge register must first be written back. Lookups return "not culled"
+cycles), and takes back one request if any is pending. ``zup_ready`` falls for
+the sweep within six cycles of the marker, after at most three more updates,
+and rises at most 267 cycles after it. Cycles are counted in rising edges from
+the one that accepts the marker (edge 0), and ``zup_ready`` falls or rises at
+edge n when it is low or high from the cycle after edge n. The bounds allow
+for up to three updates still waiting ahead of the marker, each held for one
+cycle by its bank's write-back, and for the write-back of every merge register
+before the sweep. With no update waiting, ``zup_ready`` falls at edge 3 and
+rises at edge 260, or at edge 263 when a merge register is written back
+first. Lookups and clear requests do not move either edge. A marker among the
+three updates that may follow an earlier one is swept straight after it. If
+it directly follows the earlier marker, ``zup_ready`` stays low through both
+sweeps, and each marker that directly follows another adds 257 cycles to the
+rise bound (524 cycles for two markers in a row). Otherwise ``zup_ready``
+rises after the earlier sweep, and the bounds above hold for the later marker
+counted from that rise. Lookups return "not culled"
 while any request is pending or a sweep is running, and from the core reset
 until the end of the first sweep. A request and a marker accepted within two
 core cycles of each other may be taken in either order (the order is free).
