@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload_rings",
+      "+test=workload_shift2",
+      "+test=workload_shift5n",
       "+test=nocull",
       "+test=latency",
       "+test=random",
-      "+test=core_reset",
-      "+test=ctl_reset",
+      "+test=resets",
       "+test=clear",
-      "+test=ring",
-      "+test=batches",
-      "+test=hiz",
-      "+test=backpressure",
-      "+test=errors"
+      "+test=backpressure_ring",
+      "+test=batches_errors",
+      "+test=hiz"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,6 +48,11 @@ sdc = ["constraints/cull_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/cull_slice_shift.sdc"]
 
+# Activity from the workload run in its own order, one of the four runs whose
+# names hold "workload"
+[power]
+workload = "test=workload"
+
 # Port budgets
 # Both ends of every slice link are registers, so the slice and the top each
 # take half the cycle of the wire between them.

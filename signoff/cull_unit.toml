@@ -234,6 +234,10 @@ sources.VSS = [
     ["M9", 314.2, 174.0], ["M9", 314.2, 180.0], ["M9", 314.2, 186.0],
 ]
 
+# Activity from the workload run in its own order, one of the four runs whose
+# names hold "workload"
+workload = "test=workload"
+
 # Port budgets beyond the specification's
 # The clock phase and the resets are registered at the port like the links and
 # get half the cycle. Scan ports carry no function in functional mode

@@ -216,6 +216,19 @@ class Case:
         self.op(OP_RESET_CTL, cycles)
         self.model.reset_control()
 
+    def restart(self, seed):
+        """Both resets, then the bench's settings and the generator as at the
+        start, so the next part of a merged case runs as from power-on."""
+        self.reset_control(16)
+        self.reset_core(16, phase=False)
+        self.wait(24)
+        self.rng = random.Random(seed)
+        self.settings = {}
+        for param in range(P_PHASE_HOLD + 1):
+            self.set(param, 1 if param == P_CREDIT_CHECK else 0)
+        self.set(P_SEED, 0x9E3779B9 * seed & 0xFFFFFFFF)
+        self.new_phase()
+
     def window(self, start_beat, end_beat, figure):
         self.op(OP_WINDOW, start_beat, end_beat, figure)
 
@@ -432,11 +445,12 @@ def near_parallel(rng, area):
 # Runs
 
 def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDATE, front_first=False,
-                rotation=0, rotation_step=0):
+                rotation=0, rotation_step=0, arrange=None):
     """Tori at full rate with tile updates in quad order, one a cycle.
 
     Batch n sends its triangles from number rotation + n rotation_step of
-    the torus onwards, wrapping round.
+    the torus onwards, wrapping round, or in the order arrange(n, points,
+    triangles) gives.
     """
     tile_quad = first_quad
     pending = []
@@ -444,7 +458,10 @@ def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDAT
         qx, qy = quad_origin(first_quad + n)
         points, triangles = torus(qx, qy, turn=0.1 * (n % 7), front_first=front_first)
         shift = (rotation + n * rotation_step) % len(triangles)
-        case.batch(points, triangles[shift:] + triangles[:shift])
+        triangles = triangles[shift:] + triangles[:shift]
+        if arrange is not None:
+            triangles = arrange(n, points, triangles)
+        case.batch(points, triangles)
         if updates:
             while len(pending) < 16:
                 uqx, uqy = quad_origin(tile_quad)
@@ -456,12 +473,14 @@ def stream_tori(case, batches, first_quad=0, updates=True, update_base=FAR_UPDAT
             pending = pending[16:]
 
 
-def run_workload(case, control, figure, batches=160, window=(16, 144), rotation=0, rotation_step=0):
+def run_workload(case, control, figure, batches=160, window=(16, 144), rotation=0, rotation_step=0,
+                 arrange=None):
     case.set_control(control)
     case.clear()
     case.new_phase()
     start = len(case.idx)
-    stream_tori(case, batches, front_first=True, rotation=rotation, rotation_step=rotation_step)
+    stream_tori(case, batches, front_first=True, rotation=rotation, rotation_step=rotation_step,
+                arrange=arrange)
     case.window(start + 16 * window[0], start + 16 * window[1], figure)
     case.drain()
     case.check_registers()
@@ -476,8 +495,37 @@ def case_workload():
     return case
 
 
-# The workload with other orders of culled and surviving triangles in a batch.
-# They are not sign-off runs. make rate-orders runs them beside the workload.
+# The workload with other orders of culled and surviving triangles in a batch,
+# the same stream otherwise
+
+def ring_order(n, points, triangles):
+    """Tube step by tube step, each all round the torus, so that the 32 front
+    faces come first and the 32 back faces last."""
+    arranged = [triangles[8 * ring + 2 * step + half] for step in range(4) for ring in range(8) for half in range(2)]
+    tests = [cm.local_tests(points[a], points[b], points[c], cm.CONTROL_DEFAULT) for a, b, c in arranged]
+    for number, (reason, front, lookup) in enumerate(tests):
+        if number < 32:
+            assert reason is None and front and lookup is not None, (n, number)
+        else:
+            assert reason == "backface", (n, number)
+    return arranged
+
+
+def shuffled_order(seed):
+    """Each batch in its own random order, drawn apart from the stream's own
+    generator so that the positions and tile updates stay the same."""
+    rng = random.Random(seed)
+
+    def arrange(n, points, triangles):
+        return rng.sample(triangles, len(triangles))
+    return arrange
+
+
+def case_workload_rings():
+    case = Case("workload_rings", 11)
+    run_workload(case, cm.CONTROL_DEFAULT, FIG_TESTED, batches=1344, window=(768, 1280), arrange=ring_order)
+    return case
+
 
 def case_workload_shift2():
     # each batch's last two triangles go first, so it ends on two back faces
@@ -490,6 +538,13 @@ def case_workload_shift5n():
     # batch n starts at its triangle 5 n
     case = Case("workload_shift5n", 11)
     run_workload(case, cm.CONTROL_DEFAULT, FIG_TESTED, batches=1344, window=(768, 1280), rotation_step=5)
+    return case
+
+
+def case_workload_shuffled(seed=1, name="workload_shuffled"):
+    case = Case(name, 11)
+    run_workload(case, cm.CONTROL_DEFAULT, FIG_TESTED, batches=1344, window=(768, 1280),
+                 arrange=shuffled_order(seed))
     return case
 
 
@@ -664,8 +719,7 @@ def small_batch(case, qx, qy, visible=True, vertices=3):
     case.batch(points, [(0, 1, 2) if visible else (0, 2, 1)])
 
 
-def case_core_reset():
-    case = Case("core_reset", 15)
+def part_core_reset(case):
     case.set_control(cm.CONTROL_DEFAULT & ~cm.CTL_ZERO_AREA)
     case.clear()
     case.new_phase()
@@ -723,8 +777,6 @@ def case_core_reset():
     stream_tori(case, 8, first_quad=300)
     case.drain()
     case.check_registers()
-    case.end()
-    return case
 
 
 def held_first_beat(case, points, triangles, control, empty_first=False):
@@ -759,8 +811,7 @@ def held_first_beat(case, points, triangles, control, empty_first=False):
     case.settle()
 
 
-def case_ctl_reset():
-    case = Case("ctl_reset", 16)
+def part_ctl_reset(case):
     case.clear()
     case.set_control(cm.CONTROL_DEFAULT & ~cm.CTL_BACKFACE)
 
@@ -882,8 +933,6 @@ def case_ctl_reset():
     case.reset_control(8)
     case.settle()
     case.check_counters()
-    case.end()
-    return case
 
 
 def case_clear():
@@ -1163,8 +1212,7 @@ def case_clear():
     return case
 
 
-def case_ring():
-    case = Case("ring", 18)
+def part_ring(case):
 
     # fully culled batches while the output is held: kills free slots, but the
     # tail stays within 1,023 of consumption
@@ -1403,12 +1451,9 @@ def case_ring():
     case.set(P_SURV_STALL, 0)
     case.drain()
     case.check_registers()
-    case.end()
-    return case
 
 
-def case_batches():
-    case = Case("batches", 19)
+def part_batches(case):
     rng = case.rng
 
     def tori(count, quad):
@@ -1651,8 +1696,6 @@ def case_batches():
     empty(3, 125)
     case.drain()
     case.check_registers()
-    case.end()
-    return case
 
 
 def case_hiz():
@@ -1927,8 +1970,7 @@ def case_hiz():
     return case
 
 
-def case_backpressure():
-    case = Case("backpressure", 21)
+def part_backpressure(case):
     rng = case.rng
     case.clear()
     for setting in ((128, 128, 64, 64, 64, 64, 128), (200, 40, 180, 20, 200, 10, 40),
@@ -1992,12 +2034,9 @@ def case_backpressure():
     case.set(P_SURV_STALL, 0)
     case.drain()
     case.check_registers()
-    case.end()
-    return case
 
 
-def case_errors():
-    case = Case("errors", 22)
+def part_errors(case):
     rng = case.rng
 
     # registers: identity, defaults, strobes, unmapped and read-only addresses
@@ -2128,25 +2167,40 @@ def case_errors():
     case.batch(*torus(8, 8))
     case.drain()
     case.check_registers()
-    case.end()
-    return case
+
+
+# Merged cases
+
+def merged(name, *parts):
+    """Parts that run one after another in one bench run, each with its own
+    seed and from both resets, as it would alone."""
+    def build():
+        case = None
+        for body, seed in parts:
+            if case is None:
+                case = Case(name, seed)
+            else:
+                case.restart(seed)
+            body(case)
+        case.end()
+        return case
+    return build
 
 
 CASES = {
     "workload": case_workload,
+    "workload_rings": case_workload_rings,
+    "workload_shift2": case_workload_shift2,
+    "workload_shift5n": case_workload_shift5n,
+    "workload_shuffled": case_workload_shuffled,
     "nocull": case_nocull,
     "latency": case_latency,
     "random": case_random,
-    "core_reset": case_core_reset,
-    "ctl_reset": case_ctl_reset,
+    "resets": merged("resets", (part_core_reset, 15), (part_ctl_reset, 16)),
     "clear": case_clear,
-    "ring": case_ring,
-    "batches": case_batches,
+    "backpressure_ring": merged("backpressure_ring", (part_backpressure, 21), (part_ring, 18)),
+    "batches_errors": merged("batches_errors", (part_batches, 19), (part_errors, 22)),
     "hiz": case_hiz,
-    "backpressure": case_backpressure,
-    "errors": case_errors,
-    "workload_shift2": case_workload_shift2,
-    "workload_shift5n": case_workload_shift5n,
 }
 
 
