@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Tested rate of the workload stream over other orders of culled and surviving
+# Tested rate of the workload stream in several orders of culled and surviving
 # triangles within a batch. usage: rate_orders.sh OUT RTL_ROOT CASE...
 set -uo pipefail
 if [ $# -lt 3 ]; then
@@ -11,11 +11,6 @@ root=$2
 shift 2
 cases=("$@")
 mkdir -p "$out"
-
-# Orders that the slice's triangle queue depth of 10 does not carry at four
-# triangles a cycle (runs/rate_orders.rst). Each must still miss: one that
-# holds the rate fails the check, so that the list is kept true.
-known_miss=" ${RATE_ORDERS_KNOWN_MISS-workload_shift2 workload_shift5n} "
 
 # Bench as sign-off builds it
 if ! verilator --binary --timing -j "${THREADS:-3}" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
@@ -31,7 +26,6 @@ fi
 # descriptors checked or the bench's own rate bound. The window's line gives
 # the exact triangle count, and any other BENCH FAIL fails the order.
 failed=0
-misses=0
 for name in "${cases[@]}"; do
     log=$out/$name.log
     timeout 300 "$out/obj/Vcull_unit_tb" "+test=$name" +period_ns=0.952 > "$log" 2>&1
@@ -45,18 +39,11 @@ for name in "${cases[@]}"; do
         failed=$((failed + 1))
     elif [ "$triangles" -ge $((4 * cycles)) ] && grep -v '^- ' "$log" | tail -n 1 | grep -q '^BENCH PASS$'; then
         printf '%-18s tested_per_cycle %s  meets 4.0  (%d triangles over %d cycles)\n' "$name" "$figure" "$triangles" "$cycles"
-        if [[ "$known_miss" == *" $name "* ]]; then
-            echo "FAIL $name: listed as a known miss but holds the rate"
-            failed=$((failed + 1))
-        fi
-    elif [[ "$known_miss" == *" $name "* ]]; then
-        printf '%-18s tested_per_cycle %s  BELOW 4.0, known miss  (%d triangles over %d cycles)\n' "$name" "$figure" "$triangles" "$cycles"
-        misses=$((misses + 1))
     else
         printf '%-18s tested_per_cycle %s  BELOW 4.0  (%d triangles over %d cycles)\n' "$name" "$figure" "$triangles" "$cycles"
         failed=$((failed + 1))
     fi
     unset triangles cycles
 done
-echo "rate orders: $(( ${#cases[@]} - failed - misses )) of ${#cases[@]} hold 4.0 triangles a cycle, $misses known misses, $failed failed"
+echo "rate orders: $(( ${#cases[@]} - failed )) of ${#cases[@]} hold 4.0 triangles a cycle, $failed failed"
 [ "$failed" -eq 0 ]

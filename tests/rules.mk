@@ -8,13 +8,14 @@ cases:
 model-test:
 	$(PYTHON) model/test_cull_model.py
 
-# Tested rate of the workload with other orders of culled and surviving
-# triangles in a batch, beside the sign-off runs. RATE_ORDERS_RTL names another
-# copy of rtl/ to run, for example one with another queue depth.
+# Tested rate of the workload in each order of culled and surviving triangles
+# in a batch: the four sign-off orders and one random order of every batch.
+# RATE_ORDERS_RTL names another copy of rtl/ to run, for example one with
+# another queue depth.
 RATE_ORDERS_DIR     ?= $(BUILD)/rate_orders
 RATE_ORDERS_RTL     ?= .
 RATE_ORDERS_THREADS ?= 3
-RATE_ORDERS         ?= workload workload_shift2 workload_shift5n
+RATE_ORDERS         ?= workload workload_rings workload_shift2 workload_shift5n workload_shuffled
 
 .PHONY: rate-orders
 rate-orders:
