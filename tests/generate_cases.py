@@ -1941,6 +1941,16 @@ def case_hiz():
     case.window(start + 16 * 8, start + 16 * 72, FIG_LOOKUP)
     case.check_counters()
 
+    # every triangle looked up, four culled and four kept in turn, so that the
+    # results of two triangles four queue entries apart always differ
+    case.new_phase()
+    for q in range(32):
+        qx, qy = quad_origin(600 + q)
+        points = (in_tile(cm.tile_number(qx, qy, q % 4), 0x0101 << 8)
+                  + in_tile(cm.tile_number(qx, qy, (q + 1) % 4), 0x0100 << 8))
+        case.batch(points, ([(0, 1, 2)] * 4 + [(3, 4, 5)] * 4) * 8)
+    case.check_counters()
+
     # boxes that leave a quad, or the target, are never looked up
     case.set_control(cm.CONTROL_DEFAULT)
     case.clear()
