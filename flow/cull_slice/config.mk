@@ -98,6 +98,11 @@ export SLICE_BANK_LEAD        = 80
 # on the slice's routed release build no leaf under 35 um passed 37 ps of
 # clock slew at TT, and 39 leaves of 45 to 70 um reached up to 107 ps.
 export CLOCK_LEAF_SPAN = 35
+# Parents of split leaves that span more than this (um, half-perimeter) keep
+# the tree builder's double spacing when the other clock nets lose it
+# (flow/scripts/slice_grt.tcl): the vertex cache's 64 entry clocks span 100 to
+# 130 um, and every other parent under 50 um.
+export CLOCK_PARENT_NDR_SPAN = 80
 # Port-register leaves are not balanced after the split. The hook
 # (PORT_LEAF_EARLY and PORT_LEAF_TARGET, flow/scripts/port_leaf_balance.tcl)
 # delays leaves whose port registers the flow's estimate puts ahead of their
