@@ -32,7 +32,7 @@ First review
        already consumed, and never runs more than 1,023 slots ahead of
        consumption. Consumption beyond allocation is ignored and flagged.
        Attribute shading counts a batch's slots only after its batch end.
-     - ring, and the Murphi ring model
+     - backpressure_ring, and the Murphi ring model
    * - R2
      - A batch without triangles sent no index beat, so the dealer paired
        every later batch's triangles with the wrong positions and the last
@@ -41,7 +41,7 @@ First review
      - Exactly one ``last`` beat per batch on each link. An empty batch is
        one index beat with mask 0000 and ``last``. Mask 0000 without
        ``last`` is an error.
-     - batches
+     - batches_errors
    * - R3
      - Single-port banks with reuse of the last triangle's vertices only.
        Triangle (0,4,8) needs three cycles, and random triples give about
@@ -60,8 +60,9 @@ First review
      - A merge register per bank, read through by lookups and updates. One
        read serves every slice that wants the word. A slice's lookups are
        sent out of order from a four-entry buffer. Depth wait queue of about
-       16. The all-lookup rate is stated as measured.
-     - workload, hiz
+       16, built at 20 so that every order of a half-culled batch holds four
+       triangles a cycle. The all-lookup rate is stated as measured.
+     - workload, workload_rings, workload_shift2, workload_shift5n, hiz
    * - R5
      - A clear written by register sweeps tile 500 at cycle 40, and a late
        update of the old frame then restores its old depth at cycle 300,
@@ -81,7 +82,7 @@ First review
        read through. The clear request is a level that the core
        acknowledges. A core reset drops busy. The AXI4-Lite port accepts
        nothing while either domain is in reset.
-     - errors, core_reset
+     - batches_errors, resets
    * - R7
      - Taking the bank from the low bits of x and y put 270 to 300 quads
        into a 256-word bank, or aliased quad (0,32) onto quad (0,0).
@@ -276,7 +277,7 @@ Second review
      - critical
      - ``survivor_merge`` keeps its own running base slot and batch number,
        adding each batch's vertex count at its batch end.
-     - ring, backpressure
+     - backpressure_ring
    * - S2
      - Two clear requests are outstanding and one marker arrives. The sweep
        ends and lookups resume, so the second frame is culled against the
@@ -337,7 +338,7 @@ Project decisions
      - ``ctl_phase`` is high one core cycle earlier, in the cycle before the
        one that ends at the control clock edge, because the port is
        registered.
-     - errors, ctl_reset, and the timing of the ``axi_`` ports
+     - batches_errors, resets, and the timing of the ``axi_`` ports
    * - D2
      - A ready signal from the top into a slice, or back, would either add
        a skid cycle to every link or form a path through two partitions
@@ -345,7 +346,7 @@ Project decisions
      - major
      - Slices and the top talk by credits, with registers at both ends of
        every link, so no ready crosses the partition boundary.
-     - backpressure, with assertions that no credit counter overflows, and
+     - backpressure_ring, with assertions that no credit counter overflows, and
        the slice's own timing
 
 Protocol models
@@ -353,7 +354,7 @@ Protocol models
 
 Rows for what the Murphi models of the ring protocol and the tail-search
 pipeline find go in this section, numbered P1 onwards, each with its
-counterexample and the case of the ring run that replays it. The models, their
+counterexample and the case of the backpressure_ring run that replays it. The models, their
 sizes and what they leave out are described in *Protocol models*.
 
 .. list-table::
@@ -374,7 +375,7 @@ sizes and what they leave out are described in *Protocol models*.
      - critical
      - Distances are signed 11-bit differences, "behind C" is 1 to 1,024,
        and the tail never runs more than 1,023 slots ahead of C.
-     - ring (full ring, fully culled batches, ``surv_ready`` low for 70
+     - backpressure_ring (full ring, fully culled batches, ``surv_ready`` low for 70
        batches)
    * - P2
      - A ``batch_end`` that leaves before its kill is recorded lets attribute
@@ -383,18 +384,18 @@ sizes and what they leave out are described in *Protocol models*.
      - critical
      - The merge holds a batch end until the kill is recorded, and an
        assertion checks it.
-     - ring, and the assertion runs with the merge's wait removed
+     - backpressure_ring, and the assertion runs with the merge's wait removed
    * - P3
      - A tail-search write cycle that writes back the kill window it read
        loses a kill that arrived in the read cycle.
      - major
      - Each kill bit has its own set and clear, and the write cycle clears
        only the bits it passed.
-     - ring (a culled batch's kill swept over the cycles around the tail)
+     - backpressure_ring (a culled batch's kill swept over the cycles around the tail)
    * - P4
      - A tail search that reads every cycle sees the old T in its second
        read and credits the same slot twice.
      - major
      - A two-cycle loop with no bypass of T: read, then write, then the next
        read.
-     - ring (long runs of killed slots with consumption every cycle)
+     - backpressure_ring (long runs of killed slots with consumption every cycle)

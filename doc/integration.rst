@@ -344,9 +344,9 @@ slot 0, attribute shading must restart its slot count at 0, and the
 hierarchical-Z buffer culls nothing until the next clear. A control reset
 only restores the register defaults, which take effect from the next batch.
 The full behaviour is in *Interface of the cull unit*, section "Clocks and
-resets". The testbench's ``core_reset`` and ``ctl_reset`` runs assert each
-reset alone in mid-traffic and keep a transfer waiting on every port from
-the cycle the reset ends, and they pass on the RTL and on both netlists.
+resets". The testbench's ``resets`` run asserts each
+reset alone in mid-traffic and keeps a transfer waiting on every port from
+the cycle the reset ends, and it passes on the RTL and on both netlists.
 
 Pins and abutment
 -----------------

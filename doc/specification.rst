@@ -239,10 +239,11 @@ once the batch's last position has arrived, and raises ``index_range``. Its
 depth, ``TRIANGLE_QUEUE_DEPTH``, is the slice's main area lever. It may lie
 between 8 and 24 and was planned at 16. It is set, as a default inside the
 slice and never by override, to the depth that comes nearest 22,000 cells a
-slice among the depths at which the workload run still reaches four triangles
-a cycle. Every slice is above 22,000 cells, so that is the smallest such
-depth, 10. The sweep is in the run record "Triangle queue depth". The lookup
-tag is the queue entry.
+slice among the depths at which the workload reaches four triangles a cycle
+in each of its orders in the testbench (see "Rates and latency"). Every slice
+is above 22,000 cells, so that is the smallest such depth, 20. The sweep is
+in the run record "Rate over triangle orders". The lookup tag is the queue
+entry.
 
 Survivors leave the queue in order and are packed two to a word for the
 order queue. A lone record waits up to 11 cycles for its partner while the
@@ -263,11 +264,13 @@ With nothing culled the output's two descriptors a cycle set the rate.
 The workload that shows the rate is a stream of batches cut from closed
 meshes in vertex-cache order. Each batch is a 4 x 8 torus of 32 vertices and
 64 triangles. Half the triangles are back-facing, in any order, batches that
-end on culled triangles included (at the triangle queue depth of 10 the
-workload's order holds four, and two other orders fall short, run record
-"Rate over triangle orders"), and the front-facing ones
-each lie inside one quad and need a lookup. Tile updates stream in quad order
-at one a cycle. Because 32 vertices serve 64 triangles, two positions a cycle
+end on culled triangles included, and the front-facing ones each lie inside
+one quad and need a lookup. The testbench sends the same stream in four
+orders within each batch, and each must hold four triangles a cycle: its own
+order, which ends every batch on back faces; ring by ring round the torus,
+so the 32 front faces come first; with the last two triangles moved to the
+front; and batch n starting at its triangle 5n. Tile updates stream in quad
+order at one a cycle. Because 32 vertices serve 64 triangles, two positions a cycle
 feed four triangles a cycle, so both input links run at their full rate.
 
 When every triangle needs a lookup, lookups of the four slices meet on the
@@ -849,7 +852,7 @@ the testbench reads. The ring protocol and the scoreboard's tail-search
 pipeline are model-checked in Murphi before their RTL is written (``make
 model``). *Protocol models* gives their sizes, what they leave out, what they
 found and what had to be decided, and each counterexample becomes a case in
-the ring run.
+the backpressure_ring run.
 
 The top-level testbench is written from this document and *Interface of the
 cull unit* by someone other than the RTL's author. It drives every input link
@@ -885,6 +888,18 @@ batch's kill mask is recorded.
        that the order queues can absorb. Each torus's last triangles wrap
        round to vertex 0, which the next batch's first triangle also uses.
        Gives the activity for power.
+   * - workload_rings
+     - The workload's stream with each batch sent ring by ring round the
+       torus, so its 32 front faces come first and its 32 back faces last
+     - ``tested_per_cycle`` over the same window
+   * - workload_shift2
+     - The workload's stream with each batch's last two triangles moved to
+       its front
+     - ``tested_per_cycle`` over the same window
+   * - workload_shift5n
+     - The workload's stream with batch n starting at its triangle 5n and
+       wrapping round
+     - ``tested_per_cycle`` over the same window
    * - nocull
      - 160 of the workload's batches with ``CONTROL`` 0x10 (no test enabled)
      - ``nocull_tested_per_cycle`` over batches 16 to 143
@@ -900,24 +915,23 @@ batch's kill mask is recorded.
    * - random
      - Random index triples. A batch whose triangles all use one bank.
      - ``random_tested_per_cycle``, without a bound
-   * - core_reset
-     - Core reset alone in mid-traffic and in mid-clear. AXI4-Lite accesses
-       during the reset.
-     - Ring back at slot 0 with 1,024 credits, counters and errors zero,
-       busy low, buffer invalid, control registers kept. No AXI4-Lite access
-       accepted during the reset. A transfer on every port in the first
-       cycle after the reset ends.
-   * - ctl_reset
-     - Control reset alone in mid-traffic, ``ctl_phase`` held low during it.
-       A ``CONTROL`` write (backface off, and depth direction reversed)
+   * - resets
+     - Core reset alone in mid-traffic and in mid-clear, with AXI4-Lite
+       accesses during the reset. Then, after both resets, control reset
+       alone in mid-traffic, ``ctl_phase`` held low during it. A
+       ``CONTROL`` write (backface off, and depth direction reversed)
        answered while a batch's first index beat waits in the index input
        stage behind full slice FIFOs, and after a dropped empty beat. A
        control reset during lookups after an odd number of clear requests.
-     - Defaults restored and taking effect from the next batch, batches in
+     - After the core reset, ring back at slot 0 with 1,024 credits,
+       counters and errors zero, busy low, buffer invalid, control registers
+       kept, no AXI4-Lite access accepted during it, and a transfer on every
+       port in the first cycle after it ends. After the control reset,
+       defaults restored and taking effect from the next batch, batches in
        flight unchanged, an AXI4-Lite access in the first control cycle
-       after the reset. The waiting batch culled with the setting at its
-       first kept beat's acceptance. No lookup answers "not culled" because
-       of the control reset
+       after it. The waiting batch culled with the setting at its first kept
+       beat's acceptance. No lookup answers "not culled" because of the
+       control reset
    * - clear
      - Clear requests against a streaming back end, at 32 cycle offsets.
        Marker before and after the register write. Two requests outstanding.
@@ -928,39 +942,42 @@ batch's kill mask is recorded.
        held until the first request is taken. Busy until the sixteenth
        sweep. ``UPDATES`` counts updates at their acceptance, also while
        they wait through a sweep
-   * - ring
-     - Ring full of fully culled batches with ``surv_ready`` low for 70
-       batches. Three-vertex one-triangle batches with ``surv_ready`` low
-       until batch 64 reuses batch 0's position slot. A case for each
-       counterexample of the protocol models.
-     - Ring slots in every descriptor, credits once per allocation.
-       ``RING`` against H, T and C as moved at the ports, with vertices
-       waiting in the position input stage
-   * - batches
+   * - backpressure_ring
+     - Random gaps on every input and random ``surv_ready`` and
+       ``ring_credit_ready`` stalls, on torus batches and random batches of up
+       to 32 vertices. Then, after both
+       resets, the ring full of fully culled batches with ``surv_ready`` low
+       for 70 batches, three-vertex one-triangle batches with
+       ``surv_ready`` low until batch 64 reuses batch 0's position slot, and
+       a case for each counterexample of the protocol models.
+     - The full stream against the model under stalls. Ring slots in every
+       descriptor, credits once per allocation. ``RING`` against H, T and C
+       as moved at the ports, with vertices waiting in the position input
+       stage
+   * - batches_errors
      - Empty batches first after reset, between full batches, four in a row
        and at the end. One-vertex batches, full 32-vertex 64-triangle
        batches. Positions leading by 16 batches, and indices leading by 16
-       one-triangle batches.
-     - Pairing of the links, end-only descriptors, ``BATCHES`` count
+       one-triangle batches. Then, after both resets, each error case
+       (``index_range``, ``empty_beat``, ``ring_overflow``,
+       ``ring_underflow``, ``batch_too_long``, ``tile_range``), each on both
+       phases of ``ctl_phase``, an empty beat that waits in the index input
+       stage, and reads of every register, unmapped addresses and write
+       strobes.
+     - Pairing of the links, end-only descriptors, ``BATCHES`` count. Sticky
+       bits set and cleared by writing 1, the stream correct around each
+       error, ``ID`` 0x43554C31. The ``ring_overflow`` case ends with a core
+       reset, since the ring is undefined after it.
    * - hiz
      - Depths equal in bits 23:8 and differing below, in both directions.
        A distinct depth in each of the 8,160 tiles, then a lookup of every
        quad. Four back-to-back updates to one quad. A phase in which every
-       triangle needs a lookup.
+       triangle needs a lookup. Last, 32 batches whose 64 triangles all
+       look up, four culled and four kept in turn.
      - Strict comparison after truncation, bank mapping, every update seen
-       by a lookup four cycles later, ``lookup_tested_per_cycle``
-   * - backpressure
-     - Random gaps on every input and random ``surv_ready`` and
-       ``ring_credit_ready`` stalls, with the ring run's short batches
-     - The full stream against the model under stalls
-   * - errors
-     - Each error case (``index_range``, ``empty_beat``, ``ring_overflow``,
-       ``ring_underflow``, ``batch_too_long``, ``tile_range``), each on both
-       phases of ``ctl_phase``. An empty beat that waits in the index input
-       stage. Reads of every register, unmapped addresses and write strobes.
-     - Sticky bits set and cleared by writing 1, the stream correct around
-       each error, ``ID`` 0x43554C31. The ``ring_overflow`` case ends with a
-       core reset, since the ring is undefined after it.
+       by a lookup four cycles later, ``lookup_tested_per_cycle`` (before
+       the last phase). In the last phase two triangles four queue entries
+       apart always get different results.
 
 All twelve runs together stay under 40 seconds of simulation, because gate
 and mutant checks repeat them. A mutant that survives gets a better test.

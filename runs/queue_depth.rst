@@ -66,3 +66,8 @@ not affected. The review's finding on the hierarchical-Z rate asked for a
 depth of at least 16 from a bank-conflict estimate; the measured workload
 holds its rate at 10, and the lower lookup-bound rate is listed in the
 README.
+
+This sweep ran the workload in its own order alone. Run in four more orders
+of each batch, depth 10 falls to 3.455 at worst, and commit 3fde889 sets the
+depth to 20, the smallest run that holds every order (run record "Rate over
+triangle orders").

@@ -100,7 +100,7 @@ written to a scratch case folder and not committed, each gave 4.000 at depth
 cycles), so two entries below the committed depth a random order already falls
 short.
 
-At the branch head, ``make rate-orders``::
+At commit 7f0e979, ``make rate-orders``::
 
     workload           tested_per_cycle 4.000  meets 4.0  (32768 triangles over 8192 cycles)
     workload_rings     tested_per_cycle 4.000  meets 4.0  (32768 triangles over 8192 cycles)
@@ -117,7 +117,7 @@ On the RTL of 7ca9611 the target fails (exit 2)::
     workload_shuffled  tested_per_cycle 3.669  BELOW 4.0  (32768 triangles over 8930 cycles)
     rate orders: 1 of 5 hold 4.0 triangles a cycle, 4 failed
 
-and so does sign-off's bench check, run on a scratch copy of the branch with
+and so does sign-off's bench check, run on a scratch copy of commit 7f0e979 with
 that RTL (``signoff run signoff/cull_unit.toml --only bench``)::
 
     FAIL  bench        12 of 15 items passed, 30 s
@@ -128,7 +128,7 @@ that RTL (``signoff run signoff/cull_unit.toml --only bench``)::
 Every one of these runs checked all 43,008 descriptors against the reference
 model, so the shortfall is rate alone.
 
-On the branch's RTL, ``signoff run --only design,bench,coverage,mutants -j 4``
+On the RTL of 7f0e979, ``signoff run --only design,bench,coverage,mutants -j 4``
 passed all four checks at both levels (verdict PARTIAL, as for any ``--only``
 run):
 

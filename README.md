@@ -171,16 +171,14 @@ Nothing fails in sign-off of release 1.1, and `signoff/pending` is empty.
 What remains are misses of the project's own checks, thin margins and
 weaknesses that the runs, or reasoning about them, showed:
 
-- Four triangles a cycle hold on the workload, whose batches end on their
-  culled triangles, but not in every order of culled and surviving
-  triangles: with each batch's last two triangles moved to its front the
-  rate is 3.742, and with batch n starting at its triangle 5n it is 3.756.
-  Both are listed misses of `make rate-orders`, which CI runs. The index
-  link stalls and the ring runs short of credits there, and the triangle
-  queue depth sets it: a depth of 14 carries all three orders at 4.000
-  (`runs/rate_orders.rst`). A deeper queue adds cells to a slice whose
-  floorplan is sized for depth 10 at 52% start utilization, so it needs a
-  new floorplan of both levels and has not been laid out.
+- Four triangles a cycle hold at the queue depth of 20 in every order of
+  the workload's batches that was run: its own, ring by ring, last two
+  first, batch n from its triangle 5n, and sixteen random orders. No search
+  was made for the slowest order, and at depth 18 the ring order reads 3.921
+  and one random order 3.999, so the margin is two queue entries
+  (`runs/rate_orders.rst`). Sign-off's `bench_min_tested_per_cycle` is taken
+  over the runs that pass. An order below 4.0 fails the bench check by its
+  run's BENCH FAIL, while that figure can still read 4.0.
 - Margins are small: hold +5.18 ps at FF inside the slice and +5.01 ps at
   the top (an order queue's write address into its register file), setup
   +11.96 ps at the top, and the top's static drop on VSS 1.49% against
@@ -225,12 +223,13 @@ weaknesses that the runs, or reasoning about them, showed:
   survivor ahead of 63 culled triangles must leave within 35 cycles; 30
   measured, 77 with the mutant). At the top, one removes the merge's wait
   for a batch's kill before its batch end. The race then happens in the
-  batches, clear and hiz runs, and the project's assertion runs catch it,
+  batches_errors, clear and hiz runs, and the project's assertion runs catch it,
   but its effect cannot reach the ports: attribute shading's consumption of
   the batch's slots is applied no earlier than two cycles after the batch
   end, by when the kill bits are set. The other delays by one cycle a
   position store's bypass of a beat for the next batch, which changes only
-  timing that the interface leaves free (on the mutant all twelve runs give
+  timing that the interface leaves free (on the mutant all twelve runs of
+  release 1.1's testbench give
   the same descriptors and figures, and seven transfers of the random run
   come a cycle later). Neither got a test, since one would pin timing the
   interface leaves free.
@@ -238,8 +237,6 @@ weaknesses that the runs, or reasoning about them, showed:
   counted, and its write response comes only if `axi_bready` is high at
   the next control edge; the interface drops an access in flight at a
   reset without a response and does not say whether its effect stands.
-- The queue depth of 10 lowers the rates of the unbounded random and
-  lookup-bound runs from 4.0 to 3.88 and 3.34 (`runs/queue_depth.rst`).
 
 How the misses of the earlier full runs were closed, each with its record
 and design-review row:
@@ -295,7 +292,7 @@ the router's result depends on them. CI needs 10 to 12 minutes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, the control clock runs' self-test, the rate over triangle orders with its listed misses, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
+| `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, the control clock runs' self-test, the rate over triangle orders, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
 | `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their five checks with self-tests, and the project's own checks (scan flushes, four-state reset and control clock runs on RTL and netlists, flat timing at SS and FF), 21 steps in all. The last line counts the steps that failed |
 | `make slice-place`, `make slice-late`, `make slice-views` | The slice through placement, from scan insertion to GDS (with the ECO round), and its views for the top (one corner a session) |
 | `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS (with the ECO round between routing and the final stage); `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
@@ -313,7 +310,7 @@ the router's result depends on them. CI needs 10 to 12 minutes.
 | `make control-clock-reset`, `make control-clock-reset-gates` | The control clock gate's 24 four-state runs through every reset ordering, on the RTL and on the netlists (the specification's "Control clock runs"); `control-clock-reset-selftest` runs them on release 1.0's control clock and on three broken gates |
 | `make flat-timing` | Flat timing of both netlists in OpenSTA with each slice's parasitics on its instance; `flat-timing-selftest` feeds it broken inputs |
 | `python3 scripts/pending_rows.py --report build/signoff/LEVEL/report.json --reasons signoff/pending_reasons.toml --level LEVEL --pending signoff/pending --write` | A level's rows of `signoff/pending` written afresh from its last full sign-off run, each with the run's own text and the reason from `signoff/pending_reasons.toml`; it stops on an item without a reason |
-| `make rate-orders` | The workload stream in two other orders of culled and surviving triangles beside the workload's own, in Verilator (`tests/rate_orders.sh`); passes only when the listed misses miss and every other order holds four triangles a cycle |
+| `make rate-orders` | The workload stream in its own order, the three other orders of the sign-off runs and a random order of every batch, in Verilator (`tests/rate_orders.sh`); fails when any order falls below four triangles a cycle, or a run does not finish or prints no figure |
 | `make model` | The Murphi models (outside CI, about four minutes) |
 | `make cases` | Regenerate the testbench cases from the reference model |
 
