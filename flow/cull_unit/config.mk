@@ -99,6 +99,9 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_MEMORY_LEAD = 80
+# A memory's clock buffer stands this far (um, one M5 strap pitch) from the
+# pin, into the rows (flow/scripts/top_cts_repair.tcl)
+export TOP_MEMORY_BUFFER_INSET = 5.4
 # Leaf nets whose register clock pins span more than this (um, half-perimeter)
 # are split among clones of their driver (flow/scripts/clock_leaf_split.tcl):
 # on the slice's routed release build no leaf under 35 um passed 37 ps of

@@ -4,45 +4,14 @@
 # gated trunks of the index FIFO, bundled beside the east pins, then claimed
 # about 600 tracks in gcells that hold 10 to 17. Global routing did not
 # converge in 90 iterations, so every clock net routes on default rules.
-#
-# Nets that drive clones of split leaves over more than CLOCK_PARENT_NDR_SPAN
-# um (half-perimeter of their pins) keep the tree builder's rule of double
-# spacing. These are the vertex cache's entry clocks, each a BUFx12 driving 13
-# to 17 clones over 100 to 130 um. On the routed slice of commit 012cffe,
-# sign-off read 357 and 334 ps at SS (limit 320) at the clones of entries 45
-# and 51, whose routes ran long on M2, while other entries of the same span
-# read 104 to 284 ps. Of the 57 fF on the worst net 40 fF was coupling, and
-# a BUFx24 of the fastest flavour as its driver still read 338 ps.
-proc parent_ndr_keep {net span} {
-  set clones 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match {*_split_*} [[$iterm getInst] getName]]} {
-      incr clones
-    }
-  }
-  if {!$clones} {
-    return 0
-  }
-  set box [$net getTermBBox]
-  return [expr {[$box dx] + [$box dy] > $span}]
-}
-set parent_span 0
-if {[info exists ::env(CLOCK_PARENT_NDR_SPAN)]} {
-  set parent_span [ord::microns_to_dbu $::env(CLOCK_PARENT_NDR_SPAN)]
-}
 set cleared 0
-set kept 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    if {$parent_span > 0 && [parent_ndr_keep $net $parent_span]} {
-      incr kept
-      continue
-    }
     $net setNonDefaultRule NULL
     incr cleared
   }
 }
-utl::info FLW 951 "non-default rules taken off $cleared clock nets, kept on $kept parents of split leaves"
+utl::info FLW 951 "non-default rules taken off $cleared clock nets"
 
 # The top takes a smaller adjustment than the platform's 0.25
 # (GRT_LAYER_ADJUSTMENT): at 0.25 its global route ended with 8 overflows on

@@ -53,7 +53,7 @@ proc mean_register_arrival {nets} {
 }
 
 # Memories
-# A memory hangs on a buffer of its own beside its clock pin, fed from the
+# A memory hangs on a buffer of its own near its clock pin, fed from the
 # tree net whose driver brings it closest to TOP_MEMORY_LEAD ps ahead of the
 # mean arrival at the registers beside it (within 40 um), at the slow corner.
 # A net is judged by its driver's arrival, 25 ps for the new buffer and half
@@ -102,7 +102,14 @@ foreach entry $::memory_clock_pins {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $memory_net
   $pin connect $memory_net
-  $buffer setLocation $pin_x $pin_y
+  # One M5 strap pitch into the rows, away from the memory. Beside the pin the
+  # buffer ends a rail that the halo cuts off from the straps: in the run of
+  # commit 012cffe the two buffers of an order queue's register file there
+  # dropped VSS by 1.525% against the top's 1.5%, the worst point of the die.
+  set memory_box [[$pin getInst] getBBox]
+  set inset [ord::microns_to_dbu $::env(TOP_MEMORY_BUFFER_INSET)]
+  set buffer_x [expr {$pin_x < ([$memory_box xMin] + [$memory_box xMax]) / 2 ? $pin_x - $inset : $pin_x + $inset}]
+  $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   utl::info FLW 972 "[$pin getName /] fed from [$net getName], driven at [format %.1f $net_arrival] ps, registers nearby at [format %.1f $local_mean] ps"
   incr index
