@@ -109,8 +109,8 @@ First review
      - major
      - Spine 88 um, slices 108 x 92 um, die 304 x 196 um. Macro clocks
        arrive ahead of their drivers where that saves hold buffers. As
-       built, the slices are 122.04 x 103.68 um and the die 332.208 x
-       209.52 um. The banks stand in two columns of four whose pin edges face
+       built, the slices are 123.984 x 104.76 um and the die 336.096 x
+       211.68 um. The banks stand in two columns of four whose pin edges face
        each other across the crossbar (commit 3a61dd0), because in the first
        layout bank pins faced the slices.
      - Floorplan check and top-level global placement in CI. Placed spine at

@@ -1,7 +1,7 @@
 Integration notes for the cull unit
 ===================================
 
-The cull unit is one hard block per graphics cluster, 332.208 x 209.52 um,
+The cull unit is one hard block per graphics cluster, 336.096 x 211.68 um,
 placed between the front end (vertex shading) on its west side and triangle
 setup on its east side. It runs on the cluster's 1.05 GHz core clock and
 takes its control port on a 525 MHz clock that it makes itself from the core

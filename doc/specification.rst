@@ -486,7 +486,7 @@ buffers.
 Floorplan
 ---------
 
-The die is a rectangle of 332.208 x 209.52 um (1.59:1), long from west to
+The die is a rectangle of 336.096 x 211.68 um (1.59:1), long from west to
 east, against the planned 304.128 x 195.48 um. It grew with the slice, whose
 cells came out well above the first estimate (see "Sizes"). The four slices
 sit in two columns, and the top's own logic forms a vertical spine between
@@ -584,19 +584,18 @@ table gives both. The slice figures are at a triangle queue depth of 16.
      - Measured by
    * - Slice cells
      - 22,000
-     - 32,872 instances after synthesis at depth 16, about 31,700 logic
-       cells placed; at depth 10, 31,534 after synthesis and 33,916 placed
-       with the tree and hold buffers
-     - commits dda9965 to 3fa9190; release run (f04bc6a)
+     - 33,559 instances after synthesis at depth 20
+     - sign-off's count in the layout run of 012cffe
    * - Slice outline
      - 108.216 x 92.34 um
-     - 122.04 x 103.68 um
-     - commit dda9965
+     - 123.984 x 104.76 um
+     - commit 3fde889
    * - Slice core
      - 106.056 x 90.18 um, 54.2% at the start
-     - 119.88 x 101.52 um, 53% after placement; 52% at the floorplan, 55%
-       after placement and 64% on the final layout at depth 10
-     - commit 3fa9190; release run (f04bc6a, the flow's reports)
+     - 121.824 x 102.6 um, 52.0% at the floorplan (6,498 um2 of
+       synthesized cells and banks; the floorplan's own count is 6,567 um2,
+       52.5%)
+     - commit 3fde889 (the flow's reports)
    * - Top cells
      - 16,000
      - 37,286 to 38,160 after synthesis; 38,498 after synthesis and 41,647
@@ -604,8 +603,8 @@ table gives both. The slice figures are at a triangle queue depth of 16.
      - commit f894e4d; release run (f04bc6a)
    * - Spine
      - 87.696 x 195.48 um
-     - 88.128 x 209.52 um
-     - commit c294070
+     - 88.128 x 211.68 um
+     - commit 3fde889
    * - Spine utilization
      - 55% of the spine with the macros, before hold buffers
      - 43.5% of the area the macros leave, 64% of the spine with the macros,
@@ -613,28 +612,23 @@ table gives both. The slice figures are at a triangle queue depth of 16.
      - floorplan check on the placed top of commit b7b380b
    * - Die
      - 304.128 x 195.48 um, 1.56:1
-     - 332.208 x 209.52 um, 1.59:1
-     - commit c294070
+     - 336.096 x 211.68 um, 1.59:1
+     - commit 3fde889
 
-The slice's logic came out about 44% above the estimate, so its outline was
-sized again from synthesis (commit dda9965). About 6,320 um2 of cells and
-banks give a core that starts at 52%, kept in the planned proportions, and
-the outline adds four rows on every side. The die's height is two
-slice heights and the 2.16 um channel, and its width two slice widths and the
-spine.
-
-The triangle queue depth is now 10 (commit 1551325). The sweep in the run
-record "Triangle queue depth" counts 1,386 fewer generic cells a slice at 10
-than at 16, so slice runs from that commit on are smaller. The outline above
-is still the one sized at depth 16.
+The slice's logic came out well above the estimate, so its outline is sized
+from synthesis. At the queue depth of 20, 6,498 um2 of cells and banks give
+a core of 12,499 um2 that starts at 52%, kept in the planned proportions,
+and the outline adds four rows (1.08 um) on every side (commit 3fde889). The
+die's height is two slice heights and the 2.16 um channel, and its width two
+slice widths and the spine.
 
 The top came out at more than twice its planned cells. The spine still holds
 them, because it was widened to 88 um for the hold buffers at the macro pins,
 where a 69 um spine would have been 73% full before any. In the release run
 (commit f04bc6a) the tree step and the repairs added 1,092 hold buffers and
-1,594 clock buffers at the top, and the spine held them; the top signed off
-with a die of 69,604 um2 against the goal of 72,000, and the slice with
-12,653 um2 against 12,900.
+1,594 clock buffers at the top, and the spine held them. The dies are
+12,989 um2 for the slice and 71,145 um2 for the top, against the
+specification's limits of 13,900 and 76,600 um2.
 
 Placement density
 ~~~~~~~~~~~~~~~~~

@@ -13,3 +13,36 @@
 # The release run (commit f04bc6a) passed every item at both levels, so no
 # reason stands here; those of the earlier runs' rows are in the history of
 # this file and in the run records.
+
+# Rows of the layout run of commit 012cffe (run record "Layout run of commit
+# 012cffe"), the first with the triangle queue depth of 20. Commit 495fd8e
+# carries a fix for each, and its layout run is the next.
+[[reason]]
+levels = ["cull_slice"]
+match = "electrical:slew/*"
+text = "input slew of the clones of two vertex-cache entry clocks (entries 45 and 51), whose BUFx12 drives 15 and 14 clones over about 120 um on long M2 routes; a faster or larger driver leaves 338 ps; 495fd8e routes the 64 entry clocks at double spacing"
+
+[[reason]]
+levels = ["cull_unit"]
+match = "ir:drop/VSS"
+text = "two order-queue memory clock buffers at the end of a rail that the memory's halo cuts off from the M5 straps; the next worst point of the die is 1.40%; 495fd8e places memory clock buffers one strap pitch into the rows"
+
+[[reason]]
+levels = ["cull_unit"]
+match = "lvs:shorts"
+text = "axi_rdata[13] shorted to VDD on M6 under its north pin, where an M6 supply pair runs under the pins' M7 shapes on the 211.68 um die; 495fd8e moves the M6 pairs 2.7 um from the north and south edges"
+
+[[reason]]
+levels = ["cull_unit"]
+match = "routing:*"
+text = "the same short of axi_rdata[13] to VDD on M6 at the north edge, and its spacing to VSS; 495fd8e moves the M6 pairs 2.7 um from the north and south edges"
+
+[[reason]]
+levels = ["cull_unit"]
+match = "drc:rule/M6.AUX.3"
+text = "the jog of axi_rdata[13] on M6 under its north pin, the same route as the short; 495fd8e moves the M6 pairs 2.7 um from the north and south edges"
+
+[[reason]]
+levels = ["cull_unit"]
+match = "levels:cull_slice"
+text = "the slice's own sign-off failed on slew (rows above)"

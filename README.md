@@ -21,6 +21,19 @@ route in release 1.0's run in `runs/cull_slice_congestion.png` and
 (at the top, M2 to M5 are closed to global routing over the slices, which
 therefore read full).
 
+**The head is not signed off.** Its RTL deepens the slice's triangle queue
+from 10 to 20 entries (commit 3fde889), so that the workload holds four
+triangles a cycle in every order of culled and surviving triangles that the
+testbench plays, and both outlines grow for it (slice 123.984 x 104.76 um,
+die 336.096 x 211.68 um). The first layout of it (`make signoff` at
+012cffe, `runs/layout_run_012cffe.rst`) failed sign-off at both levels: nine
+clock buffer inputs in the slice at up to 357.1 ps of slew (limit 320), and
+at the top one M6 short under the north pins and 1.525% of VSS drop at two
+memory clock buffers (limit 1.5%). These stand in `signoff/pending`, and
+commit 495fd8e carries a fix for each. Until a layout of the head signs off,
+the figures below are those of release 1.1, whose RTL has the queue depth of
+10.
+
 **Release 1.1 is commit 6851f28, laid out by the release run of commit
 fdd59c5.** Its RTL adds the control clock change and five repairs to
 release 1.0.1's, and both levels are laid out again from it. One `make
@@ -158,17 +171,17 @@ counts (die 332 x 210 um against the planned 304 x 196).
 
 ## RTL freeze
 
-The RTL is frozen as of commit 3fd6c43, the last change to `rtl/` (the
-control repairs of e2daf2c, merged there; the slice's last change was
-793c7b7, the order-queue word held for its batch end). Every layout and
-sign-off figure of release 1.1 is built from that RTL. A later RTL change
-needs a reason from a sign-off or flow report, a review finding or a failing
-test, and its commit message says which.
+The RTL is frozen as of commit 3fde889, the last change to `rtl/`: the
+slice's triangle queue depth of 20, because at 10 three orders of the
+workload's batches fell to 3.455 to 3.756 triangles a cycle
+(`runs/rate_orders.rst`). Release 1.1 was built from the RTL of commit
+3fd6c43. A later RTL change needs a reason from a sign-off or flow report, a
+review finding or a failing test, and its commit message says which.
 
 ## Open items
 
-Nothing fails in sign-off of release 1.1, and `signoff/pending` is empty.
-What remains are misses of the project's own checks, thin margins and
+Nothing failed in sign-off of release 1.1. The head's first layout failed
+on the items in `signoff/pending` (above). What remains besides are misses of the project's own checks, thin margins and
 weaknesses that the runs, or reasoning about them, showed:
 
 - Four triangles a cycle hold at the queue depth of 20 in every order of
