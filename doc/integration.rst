@@ -358,7 +358,7 @@ the block. The pin script centres the west group over the north-west slice,
 the east group on the block's mid-height, and the north and south groups on
 the middle of the die's width, over the spine.
 
-.. list-table:: Pins of the release run's top, offsets from the die's south-west corner
+.. list-table:: Pins of the top as placed from commit 495fd8e, offsets from the die's south-west corner
    :header-rows: 1
 
    * - Edge
@@ -372,32 +372,31 @@ the middle of the die's width, over the spine.
      - ``pos_``, ``idx_``, ``scan_in``
      - 215
      - M6
-     - 131.280 to 185.232
+     - 133.520 to 185.936
    * - East
      - Triangle setup
      - ``surv_``, ``scan_out``
      - 115
      - M6
-     - 90.384 to 118.992
+     - 91.856 to 120.080
    * - North
      - Cluster
      - ``ring_``, ``axi_``, ``clk``, ``ctl_phase``, resets, ``scan_en``,
        ``test_mode``
      - 130
      - M7
-     - 151.120 to 181.072
+     - 153.872 to 182.288
    * - South
      - Depth back end
      - ``zup_``
      - 31
      - M7
-     - 162.448 to 169.936
+     - 165.200 to 170.960
 
 Every pin, in order along its edge with its layer and offset, is listed in
 *Pin order of cull_unit*, which ``make pin-order`` generates from the routed
-top (the committed copy was written from the release run's routed top at
-f04bc6a, and its pins are those of the earlier builds; the floorplan check
-of that run found no pin moved). Within a group the
+top or, as for the committed copy, from the top's floorplan, where the pins
+are placed (commit 495fd8e). Within a group the
 pins are sorted by bit number first and by port name second, so the buses
 of a group interleave. The west edge, for example, starts ``idx_data[0]``,
 ``idx_last``, ``idx_mask[0]``, ``idx_ready``, ``idx_valid``,

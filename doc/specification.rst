@@ -663,7 +663,7 @@ only. West and east pins are on M6, above the slices, whose routing stops at
 M5. North and south pins are on M7 over the spine. Top-level pins take every
 third track (0.192 um) and leave out the bands of the top's own M6 and M7
 supply straps, which cost about a quarter of the M6 tracks and a sixth of the
-M7 tracks. The spans below are those of the placed top of commit b7b380b,
+M7 tracks. The spans below are those of the floorplan of commit 495fd8e,
 measured from the die's south or west edge.
 
 .. list-table::
@@ -678,38 +678,38 @@ measured from the die's south or west edge.
    * - West
      - ``pos_``, ``idx_``, ``scan_in``
      - 215
-     - 106.8 to 208.5, over the north-west slice
+     - 107.9 to 210.7, over the north-west slice
      - M6, 0.192 um
-     - 131.3 to 185.2
+     - 133.5 to 185.9
    * - East
      - ``surv_``, ``scan_out``
      - 115
-     - 1.0 to 208.5
+     - 1.0 to 210.7
      - M6, 0.192 um
-     - 90.4 to 119.0
+     - 91.9 to 120.1
    * - North
      - ``ring_``, ``axi_``, clocks, resets, ``scan_en``, ``test_mode``
      - 130
-     - 123.0 to 209.2, the spine
+     - 125.0 to 211.1, the spine
      - M7, 0.192 um
-     - 151.1 to 181.1
+     - 153.9 to 182.3
    * - South
      - ``zup_``
      - 31
-     - 123.0 to 209.2, the spine
+     - 125.0 to 211.1, the spine
      - M7, 0.192 um
-     - 162.5 to 169.9
+     - 165.2 to 171.0
    * - Slice, spine side
      - every slice port, in ten groups 1.44 um apart
      - 410
-     - 103.68
+     - 104.76
      - M4, 0.144 um (3 tracks)
-     - 71
+     - 70.6
 
 The west group is centred on the north-west slice, the east group on the
 die's mid-height, and the north and south groups on the middle of the die's
 width. The slice edge is the fullest, at 410 pins in
-about 71 um of 103.68 um. The order of the top's pins is given in
+about 71 um of 104.76 um. The order of the top's pins is given in
 *Integration notes for the cull unit*, section "Pins and abutment", and pin
 by pin in *Pin order of cull_unit*.
 
