@@ -285,13 +285,13 @@ stated as measured, with no bound.
      - Bound
      - Measured
    * - ``tested_per_cycle``
-     - workload
-     - at least 4.0
-     - 4.000
+     - workload, workload_rings, workload_shift2, workload_shift5n
+     - at least 4.0 in each
+     - 4.000 in each
    * - ``nocull_tested_per_cycle``
      - nocull
      - at least 2.0
-     - 2.169
+     - 2.175
    * - ``idle_latency_cycles``
      - latency
      - at most 24
@@ -299,19 +299,19 @@ stated as measured, with no bound.
    * - ``random_tested_per_cycle``
      - random
      - none
-     - 3.877
+     - 4.000
    * - ``lookup_tested_per_cycle``
      - hiz
      - none
-     - 3.336
+     - 4.000
 
-The measured figures come from ``signoff run --only design,bench`` on the
-RTL of release 1.1 (commit 6851f28, whose RTL is that of fdd59c5), at a triangle queue depth of 10. The
-workload's figure is taken after the order queues have filled; the 160-batch
-workload of earlier commits also read 4.000 on RTL that falls to 3.767 once
-they fill. With every triangle looking up, and with random index triples, the rate
-stays below four at that depth. At 12 and above both reach 4.000 (run record
-"Triangle queue depth").
+The measured figures come from the bench check of CI's ``signoff run`` at
+commit 87bdae8, at the triangle queue depth of 20. Each workload figure is
+taken after the order queues have filled; the 160-batch workload of earlier
+commits also read 4.000 on RTL that falls to 3.767 once they fill. The bench
+fails a run whose figure is below its bound. Note that sign-off's
+``bench_min_tested_per_cycle`` is taken over the runs that pass, so an
+order that falls short shows as a failed bench run and not in that figure.
 
 Latency is counted from the rising edge at which the later of two beats
 transfers, the index beat that carries the triangle and the position beat
