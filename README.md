@@ -155,10 +155,12 @@ The requirements estimated about 104,000 placed cells: 22,000 a slice and
 | `cull_unit` | 38,668 cells | 35,256 |
 | All levels | 165,964 (four slices and the top) | 151,672 |
 
-The figures are the release run's (fdd59c5). The sizing parameter is the slice's
-triangle queue depth, `TRIANGLE_QUEUE_DEPTH`, set to 10, the smallest depth
-at which the workload holds four triangles a cycle (`runs/queue_depth.rst`);
-every depth gives a slice well above 22,000 cells. The slice holds a
+The figures are those of release 1.1 (fdd59c5), at a triangle queue depth
+of 10. The sizing parameter is that depth, `TRIANGLE_QUEUE_DEPTH`, now set to
+20, the smallest depth at which the workload holds four triangles a cycle in
+each order that the testbench plays (`runs/rate_orders.rst`). Every depth
+gives a slice well above 22,000 cells, and at 20 the slice synthesizes to
+33,559 cells (layout run of 012cffe). The slice holds a
 64-entry vertex cache in two halves (so that a batch change costs no
 cycle), its two-multiplier area test and the depth wait queue, all in
 flip-flops; about a quarter of its cells are its 7,238 flops. The top's own
