@@ -11,7 +11,7 @@ times. Only the yield-approved cell list is used.
 
 ![cull_unit routed, slices merged](runs/cull_unit_routed.png)
 
-The picture is the top's GDS from the release run with the four slices
+The picture is the top's GDS from release 1.1's release run with the four slices
 merged in: two slices on the west side and two on the east, each with its
 column of four position banks at the die's outer edge, and the top's spine
 between them with its twelve memories in three columns. The slice alone is
@@ -169,7 +169,7 @@ four-by-eight crossbar, per-bank merge and write-back registers and
 compares) and the ring scoreboard (1,024 kill bits with their 64-bit read
 window). No logic was found that serves no function, so the design was
 neither cut nor padded, and the floorplan was sized from the synthesis
-counts (die 332 x 210 um against the planned 304 x 196).
+counts (die 336 x 212 um at the head, against the planned 304 x 196).
 
 ## RTL freeze
 
