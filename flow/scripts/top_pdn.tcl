@@ -11,10 +11,12 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# The M6 pairs keep 2.7 um from the north and south edges. At an offset of
-# 0.513 the 211.68 um die put a pair under the north pins' M7 shapes, and the
-# router shorted axi_rdata[13] to VDD there on M6 (run of commit 012cffe).
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+# At this offset the 211.68 um die has a pair under the north pins' M7
+# shapes, and in the run of commit 012cffe the router shorted axi_rdata[13]
+# to VDD there on M6. An offset of 2.7 um cleared the short, but the static
+# drop at the slices' supply points rose to 1.56% on VDD and 1.62% on VSS
+# (limit 1.5%), so the offset stays (run record "Layout run of commit 012cffe").
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
 
 # M8 and M9 carry power only. Each rail's M9 strap is centred under a column

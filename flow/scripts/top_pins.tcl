@@ -69,7 +69,7 @@ proc place_group {bits edge layer centre low high straps} {
 }
 
 # Bands of the top's M6 and M7 supply straps (offset, pitch, width of the pair)
-set m6_straps {2.7 5.4 0.672}
+set m6_straps {0.513 5.4 0.672}
 set m7_straps {1.0 10.8 1.184}
 
 # West: positions and indices over the north-west slice, towards the dealer,
