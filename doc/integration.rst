@@ -358,7 +358,7 @@ the block. The pin script centres the west group over the north-west slice,
 the east group on the block's mid-height, and the north and south groups on
 the middle of the die's width, over the spine.
 
-.. list-table:: Pins of the top as placed from commit 495fd8e, offsets from the die's south-west corner
+.. list-table:: Pins of the routed top of commit 012cffe, offsets from the die's south-west corner
    :header-rows: 1
 
    * - Edge
@@ -372,13 +372,13 @@ the middle of the die's width, over the spine.
      - ``pos_``, ``idx_``, ``scan_in``
      - 215
      - M6
-     - 133.520 to 185.936
+     - 132.944 to 186.896
    * - East
      - Triangle setup
      - ``surv_``, ``scan_out``
      - 115
      - M6
-     - 91.856 to 120.080
+     - 91.280 to 120.656
    * - North
      - Cluster
      - ``ring_``, ``axi_``, ``clk``, ``ctl_phase``, resets, ``scan_en``,
@@ -395,8 +395,7 @@ the middle of the die's width, over the spine.
 
 Every pin, in order along its edge with its layer and offset, is listed in
 *Pin order of cull_unit*, which ``make pin-order`` generates from the routed
-top or, as for the committed copy, from the top's floorplan, where the pins
-are placed (commit 495fd8e). Within a group the
+top (the committed copy from the routed top of commit 012cffe). Within a group the
 pins are sorted by bit number first and by port name second, so the buses
 of a group interleave. The west edge, for example, starts ``idx_data[0]``,
 ``idx_last``, ``idx_mask[0]``, ``idx_ready``, ``idx_valid``,

@@ -663,7 +663,7 @@ only. West and east pins are on M6, above the slices, whose routing stops at
 M5. North and south pins are on M7 over the spine. Top-level pins take every
 third track (0.192 um) and leave out the bands of the top's own M6 and M7
 supply straps, which cost about a quarter of the M6 tracks and a sixth of the
-M7 tracks. The spans below are those of the floorplan of commit 495fd8e,
+M7 tracks. The spans below are those of the routed top of commit 012cffe,
 measured from the die's south or west edge.
 
 .. list-table::
@@ -680,13 +680,13 @@ measured from the die's south or west edge.
      - 215
      - 107.9 to 210.7, over the north-west slice
      - M6, 0.192 um
-     - 133.5 to 185.9
+     - 132.9 to 186.9
    * - East
      - ``surv_``, ``scan_out``
      - 115
      - 1.0 to 210.7
      - M6, 0.192 um
-     - 91.9 to 120.1
+     - 91.3 to 120.7
    * - North
      - ``ring_``, ``axi_``, clocks, resets, ``scan_en``, ``test_mode``
      - 130
