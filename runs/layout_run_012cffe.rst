@@ -6,8 +6,8 @@ and the outlines sized for it (slice 123.984 x 104.76 um, top 336.096 x
 211.68 um, commit 3fde889). One ``make signoff THREADS=8`` from a clean
 worktree of 012cffe, with no ``build/`` folder, on the 15-core host, from
 00:14:49. Sign-off failed at both levels, on four causes that the new
-outlines brought out. Each got a fix in commit 495fd8e, whose layout run is
-the next.
+outlines brought out. Commit 495fd8e carried a fix for each, and the last
+section gives what the runs after it showed.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,9 @@ reached ``axi_rdata[13]`` with an M6 jog inside that pair and could not
 clear it (the two violations it ended with). At the old height of 209.52 um
 the nearest pair ended 3 um below the pins. Commit 495fd8e starts the pairs
 at 2.7 um, 3.1 um clear of the north pins and 2.7 um of the south ones, and
-the west and east pins skip the moved bands.
+the west and east pins skip the moved bands. That cleared the short but
+raised the drop at the slices' supply points (below), and commit 044394e
+puts the offset back, so the short is still open.
 
 Top: VSS drop at two memory clock buffers
 -----------------------------------------
@@ -137,6 +139,46 @@ Against release 1.1
      - 69,604 um2
      - 71,145 um2
 
-Not run or not read: the control clock and four-state runs on RTL and the
-flat timing at FF had not finished when this record was written, and the
-congestion pictures were not drawn.
+After the fixes
+---------------
+
+A trial of the top alone at commit 87bdae8 (the fixes of 495fd8e, the
+order runs in the bench), on the slice views of this run, with
+``make cull_unit-place cull_unit-late`` at eight threads and ``signoff
+run`` at six jobs: the router went from 17,784 violations to 0 in four
+passes (43 min 2 s), and routing, DRC and LVS passed with no short. Setup
+was +11.11 ps at SS and hold +5.52 ps at FF. Its first sign-off counted no
+power for the slices, since the trial had no slice sign-off report, and its
+drop figures are void. With this run's slice report put beside it, ``signoff
+run --only power,ir`` read 220.31 mW and::
+
+    fail drop/VDD: 1.5586 % (at most 1.5), 9.82 mV at u_slice3 (273.924, 52.38)
+    fail drop/VSS: 1.6224 % (at most 1.5), 10.2 mV at u_slice3 (274.116, 52.38)
+
+against 1.45% and 1.53% in this run, so the moved M6 pairs feed the slices
+worse, and commit 044394e takes them back. Whether the memory clock buffers'
+new place removes their hot spot at the old offset has not been run.
+
+The slice with double spacing on its 64 entry clocks before detailed
+routing (``make signoff`` at 495fd8e, from 03:41:45) routed much more
+slowly than this run: 30,454 violations after the first pass, which took
+27 min 48 s against 13 min 20 s, and 9,898, 9,578, 1,224 and 350 after the
+next four (46 min 38 s for the second alone, beside the top trial).
+
+.. list-table:: Top drop, static, at the workload's power
+   :header-rows: 1
+
+   * - Layout
+     - VDD
+     - VSS
+   * - This run (M6 offset 0.513 um)
+     - 1.45% at ``u_slice1``
+     - 1.53% at ``memory_clock_buffer_5``
+   * - Trial of 87bdae8 (M6 offset 2.7 um, buffers moved)
+     - 1.56% at ``u_slice3``
+     - 1.62% at ``u_slice3``
+
+Not run or not read: the congestion pictures were not drawn. The run's
+last steps (flat timing at FF, four-state and control clock runs on RTL)
+passed, and ``make signoff`` ended with 3 of 21 steps failed:
+slice_signoff, unit_signoff and floorplan_check.

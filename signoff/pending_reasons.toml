@@ -15,8 +15,8 @@
 # this file and in the run records.
 
 # Rows of the layout run of commit 012cffe (run record "Layout run of commit
-# 012cffe"), the first with the triangle queue depth of 20. Commit 495fd8e
-# carries a fix for each, and its layout run is the next.
+# 012cffe"), the first with the triangle queue depth of 20, with the fixes
+# tried since.
 [[reason]]
 levels = ["cull_slice"]
 match = "electrical:slew/*"
@@ -25,22 +25,22 @@ text = "input slew of the clones of two vertex-cache entry clocks (entries 45 an
 [[reason]]
 levels = ["cull_unit"]
 match = "ir:drop/VSS"
-text = "two order-queue memory clock buffers at the end of a rail that the memory's halo cuts off from the M5 straps; the next worst point of the die is 1.40%; 495fd8e places memory clock buffers one strap pitch into the rows"
+text = "two order-queue memory clock buffers at the end of a rail that the memory's halo cuts off from the M5 straps; the next worst point of the die is 1.40%; 495fd8e places memory clock buffers one strap pitch into the rows, not yet seen in a layout with the M6 offset of 0.513 um"
 
 [[reason]]
 levels = ["cull_unit"]
 match = "lvs:shorts"
-text = "axi_rdata[13] shorted to VDD on M6 under its north pin, where an M6 supply pair runs under the pins' M7 shapes on the 211.68 um die; 495fd8e moves the M6 pairs 2.7 um from the north and south edges"
+text = "axi_rdata[13] shorted to VDD on M6 under its north pin, where an M6 supply pair runs under the pins' M7 shapes on the 211.68 um die; not fixed: an M6 offset of 2.7 um cleared it in a top trial (87bdae8 on 012cffe's slice views) but raised the drop at the slices' supply points to 1.56% VDD and 1.62% VSS, and was taken back in 044394e"
 
 [[reason]]
 levels = ["cull_unit"]
 match = "routing:*"
-text = "the same short of axi_rdata[13] to VDD on M6 at the north edge, and its spacing to VSS; 495fd8e moves the M6 pairs 2.7 um from the north and south edges"
+text = "the same short of axi_rdata[13] to VDD on M6 at the north edge, and its spacing to VSS; not fixed: an M6 offset of 2.7 um cleared it in a top trial (87bdae8 on 012cffe's slice views) but raised the drop at the slices' supply points to 1.56% VDD and 1.62% VSS, and was taken back in 044394e"
 
 [[reason]]
 levels = ["cull_unit"]
 match = "drc:rule/M6.AUX.3"
-text = "the jog of axi_rdata[13] on M6 under its north pin, the same route as the short; 495fd8e moves the M6 pairs 2.7 um from the north and south edges"
+text = "the jog of axi_rdata[13] on M6 under its north pin, the same route as the short; not fixed: an M6 offset of 2.7 um cleared it in a top trial (87bdae8 on 012cffe's slice views) but raised the drop at the slices' supply points to 1.56% VDD and 1.62% VSS, and was taken back in 044394e"
 
 [[reason]]
 levels = ["cull_unit"]
