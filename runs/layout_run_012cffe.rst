@@ -162,8 +162,16 @@ new place removes their hot spot at the old offset has not been run.
 The slice with double spacing on its 64 entry clocks before detailed
 routing (``make signoff`` at 495fd8e, from 03:41:45) routed much more
 slowly than this run: 30,454 violations after the first pass, which took
-27 min 48 s against 13 min 20 s, and 9,898, 9,578, 1,224 and 350 after the
-next four (46 min 38 s for the second alone, beside the top trial).
+27 min 48 s against 13 min 20 s, then 9,898, 9,578, 1,224 and 350, and 0
+after 2 h 57 min (beside the top trial for most of it). Its sign-off failed
+on the same pins, worse::
+
+    fail slew/func/SS: 8 pins over; worst clkbuf_2_2_0_u_vertex_cache.g_entry[45].entry_clock_split_2/A 0.3611 ns (at most 0.32)
+
+The spacing did not lower the slew, so coupling is not what sets it, and
+the rule is taken out again. The cause left is the length and layer of the
+entry clocks' routes. The run was stopped after the slice's checks, since
+its top carried the M6 offset already found wrong.
 
 .. list-table:: Top drop, static, at the workload's power
    :header-rows: 1

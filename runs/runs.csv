@@ -70,3 +70,4 @@ release_run_fdd59c5,both,signoff,fdd59c5,11.96,0,5.01,,,6086,"release 1.1: make 
 layout_run_012cffe,both,signoff,012cffe,13.57,0,1.53,0,2,6207,"first layout at queue depth 20 (slice 123.984 x 104.76 um, top 336.096 x 211.68 um): make signoff from a clean worktree; slice SIGNOFF FAIL on electrical alone (9 clone inputs of vertex-cache entry clocks 45 and 51 up to 357.1 ps at SS), setup +20.36 ps, hold +1.53 ps; top SIGNOFF FAIL on an M6 short of axi_rdata[13] to VDD under the north pins (router ended at 2 violations), VSS drop 1.525% at two memory clock buffers, and levels; setup +13.57 ps, hold +5.34 ps; floorplan check failed on the pin order table"
 slice_grt_ndr_eb7ba71,cull_slice,grt,eb7ba71,,,,0,,,"double spacing kept on the 64 vertex-cache entry clocks through global routing: global route 30 min 37 s, usage 49.9% to 54.6%, rule dropped on 34 nets; stopped in the repair after global route, 57 min in"
 top_trial_87bdae8,cull_unit,signoff,87bdae8,11.11,0,5.52,0,0,6108,"top alone on the slice views of the 012cffe run, eight threads: router 17,784 to 0 in four passes (43 min); M6 pairs at offset 2.7 um cleared the north-edge short (routing, DRC, LVS pass); with the slices' power counted, drop 1.56% VDD and 1.62% VSS at u_slice3 (limit 1.5%), so the offset was taken back (044394e)"
+slice_ndr_495fd8e,cull_slice,signoff,495fd8e,20.21,0,1.87,0,0,6207,"double spacing on the 64 vertex-cache entry clocks before detailed routing: router 30,454 to 0 in 2 h 57 min (50 min without); SIGNOFF FAIL on electrical alone, 8 pins over at SS, worst 361.1 ps at entry 45 (357.1 ps without); the rule was taken out"

@@ -20,7 +20,7 @@
 [[reason]]
 levels = ["cull_slice"]
 match = "electrical:slew/*"
-text = "input slew of the clones of two vertex-cache entry clocks (entries 45 and 51), whose BUFx12 drives 15 and 14 clones over about 120 um on long M2 routes; a faster or larger driver leaves 338 ps; 495fd8e routes the 64 entry clocks at double spacing"
+text = "input slew of the clones of two vertex-cache entry clocks (entries 45 and 51), whose BUFx12 drives 15 and 14 clones over about 120 um on long M2 routes; a faster or larger driver leaves 338 ps, and double spacing on the 64 entry clocks left 361.1 ps (run of 495fd8e) and was taken back; not fixed"
 
 [[reason]]
 levels = ["cull_unit"]

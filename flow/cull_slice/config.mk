@@ -98,11 +98,6 @@ export SLICE_BANK_LEAD        = 80
 # on the slice's routed release build no leaf under 35 um passed 37 ps of
 # clock slew at TT, and 39 leaves of 45 to 70 um reached up to 107 ps.
 export CLOCK_LEAF_SPAN = 35
-# Parents of split leaves that span more than this (um, half-perimeter) are
-# routed at double spacing (flow/scripts/slice_route_ndr.tcl): the vertex
-# cache's 64 entry clocks span 100 to 130 um, and every other parent under
-# 50 um.
-export CLOCK_PARENT_NDR_SPAN = 80
 # Port-register leaves are not balanced after the split. The hook
 # (PORT_LEAF_EARLY and PORT_LEAF_TARGET, flow/scripts/port_leaf_balance.tcl)
 # delays leaves whose port registers the flow's estimate puts ahead of their
@@ -136,8 +131,7 @@ export SLEW_UPSIZE_TARGET = 90
 # wide but TAPCELL_WITH_FILLER (three sites), and the flow's filler step can't
 # combine them for an odd gap (DPL-0002 in the first sign-off run). Rows are
 # filled by a hook before detailed routing instead, which also closes any
-# one-site gap by moving a neighbour. The slice's hook fills the rows and
-# then puts the entry clocks' rule on.
+# one-site gap by moving a neighbour.
 export FILL_CELLS           =
-export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/slice_route_ndr.tcl
+export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/fill_rows.tcl
 export FILL_FLAVOUR         = L

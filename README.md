@@ -30,10 +30,12 @@ die 336.096 x 211.68 um). The first layout of it (`make signoff` at
 clock buffer inputs in the slice at up to 357.1 ps of slew (limit 320), and
 at the top one M6 short under the north pins and 1.525% of VSS drop at two
 memory clock buffers (limit 1.5%). These stand in `signoff/pending`.
-Commit 495fd8e carries fixes for the slew and the drop, whose layout has not
-yet run to sign-off. The short is still open: moving the top's M6 supply
-pairs cleared it in a trial of the top, but raised the drop at the slices'
-supply points to 1.56% and 1.62%, and was taken back. Until a layout of the
+The slew and the short are still open. Double spacing on the slice's entry
+clocks left the slew at 361.1 ps, and moving the top's M6 supply pairs
+cleared the short in a trial of the top but raised the drop at the slices'
+supply points to 1.56% and 1.62%, so both were taken back. The memory clock
+buffers now stand one strap pitch into the rows for the drop, which has not
+yet been laid out. Until a layout of the
 head signs off,
 the figures below are those of release 1.1, whose RTL has the queue depth of
 10.
