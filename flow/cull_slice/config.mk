@@ -98,6 +98,12 @@ export SLICE_BANK_LEAD        = 80
 # on the slice's routed release build no leaf under 35 um passed 37 ps of
 # clock slew at TT, and 39 leaves of 45 to 70 um reached up to 107 ps.
 export CLOCK_LEAF_SPAN = 35
+# Parents of split leaves under a clock gate whose clones span more than this
+# (um, half-perimeter) get a buffer level between driver and clones
+# (clock_parent_levels in flow/scripts/clock_leaf_split.tcl): the 64
+# vertex-cache entries' parents span 100 to 130 um, and two of them read
+# 357.1 and 333.6 ps of slew at SS in the run of commit 012cffe (limit 320).
+export CLOCK_PARENT_SPAN = 60
 # Port-register leaves are not balanced after the split. The hook
 # (PORT_LEAF_EARLY and PORT_LEAF_TARGET, flow/scripts/port_leaf_balance.tcl)
 # delays leaves whose port registers the flow's estimate puts ahead of their

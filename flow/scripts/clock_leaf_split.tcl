@@ -261,3 +261,104 @@ proc clock_leaf_split {span_um {kind register}} {
   utl::info FLW 962 "split leaves sized to their share: $resized drivers resized, clones [join [lmap {name count} $sizes {string cat $name " " $count}] {, }]"
   return $clones
 }
+
+# One buffer level under the wide parents of split leaves
+#
+# After the split, the first buffer under each vertex-cache entry's clock
+# gate drives the 11 to 17 clones of that entry's leaves, spread over the
+# whole cache (100 to 130 um, half-perimeter). In the run of commit 012cffe
+# sign-off read 126 to 357 ps of slew at SS on the clones' inputs of these
+# 64 nets (limit 320 ps), with about the same span and 57 to 61 fF each: the
+# two worst carried 4.2 kOhm from the driver to their farthest clone against
+# 2.4 to 2.7 kOhm on the others, on routes of the same length and layers, so
+# the route's shape decides it. A larger driver left 338 ps, and double
+# spacing did not help. Cloning the parent on the gate's net (the same split
+# one level up) loads the gate (ICGx1) with the clones' spread and took one
+# entry's registers from 331 to 614 ps of latency on the flow's estimate.
+#
+# clock_parent_levels cuts each such net whose clones span more than span_um
+# into groups of at most that span, as the leaf split does, and puts a new
+# buffer of the driver's master at each group's centre, between the driver
+# and the group. The driver keeps its place beside the gate and now drives
+# only the new buffers; the tree builder's dummy loads stay on its net. Each
+# register of these entries gets one buffer more, and
+# timing repair, which follows, sees it.
+proc clock_parent_levels {span_um} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $span_um]
+  set candidates {}
+  set parents 0
+  set widest 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [leaf_split_net_driver $net]
+    if {$driver eq "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    set buffers_only 1
+    set has_clone 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match {clkload*} [$inst getName]]} {
+        continue
+      }
+      if {![string match {BUF*} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+        set buffers_only 0
+        break
+      }
+      if {[string match {*_split_*} [$inst getName]]} {
+        set has_clone 1
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $iterm $x $y]
+    }
+    if {!$buffers_only || !$has_clone || [llength $pins] < 2} {
+      continue
+    }
+    # Only the first buffer under a clock gate
+    set above [[[$driver getInst] findITerm A] getNet]
+    set gate [expr {$above eq "NULL" ? "" : [leaf_split_net_driver $above]}]
+    if {$gate eq "" || ![string match {ICG*} [[[$gate getInst] getMaster] getName]]} {
+      continue
+    }
+    incr parents
+    lassign [leaf_split_span $pins] dx dy
+    if {$dx + $dy > $limit} {
+      lappend candidates [list $net $driver $pins]
+      set widest [expr {max($widest, [ord::dbu_to_microns [expr {$dx + $dy}]])}]
+    }
+  }
+  set buffers 0
+  foreach candidate $candidates {
+    lassign $candidate net driver pins
+    set groups [leaf_split_groups $pins $limit]
+    set master [[$driver getInst] getMaster]
+    set part 1
+    foreach group $groups {
+      set name "[[$driver getInst] getName]_level_$part"
+      set buffer [odb::dbInst_create $block $master $name]
+      set group_net [odb::dbNet_create $block "[$net getName]_level_$part"]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      lassign [leaf_split_centre $group] x y
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
+      incr part
+    }
+  }
+  utl::info FLW 964 "$parents parents of split leaves under a clock gate, [llength $candidates] over [format %.1f $span_um] um (widest [format %.1f $widest] um) given $buffers buffers one level down"
+  return $buffers
+}

@@ -97,6 +97,11 @@ foreach pin $::bank_clock_pins {
 source [file join [file dirname [info script]] clock_leaf_split.tcl]
 clock_leaf_split $::env(CLOCK_LEAF_SPAN)
 clock_leaf_parents_up
+# Wide parents of the split leaves get one buffer level (clock slew after
+# routing)
+if {[info exists ::env(CLOCK_PARENT_SPAN)]} {
+  clock_parent_levels $::env(CLOCK_PARENT_SPAN)
+}
 estimate_parasitics -placement
 
 # Early leaves of the port registers delayed towards their mean
