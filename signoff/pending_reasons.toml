@@ -18,11 +18,6 @@
 # 012cffe"), the first with the triangle queue depth of 20, with the fixes
 # tried since.
 [[reason]]
-levels = ["cull_slice"]
-match = "electrical:slew/*"
-text = "input slew of the clones of two vertex-cache entry clocks (entries 45 and 51), whose BUFx12 drives 15 and 14 clones over about 120 um on long M2 routes; a faster or larger driver leaves 338 ps, and double spacing on the 64 entry clocks left 361.1 ps (run of 495fd8e) and was taken back; not fixed"
-
-[[reason]]
 levels = ["cull_unit"]
 match = "ir:drop/VSS"
 text = "two order-queue memory clock buffers at the end of a rail that the memory's halo cuts off from the M5 straps; the next worst point of the die is 1.40%; 495fd8e places memory clock buffers one strap pitch into the rows, not yet seen in a layout with the M6 offset of 0.513 um"
@@ -42,7 +37,3 @@ levels = ["cull_unit"]
 match = "drc:rule/M6.AUX.3"
 text = "the jog of axi_rdata[13] on M6 under its north pin, the same route as the short; not fixed: an M6 offset of 2.7 um cleared it in a top trial (87bdae8 on 012cffe's slice views) but raised the drop at the slices' supply points to 1.56% VDD and 1.62% VSS, and was taken back in 044394e"
 
-[[reason]]
-levels = ["cull_unit"]
-match = "levels:cull_slice"
-text = "the slice's own sign-off failed on slew (rows above)"
