@@ -64,10 +64,6 @@ export DIE_AREA = 0 0 336.096 211.68
 export CORE_AREA = 0 0 336.096 211.68
 export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
-# Rows within this distance (um) of the north edge are removed, so that no
-# cell stands under the M6 supply pair beneath the north pins (three rows;
-# flow/scripts/top_macros.tcl)
-export TOP_NORTH_ROW_CLEAR = 0.81
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl

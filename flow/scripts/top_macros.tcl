@@ -128,29 +128,6 @@ foreach row [$block getRows] {
     }
 }
 
-# No rows under the north pins' M6 supply pair
-# The M6 pairs of the top grid (flow/scripts/top_pdn.tcl) lie every 5.4 um
-# from 0.513 um, and on the 211.68 um die the last one runs from 211.113 to
-# 211.785 um, under the north pins' M7 shapes (211.28 um to the edge). The
-# port buffers of the north pins stood in the top row, right under their
-# pins, and in the run of commit 012cffe the router took one of them
-# (axi_rdata[13]) straight up through the pair and left it shorted to VDD.
-# Rows whose bottom lies within TOP_NORTH_ROW_CLEAR um of the north edge are
-# removed, so that every cell pin lies south of the pair and the pins are
-# reached on M7 over it.
-set north_clear [um $::env(TOP_NORTH_ROW_CLEAR)]
-set north_removed 0
-foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] >= [$die yMax] - $north_clear} {
-        odb::dbRow_destroy $row
-        incr north_removed
-    }
-}
-if {$north_removed == 0} {
-    utl::error FLW 937 "no row lies within $::env(TOP_NORTH_ROW_CLEAR) um of the north edge"
-}
-utl::info FLW 938 "$north_removed rows removed within $::env(TOP_NORTH_ROW_CLEAR) um of the north edge"
-
 # No cells in the channels between north and south slices
 foreach x [list 0 $spine_east] {
     set blockage [odb::dbBlockage_create $block [um $x] [um $slice_height] \
