@@ -68,9 +68,19 @@ proc place_group {bits edge layer centre low high straps} {
     return [llength $bits]
 }
 
-# Bands of the top's M6 and M7 supply straps (offset, pitch, width of the pair)
-set m6_straps {0.513 5.4 0.672}
-set m7_straps {1.0 10.8 1.184}
+# Bands of the top's M6 and M7 supply straps (start, pitch, width of the pair)
+# The grid's offsets (flow/scripts/top_pdn.tcl) place the centre line of a
+# pair's first strap, so a band starts half a strap width below or west of
+# it: M6 at 0.513 - 0.288 / 2 = 0.369 um, M7 at 1.0 - 0.544 / 2 = 0.728 um.
+# Taken as starting at the offsets themselves, the bands left the pins 0.3 um
+# clear of their east and north ends but only 0.028 um of the M7 straps' west
+# edges, and in the run of commit 6cdb65b axi_rdata[13] stood 0.056 um west
+# of a VSS strap. On the 211.68 um die the last M6 pair (210.969 to
+# 211.641 um) lies under the north pins, so that pin could be reached neither
+# on M6 nor along the strap on M7, and the router left it shorted to VDD on
+# M6, as in the run of commit 012cffe.
+set m6_straps [list [expr {0.513 - 0.288 / 2}] 5.4 0.672]
+set m7_straps [list [expr {1.0 - 0.544 / 2}] 10.8 1.184]
 
 # West: positions and indices over the north-west slice, towards the dealer,
 # then scan inputs, which feed the slices' chains
