@@ -55,7 +55,20 @@ view_checks=(handoff_read gds_read view_arcs model_accuracy handoff_timing)
 # SIGNOFF_SLICE_FROM=eco restarts the partition from its ECO round on the
 # router's database that the build folder holds, for a change that reaches
 # no earlier stage; every later step runs as in a full run.
+# SIGNOFF_SLICE_FROM=built takes the partition as the build folder holds it,
+# routed with its views, for a change that reaches the top alone: the
+# partition is not built again, but its sign-off and checks run as in a full
+# run. It fails unless the final database, netlist and views are there.
 slice_build() {
+    if [ "${SIGNOFF_SLICE_FROM:-}" = built ]; then
+        for file in $SLICE_FINAL/6_final.odb $SLICE_FINAL/6_final.v $SLICE_FINAL/6_final.gds \
+                    $SLICE_VIEWS/cull_slice.lef $SLICE_VIEWS/cull_slice.v \
+                    $SLICE_VIEWS/cull_slice_slow.lib $SLICE_VIEWS/cull_slice_typical.lib $SLICE_VIEWS/cull_slice_fast.lib; do
+            test -s "$file" || { echo "SIGNOFF_SLICE_FROM=built: $file is missing"; return 1; }
+        done
+        echo "SIGNOFF_SLICE_FROM=built: the partition is taken as built in $(readlink -f build/cull_slice)"
+        return
+    fi
     if [ "${SIGNOFF_SLICE_FROM:-}" = eco ]; then
         test -s build/cull_slice/results/asap7/cull_slice/scan/5_route_routed.odb &&
         make slice-eco THREADS="$THREADS" &&
