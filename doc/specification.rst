@@ -663,7 +663,7 @@ only. West and east pins are on M6, above the slices, whose routing stops at
 M5. North and south pins are on M7 over the spine. Top-level pins take every
 third track (0.192 um) and leave out the bands of the top's own M6 and M7
 supply straps, which cost about a quarter of the M6 tracks and a sixth of the
-M7 tracks. The spans below are those of the routed top of commit 012cffe,
+M7 tracks. The spans below are those of the top of commit 3067f6d,
 measured from the die's south or west edge.
 
 .. list-table::
@@ -680,7 +680,7 @@ measured from the die's south or west edge.
      - 215
      - 107.9 to 210.7, over the north-west slice
      - M6, 0.192 um
-     - 132.9 to 186.9
+     - 133.1 to 186.7
    * - East
      - ``surv_``, ``scan_out``
      - 115
