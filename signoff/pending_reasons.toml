@@ -19,11 +19,6 @@
 # tried since.
 [[reason]]
 levels = ["cull_unit"]
-match = "ir:drop/VSS"
-text = "two order-queue memory clock buffers at the end of a rail that the memory's halo cuts off from the M5 straps; the next worst point of the die is 1.40%; 495fd8e places memory clock buffers one strap pitch into the rows, not yet seen in a layout with the M6 offset of 0.513 um"
-
-[[reason]]
-levels = ["cull_unit"]
 match = "lvs:shorts"
 text = "axi_rdata[13] shorted to VDD on M6 under its north pin, where an M6 supply pair runs under the pins' M7 shapes on the 211.68 um die; not fixed: an M6 offset of 2.7 um cleared it in a top trial (87bdae8 on 012cffe's slice views) but raised the drop at the slices' supply points to 1.56% VDD and 1.62% VSS, and was taken back in 044394e"
 
