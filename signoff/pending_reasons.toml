@@ -20,15 +20,15 @@
 [[reason]]
 levels = ["cull_unit"]
 match = "lvs:shorts"
-text = "axi_rdata[13] shorted to VDD on M6 under its north pin, where an M6 supply pair runs under the pins' M7 shapes on the 211.68 um die; not fixed: an M6 offset of 2.7 um cleared it in a top trial (87bdae8 on 012cffe's slice views) but raised the drop at the slices' supply points to 1.56% VDD and 1.62% VSS, and was taken back in 044394e"
+text = "axi_rdata[13] shorted to VDD on M6 under its north pin, where an M6 supply pair runs under the pins' M7 shapes on the 211.68 um die; the pin stood 0.056 um west of a VSS M7 strap with the last M6 pair under it, so it could be reached neither on M6 nor along the strap, and the short stayed in the run of 6cdb65b; commit 3067f6d keeps every pin at least 0.29 um from the straps and has not been signed off"
 
 [[reason]]
 levels = ["cull_unit"]
 match = "routing:*"
-text = "the same short of axi_rdata[13] to VDD on M6 at the north edge, and its spacing to VSS; not fixed: an M6 offset of 2.7 um cleared it in a top trial (87bdae8 on 012cffe's slice views) but raised the drop at the slices' supply points to 1.56% VDD and 1.62% VSS, and was taken back in 044394e"
+text = "the same short of axi_rdata[13] to VDD on M6 at the north edge, and its spacing to VSS; the pin stood 0.056 um west of a VSS M7 strap with the last M6 pair under it, so it could be reached neither on M6 nor along the strap, and the short stayed in the run of 6cdb65b; commit 3067f6d keeps every pin at least 0.29 um from the straps and has not been signed off"
 
 [[reason]]
 levels = ["cull_unit"]
 match = "drc:rule/M6.AUX.3"
-text = "the jog of axi_rdata[13] on M6 under its north pin, the same route as the short; not fixed: an M6 offset of 2.7 um cleared it in a top trial (87bdae8 on 012cffe's slice views) but raised the drop at the slices' supply points to 1.56% VDD and 1.62% VSS, and was taken back in 044394e"
+text = "the jog of axi_rdata[13] on M6 under its north pin, the same route as the short; the pin stood 0.056 um west of a VSS M7 strap with the last M6 pair under it, so it could be reached neither on M6 nor along the strap, and the short stayed in the run of 6cdb65b; commit 3067f6d keeps every pin at least 0.29 um from the straps and has not been signed off"
 

@@ -26,18 +26,21 @@ from 10 to 20 entries (commit 3fde889), so that the workload holds four
 triangles a cycle in every order of culled and surviving triangles that the
 testbench plays, and both outlines grow for it (slice 123.984 x 104.76 um,
 die 336.096 x 211.68 um). The first layout of it (`make signoff` at
-012cffe, `runs/layout_run_012cffe.rst`) failed sign-off at both levels: nine
-clock buffer inputs in the slice at up to 357.1 ps of slew (limit 320), and
-at the top one M6 short under the north pins and 1.525% of VSS drop at two
-memory clock buffers (limit 1.5%). These stand in `signoff/pending`.
-The slew and the short are still open. Double spacing on the slice's entry
-clocks left the slew at 361.1 ps, and moving the top's M6 supply pairs
-cleared the short in a trial of the top but raised the drop at the slices'
-supply points to 1.56% and 1.62%, so both were taken back. The memory clock
-buffers now stand one strap pitch into the rows for the drop, which has not
-yet been laid out. Until a layout of the
-head signs off,
-the figures below are those of release 1.1, whose RTL has the queue depth of
+012cffe, `runs/layout_run_012cffe.rst`) failed sign-off at both levels. In
+the second (`make signoff` at 6cdb65b, `runs/layout_run_6cdb65b.rst`) the
+slice signed off (**SIGNOFF PASS**, 27 checks, once its stale pending rows
+were taken out), with a level of buffers under the vertex-cache entry
+clocks that took the worst clock-tree slew from 357.1 to 152.9 ps (limit
+320), and the top's drop passed (1.454% VDD, 1.405% VSS) with its memory
+clock buffers one strap pitch into the rows. The top still failed: the M6
+short of `axi_rdata[13]`, whose pin stood 0.056 um from an M7 supply strap
+with the last M6 pair under it, and 69.3 ps of clock slew at TT (limit 60)
+at one scan lockup latch placed about 100 um from its clock leaf. Commit
+3067f6d keeps every pin at least 0.29 um from the straps; its top has not
+been signed off, and the lockup latch's placement is unchanged in it. The
+rows in `signoff/pending` are those of the last complete sign-off of the
+top (012cffe). Until a layout of the head signs off at both levels, the
+figures below are those of release 1.1, whose RTL has the queue depth of
 10.
 
 **Release 1.1 is commit 6851f28, laid out by the release run of commit
