@@ -124,8 +124,9 @@ built on those views, gave the results after the table.
        pin labels, every macro and slice reference at its instance's place and
        orientation, the slice's cell against its own GDS; empty memory cells
        named
-     - Pass at both levels. The top's box reaches 0.052 um past the north
-       edge (reported, section "Pins and abutment")
+     - Pass at both levels. The top's box reaches 0.040 um past the north
+       edge on the layout of commit 3067f6d (reported, section "Pins and
+       abutment")
    * - ``view-arcs``
      - Every port's arcs at every corner, ports without arcs only by a listed
        reason, AXI4-Lite arcs against ``clk``, clock tree path arcs equal to
@@ -410,9 +411,9 @@ every layer from M1 to M9 over its whole outline. Its signals stop at M7,
 and M8 and M9 carry its own supply grid, so the chip routes nothing across
 the block and makes no connection to it other than the signal pins and the
 feed points below. The LEF obstructs M1 to M9 over the outline, clipped to
-it. The layout itself reaches up to 0.052 um past the north edge: 34 VSS
-straps on M5 end at 209.543 um, and the cells of the top row reach past it
-on their own layers (the substrate pin layer 3/251 furthest). A neighbour on
+it. The layout itself reaches up to 0.040 um past the north edge (layout of
+commit 3067f6d): the cells of the top row reach past it on their own layers
+(the substrate pin layer 3/251 furthest), and M5 by 0.023 um. A neighbour on
 the north side needs that much room.
 
 Port budgets

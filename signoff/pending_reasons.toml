@@ -10,6 +10,17 @@
 #   match = "clocks:slew/*"
 #   text = "cause, attempts and the record that gives them"
 #
-# The release run (commit f04bc6a) passed every item at both levels, so no
-# reason stands here; those of the earlier runs' rows are in the history of
-# this file and in the run records.
+# The reasons of earlier runs' rows are in the history of this file and in
+# the run records.
+
+# Rows of the layout run of commit 3067f6d (run record "Layout run of commit
+# 3067f6d"): the top on the slice of the run of 6cdb65b.
+[[reason]]
+levels = ["cull_unit"]
+match = "electrical:slew/*"
+text = "input slew of idx_last's port buffer: the net crosses slice 0 on M6 (123 um) and then runs about 80 um on M3 to M5 inside the spine to the buffer at (125.55, 136.62) um; the port has no driver in the block for the ECO round's slew pass to change; not fixed"
+
+[[reason]]
+levels = ["cull_unit"]
+match = "ir:drop/VDD"
+text = "a BUFx8 clock leaf buffer placed at x = 134.136 um, about 1.5 um west of hierarchical-Z bank 2 (x = 135.984 um), in the spine's west part; the top of 6cdb65b, with its own tree, read 1.454%; not fixed"

@@ -25,23 +25,29 @@ therefore read full).
 from 10 to 20 entries (commit 3fde889), so that the workload holds four
 triangles a cycle in every order of culled and surviving triangles that the
 testbench plays, and both outlines grow for it (slice 123.984 x 104.76 um,
-die 336.096 x 211.68 um). The first layout of it (`make signoff` at
-012cffe, `runs/layout_run_012cffe.rst`) failed sign-off at both levels. In
-the second (`make signoff` at 6cdb65b, `runs/layout_run_6cdb65b.rst`) the
-slice signed off (**SIGNOFF PASS**, 27 checks, once its stale pending rows
-were taken out), with a level of buffers under the vertex-cache entry
-clocks that took the worst clock-tree slew from 357.1 to 152.9 ps (limit
-320), and the top's drop passed (1.454% VDD, 1.405% VSS) with its memory
-clock buffers one strap pitch into the rows. The top still failed: the M6
-short of `axi_rdata[13]`, whose pin stood 0.056 um from an M7 supply strap
-with the last M6 pair under it, and 69.3 ps of clock slew at TT (limit 60)
-at one scan lockup latch placed about 100 um from its clock leaf. Commit
-3067f6d keeps every pin at least 0.29 um from the straps; its top has not
-been signed off, and the lockup latch's placement is unchanged in it. The
-rows in `signoff/pending` are those of the last complete sign-off of the
-top (012cffe). Until a layout of the head signs off at both levels, the
-figures below are those of release 1.1, whose RTL has the queue depth of
-10.
+die 336.096 x 211.68 um). Its latest layout is the slice of the run of
+6cdb65b with the top of the run of 3067f6d (`runs/layout_run_6cdb65b.rst`,
+`runs/layout_run_3067f6d.rst`):
+
+- `cull_slice`: **SIGNOFF PASS**, 27 checks: setup +13.23 ps, hold
+  +6.83 ps at FF, worst slew 295.9 ps, 31.23 mW. A level of buffers under
+  the vertex-cache entry clocks took the worst slew of those clock nets
+  from 357.1 ps (run of 012cffe) to 152.9 ps (limit 320).
+- `cull_unit`: **SIGNOFF FAIL**, 23 checks passed. The M6 short under the
+  north pins is gone (every pin now stands at least 0.29 um from the supply
+  straps), and routing, DRC and LVS find nothing on the layout; they failed
+  only on pending rows of that short, which the run had read before they
+  were taken out. Two items fail on the layout: the input slew of
+  `idx_last`'s port buffer, 333.8 ps at SS (limit 320), after 80 um of
+  detour inside the spine, and 1.588% of VDD drop (limit 1.5%) at a clock
+  leaf buffer beside a hierarchical-Z bank. Both stand in
+  `signoff/pending`. Setup +10.01 ps, hold +3.20 ps at FF, 220.90 mW.
+- 19 of the run's 21 steps passed; hand-off timing failed on the same slew.
+
+Until a layout of the head signs off at both levels, the figures below are
+those of release 1.1, whose RTL has the queue depth of 10. The two runs'
+pictures are `runs/cull_slice_layout_6cdb65b.png` and
+`runs/cull_unit_routed_3067f6d.png`.
 
 **Release 1.1 is commit 6851f28, laid out by the release run of commit
 fdd59c5.** Its RTL adds the control clock change and five repairs to
@@ -172,7 +178,8 @@ gives a slice well above 22,000 cells, and at 20 the slice synthesizes to
 33,559 cells (layout run of 012cffe). The slice holds a
 64-entry vertex cache in two halves (so that a batch change costs no
 cycle), its two-multiplier area test and the depth wait queue, all in
-flip-flops; about a quarter of its cells are its 7,238 flops. The top's own
+flip-flops; about a quarter of its cells are its flops (7,914 at the depth
+of 20, layout run of 6cdb65b). The top's own
 logic is dominated by the hierarchical-Z buffer (lookup buffers, the
 four-by-eight crossbar, per-bank merge and write-back registers and
 compares) and the ring scoreboard (1,024 kill bits with their 64-bit read
@@ -191,7 +198,7 @@ review finding or a failing test, and its commit message says which.
 
 ## Open items
 
-Nothing failed in sign-off of release 1.1. The head's first layout failed
+Nothing failed in sign-off of release 1.1. The head's latest layout fails
 on the items in `signoff/pending` (above). What remains besides are misses of the project's own checks, thin margins and
 weaknesses that the runs, or reasoning about them, showed:
 
@@ -207,6 +214,16 @@ weaknesses that the runs, or reasoning about them, showed:
   the top (an order queue's write address into its register file), setup
   +11.96 ps at the top, and the top's static drop on VSS 1.49% against
   1.5%.
+- A lockup latch inside a top scan chain takes the clock net of the flop
+  before it but is placed halfway to the flop after it. In the run of
+  6cdb65b one stood about 100 um from the rest of its clock leaf and read
+  69.3 ps of clock slew at TT (limit 60); in that of 3067f6d the farthest
+  stood 32.9 um from its leaf's driver and every clock pin passed. Placing
+  the latch beside the flop before it has not been laid out.
+- The head's layout has thin margins: hold +3.20 ps at FF at the top (an
+  input register) and +0.45 ps in flat timing at FF (shift mode, the top's
+  `u_batch_dealer.slice_idx_valid[3]` into slice 3), setup +4.73 ps in flat
+  timing at SS.
 - The top's own Liberty views are written with `scan_en` held at 0, so they
   carry no `scan_en` arc, and a chip's shift-mode timing cannot check the
   block's scan enable through them. The slice's views carry it, and the
@@ -231,9 +248,9 @@ weaknesses that the runs, or reasoning about them, showed:
 - The top's views model the AXI4-Lite port against `clk`, so the chip's
   SDC must carry the multicycles that `doc/integration.rst` gives, and
   `ctl_phase` cannot be checked by static timing.
-- The layout reaches 0.052 um past the top's north edge (cell layers and M5
-  straps), while the LEF's obstruction stops at the edge (read on release
-  1.0.1's layout, not again on this one).
+- The layout reaches past the top's north edge, while the LEF's
+  obstruction stops at the edge: 0.040 um on the head's layout (run of
+  3067f6d; cell layers, M5 by 0.023 um) and 0.052 um on release 1.1's.
 - With `ctl_phase` held through the power-up resets the control clock
   gate's enable stays unknown in four-state simulation until they release:
   with every input constant, no register can leave the unknown state and
@@ -317,7 +334,7 @@ the router's result depends on them. CI needs 10 to 12 minutes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, the control clock runs' self-test, the rate over triangle orders, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
-| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their five checks with self-tests, and the project's own checks (scan flushes, four-state reset and control clock runs on RTL and netlists, flat timing at SS and FF), 21 steps in all. The last line counts the steps that failed |
+| `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their five checks with self-tests, and the project's own checks (scan flushes, four-state reset and control clock runs on RTL and netlists, flat timing at SS and FF), 21 steps in all. The last line counts the steps that failed. With `SIGNOFF_SLICE_FROM=built` it takes the routed slice and its views from the build folder (for a change that reaches the top alone) and runs the rest; with `SIGNOFF_SLICE_FROM=eco` it restarts the slice from its ECO round |
 | `make slice-place`, `make slice-late`, `make slice-views` | The slice through placement, from scan insertion to GDS (with the ECO round), and its views for the top (one corner a session) |
 | `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS (with the ECO round between routing and the final stage); `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
 | `make slice-eco`, `make cull_unit-eco` | The ECO round on a level's routed database: parasitics extracted in a session of their own, then threshold-flavour swaps that keep every wire (`flow/scripts/eco_vt.tcl`): faster for setup and for the drivers of nets over 256 ps of slew, slower for the slice's early port-register leaves and for hold; it always starts from the router's database |
