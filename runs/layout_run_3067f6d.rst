@@ -95,9 +95,14 @@ pass has nothing to change. At TT the pin reads 288.9 ps and at FF
 267.3 ps.
 
 ``clkbuf_leaf_5_clk`` is a BUFx8 of the register tree that the tree builder
-put at x = 134.136 um, about 1.5 um west of hierarchical-Z bank 2's edge
-(x = 135.984 um). The top of 6cdb65b, with its own tree, read 1.454% of VDD
-drop; VSS reads 1.405% here (at ``u_slice1``).
+put at the east end of its row (134.136 to 134.784 um, y = 131.49 um). The
+row ends at 134.892 um, where hierarchical-Z bank 2's halo begins, and the
+last VDD strap on M5 that feeds it lies at 130.032 to 130.152 um, so the
+buffer's current runs 4 um along the rails; the memory clock buffers of the
+run of 012cffe stood at such a row end too. The top of 6cdb65b, with its
+own tree, read 1.454% of VDD drop; VSS reads 1.405% here (at ``u_slice1``).
+Keeping clock buffers out of the row ends beyond the last strap beside the
+banks has not been tried.
 
 Neither is fixed. Both stand in ``signoff/pending`` with these causes.
 

@@ -23,4 +23,4 @@ text = "input slew of idx_last's port buffer: the net crosses slice 0 on M6 (123
 [[reason]]
 levels = ["cull_unit"]
 match = "ir:drop/VDD"
-text = "a BUFx8 clock leaf buffer placed at x = 134.136 um, about 1.5 um west of hierarchical-Z bank 2 (x = 135.984 um), in the spine's west part; the top of 6cdb65b, with its own tree, read 1.454%; not fixed"
+text = "a BUFx8 clock leaf buffer at the east end of a row (134.136 to 134.784 um) that hierarchical-Z bank 2's halo cuts at 134.892 um, 4 um east of the last VDD M5 strap (130.032 to 130.152 um), as the memory clock buffers of the run of 012cffe were; the top of 6cdb65b, with its own tree, read 1.454%; not fixed"

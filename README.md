@@ -40,7 +40,8 @@ die 336.096 x 211.68 um). Its latest layout is the slice of the run of
   were taken out. Two items fail on the layout: the input slew of
   `idx_last`'s port buffer, 333.8 ps at SS (limit 320), after 80 um of
   detour inside the spine, and 1.588% of VDD drop (limit 1.5%) at a clock
-  leaf buffer beside a hierarchical-Z bank. Both stand in
+  leaf buffer at a row end 4 um beyond the last M5 strap, beside a
+  hierarchical-Z bank. Both stand in
   `signoff/pending`. Setup +10.01 ps, hold +3.20 ps at FF, 220.90 mW.
 - 19 of the run's 21 steps passed; hand-off timing failed on the same slew.
 
