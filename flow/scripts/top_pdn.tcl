@@ -12,10 +12,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # At this offset the 211.68 um die has a pair under the north pins' M7
-# shapes, and in the run of commit 012cffe the router shorted axi_rdata[13]
-# to VDD there on M6. An offset of 2.7 um cleared the short, but the static
-# drop at the slices' supply points rose to 1.56% on VDD and 1.62% on VSS
-# (limit 1.5%), so the offset stays (run record "Layout run of commit 012cffe").
+# shapes, so a north pin is reached along M7 from the south, and must stand
+# clear of the M7 straps: flow/scripts/top_pins.tcl keeps the pins 0.3 um from
+# the straps' bands. An offset of 2.7 um, tried against the short that a pin
+# too close to a strap caused in the run of commit 012cffe, raised the static
+# drop at the slices' supply points to 1.56% on VDD and 1.62% on VSS (limit
+# 1.5%), so the offset stays (run records "Layout run of commit 012cffe" and
+# "Layout run of commit 3067f6d").
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
 
