@@ -169,23 +169,6 @@ TOP_HOLD_ECO_CELL ?= BUFx2_ASAP7_75t_R
 TOP_HOLD_ECO_PASSES ?= 3
 TOP_HOLD_ECO_ROUTE_END_ITERATION ?= 2
 TOP_HOLD_ECO_CLEANUP_ROUNDS ?= 1
-# Move ECO on the routed top, outside the build: the cells of TOP_MOVE_ECO
-# (name and new x in um, pairs) move within their rows onto fill, and their
-# nets and those of TOP_MOVE_ECO_NETS are routed again
-# (flow/scripts/top_eco_move.tcl), from 5_route.odb to 5_6_move.odb, which
-# then replaces 5_route.odb for the final stage (make cull_unit-final).
-TOP_MOVE_ECO ?= clkbuf_leaf_5_clk 129.708
-TOP_MOVE_ECO_NETS ?= idx_last
-.PHONY: cull_unit-move-eco
-cull_unit-move-eco: platform
-	rm -f $(TOP_SCAN_RESULTS)/5_6_move.odb $(TOP_SCAN_RESULTS)/5_6_move.sdc
-	test -s $(TOP_SCAN_RESULTS)/5_route.odb
-	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_move.tcl RUN_LOG_NAME_STEM=5_6_move_eco \
-	    ECO_INPUT=5_route.odb ECO_OUTPUT=5_6_move.odb ECO_MOVES="$(TOP_MOVE_ECO)" ECO_REROUTE="$(TOP_MOVE_ECO_NETS)"
-	test -s $(TOP_SCAN_RESULTS)/5_6_move.odb -a -s $(TOP_SCAN_RESULTS)/5_6_move.sdc
-	cp $(TOP_SCAN_RESULTS)/5_route.odb $(TOP_SCAN_RESULTS)/5_route_before_move.odb
-	cp $(TOP_SCAN_RESULTS)/5_6_move.odb $(TOP_SCAN_RESULTS)/5_route.odb
-
 .PHONY: cull_unit-hold-eco
 cull_unit-hold-eco: platform
 	rm -f $(TOP_SCAN_RESULTS)/5_5_hold.odb $(TOP_SCAN_RESULTS)/5_5_hold.sdc
