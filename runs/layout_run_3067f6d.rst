@@ -102,7 +102,11 @@ buffer's current runs 4 um along the rails; the memory clock buffers of the
 run of 012cffe stood at such a row end too. The top of 6cdb65b, with its
 own tree, read 1.454% of VDD drop; VSS reads 1.405% here (at ``u_slice1``).
 Keeping clock buffers out of the row ends beyond the last strap beside the
-banks has not been tried.
+banks has not been tried. An ECO that would move the buffer onto the straps
+(commit 5cb7900, reverted) found no room: in the five rows from y = 130.95
+to 132.03 um no run of fill between x = 125 and 135 um is wider than
+0.54 um, against the buffer's 0.648 um, and the script stopped at its first
+check (a scan flop at the new place).
 
 Neither is fixed. Both stand in ``signoff/pending`` with these causes.
 
