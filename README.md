@@ -158,7 +158,7 @@ figures come from the flow's own session and are estimates.
 | Testbench | 12 runs pass on RTL and on the synthesized and final netlists at both levels (gatesim); coverage 100% lines and branches in the slice, 100% and 99.68% at the top; mutants 100% (30 of 30) at both levels, control mutants 18 of 20 at each | fdd59c5 |
 | `make signoff` wall time and memory | 2 h 45 min 3 s on eight threads (sign-off at four and eight jobs) on a 15-core AMD EPYC host, largest process 19.6 GB resident; 20 of 21 steps passed (`view_arcs` failed on its own comparison, corrected in 6851f28). The time varies by host: a slower host of the same kind took 5 h 58 min for release 1.0's build inputs (`runs/handoff_views.rst`) | fdd59c5 |
 | Hand-off views | read-back of both levels' LEF and Liberty, GDS against LEF and database, and model accuracy (worst -2.96 ps at 0 fF, no outlier at 0, 4 and 16 fF) pass; hand-off timing in OpenSTA with the slices' early views: no unconstrained endpoint in either mode, setup and hold met (+6.20 ps at SS, +5.01 ps at FF), worst slew 303.7 ps at SS; view arcs pass at 6851f28 on the same views | fdd59c5, 6851f28 |
-| CI (`.ci/run`), aim 20 minutes | 10 min 27 s in a clean clone with an empty HOME, 9 of 9 steps passed, at low priority beside the release run's slice build; 11 min 45 s at ab4980d (the head's testbench, the pin order of 3067f6d's floorplan and the pending rows), 9 of 9 passed, at low priority beside a top's detailed router | fdd59c5, ab4980d |
+| CI (`.ci/run`), aim 20 minutes | 10 min 27 s in a clean clone with an empty HOME, 9 of 9 steps passed, at low priority beside the release run's slice build; 8 min 59 s at af39b39 (the head but for this row: its testbench, the pin order of 3067f6d's floorplan and the pending rows of 3067f6d's top), 9 of 9 passed, beside another CI run for its first five minutes | fdd59c5, af39b39 |
 
 ## Size
 
