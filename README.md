@@ -211,7 +211,7 @@ weaknesses that the runs, or reasoning about them, showed:
   (`runs/rate_orders.rst`). Sign-off's `bench_min_tested_per_cycle` is taken
   over the runs that pass. An order below 4.0 fails the bench check by its
   run's BENCH FAIL, while that figure can still read 4.0.
-- Margins are small: hold +5.18 ps at FF inside the slice and +5.01 ps at
+- Release 1.1's margins are small: hold +5.18 ps at FF inside the slice and +5.01 ps at
   the top (an order queue's write address into its register file), setup
   +11.96 ps at the top, and the top's static drop on VSS 1.49% against
   1.5%.
@@ -219,7 +219,8 @@ weaknesses that the runs, or reasoning about them, showed:
   before it but is placed halfway to the flop after it. In the run of
   6cdb65b one stood about 100 um from the rest of its clock leaf and read
   69.3 ps of clock slew at TT (limit 60); in that of 3067f6d the farthest
-  stood 32.9 um from its leaf's driver and every clock pin passed. Placing
+  stood 32.9 um from its leaf's driver after the tree step, and every clock
+  pin passed. Placing
   the latch beside the flop before it has not been laid out.
 - The head's layout has thin margins: hold +3.20 ps at FF at the top (an
   input register) and +0.45 ps in flat timing at FF (shift mode, the top's
