@@ -102,6 +102,11 @@ export TOP_MEMORY_LEAD = 80
 # A memory's clock buffer stands this far (um, one M5 strap pitch) from the
 # pin, into the rows (flow/scripts/top_cts_repair.tcl)
 export TOP_MEMORY_BUFFER_INSET = 5.4
+# Cells that drive a clock net and stand more than this (um) beyond the last
+# M5 strap pair of a row, where the rail is fed from one side only, move next
+# to that pair before legalisation (flow/scripts/clock_cells_fed.tcl): a
+# quarter of the 5.4 um strap pitch.
+export TOP_CLOCK_CELL_REACH = 1.35
 # Leaf nets whose register clock pins span more than this (um, half-perimeter)
 # are split among clones of their driver (flow/scripts/clock_leaf_split.tcl):
 # on the slice's routed release build no leaf under 35 um passed 37 ps of

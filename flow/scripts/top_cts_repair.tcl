@@ -449,11 +449,16 @@ estimate_parasitics -placement
 report_clock_latency
 repair_timing_helper
 
+# Clock cells next to the rails' straps (flow/scripts/clock_cells_fed.tcl)
+source [file join [file dirname [info script]] clock_cells_fed.tcl]
+clock_cells_fed $::env(TOP_CLOCK_CELL_REACH)
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+clock_cells_fed_report $::env(TOP_CLOCK_CELL_REACH)
 estimate_parasitics -placement
 
 puts "== after repair on the built tree"
