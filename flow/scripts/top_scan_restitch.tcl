@@ -384,7 +384,11 @@ foreach tail $tails {
 
 # New chains
 # A lockup latch inside a chain takes the clock net of the flop before it,
-# as in the scan step, and moves halfway between its neighbours.
+# as in the scan step, and moves beside that flop, into the span of the leaf
+# that clocks it. Halfway between its neighbours, as before, scan_lockup_2_1
+# of the run of commit 6cdb65b stood about 100 um from the rest of its leaf
+# (an order queue's registers) and read 69.3 ps of clock slew at TT in
+# sign-off (limit 60); the long hop is now a scan data wire after the latch.
 proc restitch_output {inst} {
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} {
@@ -412,8 +416,7 @@ for {set segment 1} {$segment <= $segment_count} {incr segment} {
     set next [lindex $new_flops($segment) 0]
     if {$next ne ""} {
       lassign [$previous getLocation] x1 y1
-      lassign [$next getLocation] x2 y2
-      $latch setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+      $latch setLocation $x1 $y1
       $latch setPlacementStatus PLACED
       incr moved_latches
     }
