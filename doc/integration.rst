@@ -352,15 +352,15 @@ the cycle the reset ends, and it passes on the RTL and on both netlists.
 Pins and abutment
 -----------------
 
-West and east pins are on M6 and north and south pins on M7, on every third
-routing track (0.192 um), leaving out the bands of the block's own supply
-straps on those layers; every pin edge stands at least 0.29 um from the
-nearest strap. Each pin is 0.032 um wide and reaches 0.4 um into
-the block. The pin script centres the west group over the north-west slice,
+West and east pins are on M6, on every fifth routing track (0.32 um), and
+north and south pins on M7, on every third (0.192 um), leaving out the bands
+of the block's own supply straps on those layers; every pin edge stands at
+least 0.29 um from the nearest strap. Each pin is 0.032 um wide and reaches
+0.4 um into the block. The pin script centres the west group over the north-west slice,
 the east group on the block's mid-height, and the north and south groups on
 the middle of the die's width, over the spine.
 
-.. list-table:: Pins of the top of commit 3067f6d, offsets from the die's south-west corner
+.. list-table:: Pins of the top of commit 767a359, offsets from the die's south-west corner
    :header-rows: 1
 
    * - Edge
@@ -374,13 +374,13 @@ the middle of the die's width, over the spine.
      - ``pos_``, ``idx_``, ``scan_in``
      - 215
      - M6
-     - 133.136 to 186.704
+     - 115.664 to 203.984
    * - East
      - Triangle setup
      - ``surv_``, ``scan_out``
      - 115
      - M6
-     - 91.280 to 120.656
+     - 82.512 to 129.232
    * - North
      - Cluster
      - ``ring_``, ``axi_``, ``clk``, ``ctl_phase``, resets, ``scan_en``,
@@ -397,7 +397,7 @@ the middle of the die's width, over the spine.
 
 Every pin, in order along its edge with its layer and offset, is listed in
 *Pin order of cull_unit*, which ``make pin-order`` generates from the routed
-top (the committed copy from the floorplan of commit 3067f6d). Within a group the
+top (the committed copy from the floorplan of commit 767a359). Within a group the
 pins are sorted by bit number first and by port name second, so the buses
 of a group interleave. The west edge, for example, starts ``idx_data[0]``,
 ``idx_last``, ``idx_mask[0]``, ``idx_ready``, ``idx_valid``,

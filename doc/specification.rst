@@ -660,11 +660,16 @@ Layers and pins
 
 A slice routes on M1 to M5 and the top on M1 to M7. M8 and M9 carry power
 only. West and east pins are on M6, above the slices, whose routing stops at
-M5. North and south pins are on M7 over the spine. Top-level pins take every
-third track (0.192 um) and leave out the bands of the top's own M6 and M7
-supply straps, which cost about a quarter of the M6 tracks and a sixth of the
-M7 tracks. The spans below are those of the top of commit 3067f6d,
-measured from the die's south or west edge.
+M5. North and south pins are on M7 over the spine. West and east pins take
+every fifth track (0.32 um), north and south pins every third (0.192 um),
+and all leave out the bands of the top's own M6 and M7 supply straps, which
+cost about a quarter of the M6 tracks and a sixth of the M7 tracks. Over a
+slice a west or east port net has only M6, where the global router counts
+about 4.5 tracks in a 0.57 um grid cell. On every fifth track the 215 west
+pins take about a third of them; on every third track they take over half,
+and the router then sends many west nets round through the channel between
+the slices instead. The spans below are those of the floorplan of commit
+767a359, measured from the die's south or west edge.
 
 .. list-table::
    :header-rows: 1
@@ -679,14 +684,14 @@ measured from the die's south or west edge.
      - ``pos_``, ``idx_``, ``scan_in``
      - 215
      - 107.9 to 210.7, over the north-west slice
-     - M6, 0.192 um
-     - 133.1 to 186.7
+     - M6, 0.32 um
+     - 115.7 to 204.0
    * - East
      - ``surv_``, ``scan_out``
      - 115
      - 1.0 to 210.7
-     - M6, 0.192 um
-     - 91.3 to 120.7
+     - M6, 0.32 um
+     - 82.5 to 129.2
    * - North
      - ``ring_``, ``axi_``, clocks, resets, ``scan_en``, ``test_mode``
      - 130
