@@ -7,7 +7,7 @@ shown with a failing case and has been fixed in the plan, and each names the
 testbench run or check that covers it. Run names are those of the
 specification's verification plan (*Specification of the cull unit*, section
 "Verification"). Rows R8 and R9 also give what the layout runs have shown so
-far. Rows R11 to R21 come from the layout runs and changed the floorplan or
+far. Rows R11 to R26 come from the layout runs and changed the floorplan or
 the flow's plan.
 
 First review
@@ -248,6 +248,60 @@ First review
        release 1.0"); the top built on the new views passes sign-off and
        the hand-off timing with no input over 320 ps (releases 1.0.1 and
        1.1, run record "Release run of commit fdd59c5 (release 1.1)").
+   * - R22
+     - A vertex-cache entry's clock gate buffer drove its 11 to 17 split
+       leaves over the whole cache, and the parent nets' shape gave 4.2 kOhm
+       to the farthest clone: 357.1 ps of slew at SS on the entry clocks,
+       over the 320 ps limit (layout run of 012cffe). Double spacing on
+       those nets tripled the routing time and left 361.1 ps (run of
+       495fd8e).
+     - major
+     - A level of buffers under each parent of split leaves that spans more
+       than 60 um (``CLOCK_PARENT_SPAN``), at the slice's tree step.
+     - Layout run of 6cdb65b: the entry clocks' worst slew 152.9 ps, the
+       slice's worst pin 295.9 ps, slice SIGNOFF PASS.
+   * - R23
+     - A north pin of the top stood 0.056 um from an M7 supply strap, with
+       the last M6 pair beneath the pins, and the router shorted it to VDD
+       (layout runs of 012cffe and 6cdb65b): the pin script had taken the
+       grid's offsets, the straps' centre lines, as the bands' starts.
+     - major
+     - The bands start half a strap width before the offsets, and every pin
+       stands 0.29 um or more from the nearest strap of its layer.
+     - Layout run of 3067f6d: routing, DRC and LVS clean on the layout;
+       the floorplan check's pin-order item.
+   * - R24
+     - Over a slice a west or east port net has only M6, about 4.5 tracks
+       in a global-route cell. With the 215 west pins on every third track
+       the global router sent 78 of them more than 40 um round through the
+       channel between the slices, with no overflow, and ``idx_last``'s port
+       buffer read 333.8 ps of input slew at SS (layout run of 3067f6d).
+     - major
+     - West and east pins on every fifth M6 track.
+     - Layout run of 767a359: no west net more than 40 um out of its way,
+       worst signal slew 310.5 ps, top SIGNOFF PASS.
+   * - R25
+     - Where a row ends at a memory's halo or a slice, the rail beyond the
+       last M5 strap pair is fed from one side, and a clock cell there drops
+       it most: memory clock buffers read 1.525% on VSS (layout run of
+       012cffe) and a leaf buffer 1.588% on VDD (layout run of 3067f6d),
+       against 1.5%.
+     - major
+     - Memory clock buffers one strap pitch into the rows, and every cell
+       that drives a clock net beside a strap pair of its row before
+       legalisation at the top's tree step.
+     - Layout run of 767a359: the worst standard cell 1.032% on VDD and
+       0.884% on VSS; the worst points are the slices' supply points
+       (1.454%, 1.405%).
+   * - R26
+     - A lockup latch in a top scan chain took the clock of the flop before
+       it but was placed halfway to the next flop, 100 um from its leaf, and
+       read 69.3 ps of clock slew at TT, against 60 (layout run of
+       6cdb65b).
+     - minor
+     - The latch is placed beside the flop before it.
+     - Layout run of 767a359: clock slew 46.6 ps, 0 of 6,839 clock pins
+       over.
 
 The review also noted four smaller points, each fixed in the plan. The
 ``ctl_phase`` enable never opens the gate two cycles running, and the gate

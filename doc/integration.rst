@@ -124,9 +124,9 @@ built on those views, gave the results after the table.
        pin labels, every macro and slice reference at its instance's place and
        orientation, the slice's cell against its own GDS; empty memory cells
        named
-     - Pass at both levels. The top's box reaches 0.040 um past the north
-       edge on the layout of commit 3067f6d (reported, section "Pins and
-       abutment")
+     - Pass at both levels. The top's layout reaches 0.023 um past the
+       north edge on the layout of commit 767a359 (reported, section "Pins
+       and abutment")
    * - ``view-arcs``
      - Every port's arcs at every corner, ports without arcs only by a listed
        reason, AXI4-Lite arcs against ``clk``, clock tree path arcs equal to
@@ -411,10 +411,10 @@ every layer from M1 to M9 over its whole outline. Its signals stop at M7,
 and M8 and M9 carry its own supply grid, so the chip routes nothing across
 the block and makes no connection to it other than the signal pins and the
 feed points below. The LEF obstructs M1 to M9 over the outline, clipped to
-it. The layout itself reaches up to 0.040 um past the north edge (layout of
-commit 3067f6d): the cells of the top row reach past it on their own layers
-(the substrate pin layer 3/251 furthest), and M5 by 0.023 um. A neighbour on
-the north side needs that much room.
+it. The layout itself reaches up to 0.023 um past the north edge (layout of
+commit 767a359): M5 by 0.023 um, and the cells of the top row on their own
+layers by up to 0.022 um (GCut). A neighbour on the north side needs that
+much room.
 
 Port budgets
 ------------
@@ -503,36 +503,38 @@ feed points, so every point must be connected.
      - Share
      - Run
    * - ``cull_slice``
-     - 30.94 mW
+     - 31.23 mW
      - 0.40%
      - 0.41%
      - 0.5%
-     - fdd59c5
+     - 767a359
    * - ``cull_unit``
-     - 219.58 mW
-     - 1.33%
-     - 1.49%
+     - 220.60 mW
+     - 1.454%
+     - 1.405%
      - 1.5%
-     - fdd59c5
+     - 767a359
    * - Sum
      -
-     - 1.73%
-     - 1.90%
+     - 1.85%
+     - 1.82%
      - 2%
      -
 
-The figures are from the release run's sign-off. The top's power counts
-each slice at the 30.94 mW of its own run (123.8 mW for the four). Memory
+The figures are from release 1.2's sign-off (layout run of 767a359, the
+slice of the layout run of 6cdb65b). The top's worst point on each rail is
+a slice's supply point. The top's power counts each slice at the 31.23 mW
+of its own run (124.9 mW for the four). Memory
 power rests on the typical views and is an estimate.
 
 Scan
 ----
 
 The block has 16 scan chains. Chain ``c`` enters at ``scan_in[c]`` on the
-west edge, runs through chain ``c mod 4`` of slice ``c / 4`` (1,809 or
-1,810 flops), then through the top's own flops, and leaves at
-``scan_out[c]`` on the east edge. Every chain holds 2,234 to 2,236 flops
-(release run at fdd59c5).
+west edge, runs through chain ``c mod 4`` of slice ``c / 4`` (1,978 or
+1,979 flops), then through the top's own flops, and leaves at
+``scan_out[c]`` on the east edge. Every chain holds 2,403 to 2,405 flops
+(layout run of 767a359).
 Shift runs with ``test_mode`` high, which opens every clock gate, and
 ``clk`` at 100 MHz. ``scan_en`` is high while the chains shift and low for
 the capture cycle, and shift mode times it as a clocked input with 0 to 2 ns
@@ -540,10 +542,11 @@ outside.
 
 A lockup latch follows each slice's scan output, because the slice's clock
 tree is not the top's, and another stands wherever a chain passes between
-the core clock's flops and the control clock's. Chains 2, 3, 6 and 7 cross
-twice and hold three latches, the others one, 24 in all (release run at
-fdd59c5). Each latch is open
-while its clock is low and takes the clock of the stage before it. In the
+the core clock's flops and the control clock's. Chains 2, 3, 5 and 7 cross
+twice and hold three latches, the others one, 24 in all (layout run of
+767a359). Each latch is open
+while its clock is low, takes the clock of the stage before it and stands
+beside that stage's flop. In the
 top's part of a chain each flop's inverted output feeds the next flop, so
 every stage inverts. The tree step stitches the chains again in the order of the built clock
 tree, so the order of every chain, flop by flop, is the one it writes to
@@ -554,8 +557,8 @@ it from there.
 ``make cull_unit-scan-flush`` shifts a random pattern through all sixteen
 chains of the top's netlist with the slices' netlist inside (Icarus,
 typical cell models) and compares what comes out. On the final netlists of
-both levels it passed with no miss (1,041 bits, run record "Release
-run"). Its self-test cuts a chain and must fail.
+both levels it passed with no miss (1,049 bits, run record "Layout run of
+commit 767a359"). Its self-test cuts a chain and must fail.
 
 Cell list
 ---------

@@ -305,8 +305,9 @@ stated as measured, with no bound.
      - none
      - 4.000
 
-The measured figures come from the bench check of CI's ``signoff run`` at
-commit 87bdae8, at the triangle queue depth of 20. Each workload figure is
+The measured figures come from sign-off's bench check of release 1.2 (the
+top's layout run of commit 767a359), at the triangle queue depth of 20, and
+``bench_min_tested_per_cycle`` read 4.000 there. Each workload figure is
 taken after the order queues have filled; the 160-batch workload of earlier
 commits also read 4.000 on RTL that falls to 3.767 once they fill. The bench
 fails a run whose figure is below its bound. Note that sign-off's
@@ -572,8 +573,10 @@ plain channel, and the merge channel is 9 um.
 Sizes
 ~~~~~
 
-The first sizes used 0.17 um2 a cell. Synthesis has replaced them, and the
-table gives both. The slice figures are at a triangle queue depth of 16.
+The first sizes used 0.17 um2 a cell. Synthesis and the layout have replaced
+them, and the table gives both. Built figures are those of release 1.2, at a
+triangle queue depth of 20: the slice of the layout run of 6cdb65b and the
+top of the layout run of 767a359.
 
 .. list-table::
    :header-rows: 1
@@ -584,8 +587,9 @@ table gives both. The slice figures are at a triangle queue depth of 16.
      - Measured by
    * - Slice cells
      - 22,000
-     - 33,559 instances after synthesis at depth 20
-     - sign-off's count in the layout run of 012cffe
+     - 33,559 after synthesis; 36,240 placed on the final layout, 30,744
+       of them logic (buffers and ties aside), 7,914 registers
+     - sign-off's counts
    * - Slice outline
      - 108.216 x 92.34 um
      - 123.984 x 104.76 um
@@ -595,21 +599,25 @@ table gives both. The slice figures are at a triangle queue depth of 16.
      - 121.824 x 102.6 um, 52.0% at the floorplan (6,498 um2 of
        synthesized cells and banks; the floorplan's own count is 6,567 um2,
        52.5%)
-     - commit 3fde889 (the flow's reports)
+     - the flow's reports
    * - Top cells
      - 16,000
-     - 37,286 to 38,160 after synthesis; 38,498 after synthesis and 41,647
-       placed with the tree and hold buffers
-     - commit f894e4d; release run (f04bc6a)
+     - 38,668 after synthesis; 42,279 placed on the final layout, 35,256
+       of them logic, 6,815 registers
+     - sign-off's counts
+   * - All levels
+     - 104,000 placed
+     - 172,904 after synthesis; 187,239 placed, 158,232 logic
+     - sign-off's counts, four slices and the top
    * - Spine
      - 87.696 x 195.48 um
      - 88.128 x 211.68 um
      - commit 3fde889
    * - Spine utilization
      - 55% of the spine with the macros, before hold buffers
-     - 43.5% of the area the macros leave, 64% of the spine with the macros,
-       after placement
-     - floorplan check on the placed top of commit b7b380b
+     - 51.1% of the 11,913 um2 that the macros leave (6,089 um2 of cells),
+       on the routed top
+     - the floorplan check
    * - Die
      - 304.128 x 195.48 um, 1.56:1
      - 336.096 x 211.68 um, 1.59:1
@@ -624,9 +632,7 @@ slice widths and the spine.
 
 The top came out at more than twice its planned cells. The spine still holds
 them, because it was widened to 88 um for the hold buffers at the macro pins,
-where a 69 um spine would have been 73% full before any. In the release run
-(commit f04bc6a) the tree step and the repairs added 1,092 hold buffers and
-1,594 clock buffers at the top, and the spine held them. The dies are
+where a 69 um spine would have been 73% full before any. The dies are
 12,989 um2 for the slice and 71,145 um2 for the top, against the
 specification's limits of 13,900 and 76,600 um2.
 
