@@ -74,3 +74,4 @@ slice_ndr_495fd8e,cull_slice,signoff,495fd8e,20.21,0,1.87,0,0,6207,"double spaci
 layout_run_6cdb65b,both,signoff,6cdb65b,10.1,,5.1,0,2,6266,"second layout at queue depth 20: make signoff from a clean worktree, stopped at 12:10 in the top's sign-off; slice SIGNOFF FAIL on its stale pending rows alone, then SIGNOFF PASS (27 checks) at 8dcebcf on the same build: worst slew 295.9 ps (357.1 before), entry-clock parents 22 to 153 ps with the new buffer level, setup +13.23 ps, hold +6.83 ps, 31.23 mW; top: setup +10.1 ps at SS, hold +5.1 ps at FF (sign-off's timing reports), router ended at 2 violations, the M6 short of axi_rdata[13] (pin 0.056 um from a VSS M7 strap), clock slew 69.3 ps at TT at scan_lockup_2_1, drop 1.454% VDD and 1.405% VSS (passed)"
 layout_run_3067f6d,cull_unit,signoff,3067f6d,10.01,,3.20,0,0,6132,"top on the slice of the 6cdb65b run (SIGNOFF_SLICE_FROM=built make signoff), pins 0.29 um or more from the straps: router 18,075 to 0 in seven passes (39 min); the M6 short is gone (routing, DRC, LVS clean on the layout, failed only on stale pending rows); SIGNOFF FAIL on input407/A slew 333.8 ps at SS (idx_last's port net, 80 um detour in the spine) and VDD drop 1.588% at clkbuf_leaf_5_clk; slice SIGNOFF PASS again; 19 of 21 steps passed (handoff_timing failed on the same slew); flat timing +4.73 ps setup at SS, +0.45 ps hold at FF"
 layout_run_767a359,cull_unit,signoff,767a359,12.26,,5.24,0,0,6089,"top on the slice of the 6cdb65b run (SIGNOFF_SLICE_FROM=built make signoff, 1 h 35 min 40 s), west and east pins on every fifth M6 track, clock cells beside the strap pairs, lockup latches beside the flop before them: make signoff every step passed; SIGNOFF PASS at both levels (slice 27 checks, top 28); no west port net more than 40 um out of its way (33 in 3067f6d), worst slew 310.5 ps at SS; drop 1.454% VDD and 1.405% VSS at u_slice1's supply points, worst standard cell 1.032%; clock slew 46.6 ps; flat timing +12.26 ps setup at SS, +5.24 ps hold at FF; router 18,713 to 0 (39 min 39 s)"
+release_run_e50e86a,both,signoff,e50e86a,12.26,,5.24,0,0,6089,"release 1.2: make signoff from a clean worktree with no build folder, 2 h 38 min 42 s, every one of 21 steps passed; SIGNOFF PASS at cull_slice (27 checks) and cull_unit (28); final netlists of both levels and the top's DEF byte-identical to the layout runs of 6cdb65b and 767a359, every sign-off figure but the RTL simulation's seconds the same"

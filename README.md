@@ -21,22 +21,21 @@ and the congestion of each level's global route in release 1.0's run in
 top, M2 to M5 are closed to global routing over the slices, which therefore
 read full).
 
-**Release 1.2 is commit e50e86a, laid out by the layout runs of commit
-6cdb65b (the slice) and commit 767a359 (the top).** e50e86a adds documents
-alone to 767a359: the pin order written from that run's floorplan, which
-the run's floorplan check compared with the routed top, and the pin spans.
-Its RTL deepens the slice's triangle queue from 10 to 20 entries (commit
-3fde889), so that the workload holds four triangles a cycle in each of the
-four orders of its batches that the testbench plays, and both outlines
-grow for it (slice 123.984 x 104.76 um, die 336.096 x 211.68 um). One `make
-signoff` from a clean worktree of 6cdb65b built the slice
-(`runs/layout_run_6cdb65b.rst`). One `SIGNOFF_SLICE_FROM=built make
-signoff` from a clean worktree of 767a359, on that slice, built the top to
-GDS and ran every check of both levels again in 1 h 35 min 40 s on a host
-with 15 cores (AMD EPYC) and 47 GB, and all 21 of its steps passed
-(`runs/layout_run_767a359.rst`, check lines in
-`runs/layout_run_767a359_signoff.txt`). No commit between 6cdb65b and
-767a359 changes an input of the slice.
+**Release 1.2 is commit e50e86a, laid out by its release run.** Its RTL
+deepens the slice's triangle queue from 10 to 20 entries (commit 3fde889),
+so that the workload holds four triangles a cycle in each of the four
+orders of its batches that the testbench plays, and both outlines grow for
+it (slice 123.984 x 104.76 um, die 336.096 x 211.68 um). One `make signoff`
+from a clean worktree of e50e86a, with no `build/` folder, built both
+levels to GDS and ran every check in 2 h 38 min 42 s on a host with 15
+cores (AMD EPYC) and 47 GB, and all 21 of its steps passed
+(`runs/release_run_e50e86a.rst`, check lines in
+`runs/release_run_e50e86a_signoff.txt`). The layout is the one that the
+layout runs of 6cdb65b (the slice, `runs/layout_run_6cdb65b.rst`) and
+767a359 (the top on that slice, `runs/layout_run_767a359.rst`) built first:
+the release run's final netlists and top DEF are the same files, and every
+sign-off figure but the RTL simulation's seconds is the same. e50e86a adds documents alone to 767a359 (the pin
+order written from that run's floorplan, and the pin spans).
 
 - `cull_slice`: **SIGNOFF PASS**, 27 checks passed (lock, frozen, antenna,
   rebuilt, levels, faults and record not applicable): setup +13.23 ps,
@@ -52,7 +51,7 @@ with 15 cores (AMD EPYC) and 47 GB, and all 21 of its steps passed
   top's sixteen, four-state reset and control clock runs on RTL and
   netlists, flat timing at SS and FF.
 
-The run took place in a worktree outside the project's home, where
+The runs took place in worktrees outside the project's home, where
 sign-off's `lock` check has no lock to compare and reports N/A; `signoff
 lock` in the project's checkout passes. `signoff/pending` is empty.
 
@@ -95,16 +94,17 @@ in `runs/cull_unit_hold.rst`). Release 1.2's layout needed neither.
 
 ## Targets and results
 
-Every figure is from the layout run of the top (commit 767a359,
-`runs/layout_run_767a359.rst`), whose sign-off of the slice read the
-slice of the layout run of 6cdb65b (`runs/layout_run_6cdb65b.rst`), unless
-the row names another run; `runs/runs.csv` has the table of runs and
+Every figure is from the release run (commit e50e86a,
+`runs/release_run_e50e86a.rst`), whose figures equal those of the layout
+runs of 767a359 (`runs/layout_run_767a359.rst`, the top, named in the
+rows) and 6cdb65b (`runs/layout_run_6cdb65b.rst`, the slice), unless the
+row names another run; `runs/runs.csv` has the table of runs and
 `runs/*.rst` the records. Sign-off figures are `signoff run`'s; flow
 figures come from the flow's own session and are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Sign-off (`signoff run`, both levels, every check) | slice SIGNOFF PASS, 27 passed; top SIGNOFF PASS, 28 passed | 767a359 |
+| Sign-off (`signoff run`, both levels, every check) | slice SIGNOFF PASS, 27 passed; top SIGNOFF PASS, 28 passed | e50e86a, 767a359 |
 | Setup at SS, 952 ps with 30 ps uncertainty and 5% OCV | slice +13.23 ps (`u_index_fifo.read_pointer[5]` to `head_index[11]`); top +12.26 ps (`g_queue[1].u_order_queue.first_valid` to `u_survivor_merge.queue_data0[15]`), outputs +190.9 ps; flat timing of both final netlists +12.26 ps | 767a359 |
 | Hold, 8 ps uncertainty | slice +6.83 ps at FF, +28.21 ps at SS; top +5.24 ps at FF (shift mode; +5.34 ps in func mode), +20.28 ps at SS; flat timing +5.24 ps at FF, +20.28 ps at SS | 767a359 |
 | Scan enable timed in shift mode (0 to 2 ns outside) | every SE pin has setup and hold checks (slice 7,914, top 6,815); worst SE setup +4,290.1 ps (slice, SS), worst SE hold +58.5 ps (slice, FF) and +122.5 ps (top, FF), on the flow's extraction | 6cdb65b, 767a359, `scripts/se_checks.tcl` |
@@ -123,7 +123,7 @@ figures come from the flow's own session and are estimates.
 | Routing, DRC and LVS | slice: router 33,075 to 0 violations in fifteen passes (1 h 3 min), DRC clean (258 rules, on the deck's 36 of 143 windows), LVS clean; top: 18,713 to 0 after eight iterations (39 min 39 s), DRC clean with the slices merged (on 150 of 748 windows), LVS clean | 6cdb65b, 767a359 |
 | Equivalence and the rtl check | every output, register, clock, reset and macro input proved equal from RTL to layout at both levels (slice 7,914 registers' next states, top 6,819) | 767a359 |
 | Testbench | 12 runs pass on RTL and on the synthesized and final netlists at both levels (gatesim); coverage 100% lines and branches in the slice, 100% and 99.68% at the top; mutants 100% (30 of 30) at both levels, control mutants 19 of 20 in the slice and 18 of 20 at the top | 767a359 |
-| `make signoff` wall time and memory | the slice's build 1 h 31 min 9 s (run of 6cdb65b); the top's build and both levels' sign-off and checks 1 h 35 min 40 s (run of 767a359), on eight threads (sign-off at four and eight jobs) on a 15-core AMD EPYC host; largest process 19.1 GiB (the top's router). Release 1.1's full run took 2 h 45 min 3 s (fdd59c5). The time varies by host: a slower host of the same kind took 5 h 58 min for release 1.0's build inputs (`runs/handoff_views.rst`) | 6cdb65b, 767a359 |
+| `make signoff` wall time and memory | 2 h 38 min 42 s from a clean worktree (the slice's build 1 h 10 min 45 s, the top's 1 h 1 min 33 s), on eight threads (sign-off at four and eight jobs) on a 15-core AMD EPYC host, largest process 18.9 GiB (the top's router); every one of 21 steps passed. Release 1.1's full run took 2 h 45 min 3 s (fdd59c5). The time varies by host: a slower host of the same kind took 5 h 58 min for release 1.0's build inputs (`runs/handoff_views.rst`) | e50e86a |
 | Hand-off views | read-back of both levels' LEF and Liberty, GDS against LEF and database, view arcs and model accuracy (worst -2.91 ps, no outlier at 0, 4 and 16 fF) pass; hand-off timing in OpenSTA with the slices' early views: no unconstrained endpoint in either mode, setup and hold met (+12.26 ps at SS, +5.24 ps at FF), worst slew 310.5 ps at SS | 767a359 |
 | CI (`.ci/run`), aim 20 minutes | 12 min 37 s at e50e86a in a clean clone with an empty HOME, 9 of 9 steps passed, at low priority beside the top's detailed router | e50e86a |
 
