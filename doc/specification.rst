@@ -994,6 +994,11 @@ The project's own scripts cover what the ``signoff`` command does not:
 * a scan shift simulation through each of the 16 chains
 * a short four-state simulation in Icarus in which no control output is
   unknown after reset
+* the bench's twelve runs on the RTL from unknown starts: every register,
+  memory word and undriven net at all ones, and at random values from three
+  seeds (``make unknown-starts``, in CI). Sign-off's bench starts them at
+  zero, where a net that has lost its driver reads as the 0 that it may have
+  been tied to, so a missing tie shows only from these starts
 * four-state runs of the control clock through resets of both domains
   (below)
 * flat timing across the hierarchy, from both levels' final netlists and

@@ -52,6 +52,7 @@ start cell_list_selftest make -s cell-list-selftest
 start assertions make -s assertions assertions-selftest
 start control_clock make -s control-clock-reset control-clock-reset-selftest
 start rate_orders make -s rate-orders
+start unknown_starts make -s unknown-starts unknown-starts-selftest
 start unit_function signoff run signoff/cull_unit.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/signoff_unit
 start slice_function signoff run signoff/cull_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_slice
 echo "start slice_flow, then unit_floorplan"

@@ -308,7 +308,7 @@ the router's result depends on them. CI needs 10 to 12 minutes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, the control clock runs' self-test, the rate over triangle orders, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
+| `make ci` | The test command, run by `.ci/run`: cases regenerated and compared, reference model self-test, cell-list check on a bad input, assertion runs, the control clock runs' self-test, the rate over triangle orders, the bench's runs on the RTL from unknown starts with their self-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's flow through placement with its cell-list check and early sign-off, the top's floorplan with the floorplan check and early sign-off on its synthesized netlist |
 | `make signoff` | Both levels from a clean build folder to GDS, the slice's views between them, `signoff run --record` at each level (the slice's beside the top's build), the cell-list checks on the final databases, the floorplan check on the routed top with its self-test, the hand-off views and their five checks with self-tests, and the project's own checks (scan flushes, four-state reset and control clock runs on RTL and netlists, flat timing at SS and FF), 21 steps in all. The last line counts the steps that failed. With `SIGNOFF_SLICE_FROM=built` it takes the routed slice and its views from the build folder (for a change that reaches the top alone) and runs the rest; with `SIGNOFF_SLICE_FROM=eco` it restarts the slice from its ECO round |
 | `make slice-place`, `make slice-late`, `make slice-views` | The slice through placement, from scan insertion to GDS (with the ECO round), and its views for the top (one corner a session) |
 | `make cull_unit-place`, `make cull_unit-late` | The top through placement, and from scan insertion to GDS (with the ECO round between routing and the final stage); `TOP_SLICE_VIEWS=build/cull_slice/views` names the routed slice's views, and without it the top reads provisional ones |
@@ -326,6 +326,7 @@ the router's result depends on them. CI needs 10 to 12 minutes.
 | `make control-clock-reset`, `make control-clock-reset-gates` | The control clock gate's 24 four-state runs through every reset ordering, on the RTL and on the netlists (the specification's "Control clock runs"); `control-clock-reset-selftest` runs them on release 1.0's control clock and on three broken gates |
 | `make flat-timing` | Flat timing of both netlists in OpenSTA with each slice's parasitics on its instance; `flat-timing-selftest` feeds it broken inputs |
 | `python3 scripts/pending_rows.py --report build/signoff/LEVEL/report.json --reasons signoff/pending_reasons.toml --level LEVEL --pending signoff/pending --write` | A level's rows of `signoff/pending` written afresh from its last full sign-off run, each with the run's own text and the reason from `signoff/pending_reasons.toml`; it stops on an item without a reason |
+| `make unknown-starts` | The bench's twelve runs on the RTL in Verilator from all ones and from three random starts (`tests/unknown_starts.sh`): registers, memory words and undriven nets start at those values, where sign-off's bench starts them at zero; fails when any of the 48 runs does not end on BENCH PASS. `unknown-starts-selftest` removes the index FIFO's tie of its fourth lane-wrap bit to 0, which passes from the zero start, and must fail every run |
 | `make rate-orders` | The workload stream in its own order, the three other orders of the sign-off runs and a random order of every batch, in Verilator (`tests/rate_orders.sh`); fails when any order falls below four triangles a cycle, or a run does not finish or prints no figure |
 | `make model` | The Murphi models (outside CI, about four minutes) |
 | `make cases` | Regenerate the testbench cases from the reference model |
