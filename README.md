@@ -125,7 +125,7 @@ figures come from the flow's own session and are estimates.
 | Testbench | 12 runs pass on RTL and on the synthesized and final netlists at both levels (gatesim); coverage 100% lines and branches in the slice, 100% and 99.68% at the top; mutants 100% (30 of 30) at both levels, control mutants 19 of 20 in the slice and 18 of 20 at the top | 767a359 |
 | `make signoff` wall time and memory | 2 h 38 min 42 s from a clean worktree (the slice's build 1 h 10 min 45 s, the top's 1 h 1 min 33 s), on eight threads (sign-off at four and eight jobs) on a 15-core AMD EPYC host, largest process 18.9 GiB (the top's router); every one of 21 steps passed. Release 1.1's full run took 2 h 45 min 3 s (fdd59c5). The time varies by host: a slower host of the same kind took 5 h 58 min for release 1.0's build inputs (`runs/handoff_views.rst`) | e50e86a |
 | Hand-off views | read-back of both levels' LEF and Liberty, GDS against LEF and database, view arcs and model accuracy (worst -2.91 ps, no outlier at 0, 4 and 16 fF) pass; hand-off timing in OpenSTA with the slices' early views: no unconstrained endpoint in either mode, setup and hold met (+12.26 ps at SS, +5.24 ps at FF), worst slew 310.5 ps at SS | 767a359 |
-| CI (`.ci/run`), aim 20 minutes | 7 min 35 s at 7968653 (the head but for this row) in a clean clone with an empty HOME, 9 of 9 steps passed, with no other run on the host; 12 min 37 s at e50e86a, 9 of 9 passed, at low priority beside the top's detailed router | 7968653, e50e86a |
+| CI (`.ci/run`), aim 20 minutes | 12 min 27 s at bbac0b3 (the head but for this row) in a clean clone with an empty HOME, 10 of 10 steps passed, with no other run on the host; 7 min 35 s at 7968653, before the unknown-start runs, 9 of 9 passed | bbac0b3, 7968653 |
 
 ## Size
 
