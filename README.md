@@ -302,7 +302,7 @@ memory (the release run's largest process peaked at 19.6 GB; this machine
 had no swap), about 8 GB of disk under `build/`, and about 2 hours 50
 minutes on the release run's host; a slower host of the same kind took
 5 hours 58 minutes. Thread counts are pinned (8), since
-the router's result depends on them. CI needs 10 to 12 minutes.
+the router's result depends on them. CI needs 8 to 13 minutes.
 
 ## Use
 
